@@ -1,0 +1,526 @@
+Optical sorter controller: specification
+========================================
+
+The sorter chip takes the pixels of a dual-line RGB camera, classifies each
+pixel against a color table of its view, groups the pixels of each view into
+objects, pairs the two sightings of each object, predicts when the object
+reaches a 64-valve air ejector, and fires the valves from a time-sorted queue.
+It is built in IHP SG13G2 as one flat block, ``sorter_chip``, with its 80-pad
+ring, on a 117.5 MHz core clock. What is seen at the pins and registers is in
+doc/interface.rst; this note describes how the chip does it.
+
+.. contents::
+   :local:
+
+Data flow
+---------
+
+::
+
+  cam pads -> cam_capture -> cam_fifo -> pixel_split -+-> view A: classifier -> run_encoder -> run_linker -+
+              (cam_clk)      (Gray)      (clk)        |                                                  +-> pairing -> event_queue -> valve_driver -> valve pads
+                                                      +-> view B: classifier -> run_encoder -> run_linker -+
+  SPI pads -> spi_slave -> regs (parameters, counters, color table loads)
+  JTAG pads -> jtag_tap -> mbist_ctrl -> mbist_collar at each of the 8 macros
+
+The camera delivers 50 Mpixel/s, alternating between the two views, so each
+view sees 25 Mpixel/s, one pixel every 4.7 core cycles. A line pair of 4,096
+pixels lasts 81.92 us, or 9,626 core cycles.
+
+Units
+-----
+
+Every unit below is one module in one file under rtl/. Reset is active low
+and asynchronous unless a unit says otherwise. ``rst_n`` in a unit is the
+output of the reset synchronizer of its clock domain.
+
+Wrappers
+~~~~~~~~
+
+================ ===========================================================
+module           ports and function
+================ ===========================================================
+``reset_sync``   ``clk, rst_in_n, test_mode -> rst_out_n``. Two flops,
+                 asynchronous assertion, synchronous release. In test mode
+                 ``rst_out_n = rst_in_n``.
+``sync_bit``     ``clk, rst_n, d -> q``, parameter ``STAGES`` (2). A plain
+                 flop chain; every stage but the last feeds only the next.
+``clock_gate``   ``clk, enable, test_enable -> gclk``. One
+                 ``sg13g2_slgcp_1``; ``test_enable`` is ``scan_en``.
+``sram_512x64``  ``RM_IHPSG13_1P_512x64_c2_bm_bist`` with its input
+                 registers, its output register and its BIST collar.
+``sram_256x48``  ``RM_IHPSG13_1P_256x48_c2_bm_bist``, the same.
+================ ===========================================================
+
+SRAM wrapper ports (``AW``/``DW`` are 9/64 and 8/48):
+
+=============== ===== ====================================================
+port            dir   function
+=============== ===== ====================================================
+``clk``         in    core clock; also drives A_CLK and A_BIST_CLK
+``hold``        in    1 blocks every functional access (synchronous)
+``en``          in    access request in this cycle
+``we``          in    1 write, 0 read
+``addr[AW-1:0]``in    word address
+``wdata[DW-1:0]``in   write data
+``rdata[DW-1:0]``out  A_DOUT register: the word of a read requested in cycle
+                      c is in ``rdata`` during cycle c + 3
+``bist_*``      in    the BIST command bus (see Memory BIST)
+``bist_fail``   out   sticky compare failure of this macro
+=============== ===== ====================================================
+
+The request is registered in the wrapper (A_MEN, A_WEN, A_REN, A_ADDR,
+A_DIN). These registers have no reset. Their enables are cleared by ``hold``,
+and also while the BIST enable is high or changes. A_DOUT goes straight into
+the output register, which has no logic ahead of it. A_DLY, A_BM and
+A_BIST_BM are tied high. A_CLK and A_BIST_CLK are one net.
+
+Camera front end
+~~~~~~~~~~~~~~~~
+
+``cam_capture`` (cam_clk domain) captures ``cam_d`` on the falling edge (the
+first half) and ``cam_d``, ``cam_lval``, ``cam_fval`` on the rising edge, as
+doc/interface.rst states, and writes one FIFO word per pixel:
+
+=========== ================================================================
+bits        meaning
+=========== ================================================================
+[25]        0 pixel word, 1 marker word
+[24]        pixel: first pixel of a line. Marker: 0 end of line, 1 end of
+            frame
+[23:0]      pixel ``{R, G, B}``; 0 in a marker
+=========== ================================================================
+
+An end-of-line marker follows the last pixel of each line, and an end-of-frame
+marker follows the fall of ``cam_fval``. After reset, capture starts at the
+next rise of ``cam_lval``.
+
+``cam_fifo`` holds 16 words. Its pointers cross as Gray codes through
+``sync_bit`` chains. The read side delivers one word per core cycle into the
+FIFO output register. The read clock is faster than the write clock, so the
+FIFO never fills; a word written into a full FIFO would be lost.
+
+``pixel_split`` reads the FIFO output register. It keeps the x position and
+view of the next pixel, drops pixels after the 4,096th of a line, and
+discards whole lines while sorting is off. It latches ``line_time`` (the
+timestamp) when a line's first pixel is accepted. Its outputs to both views
+are combinational from the FIFO output register and its own state, so it adds
+no pipeline stage.
+
+View pipeline
+~~~~~~~~~~~~~
+
+``view_pipe`` holds one view: a ``classifier``, a ``run_encoder``, a
+``run_linker``, the color table ``u_ct`` (sram_512x64), the line buffers
+``u_lb0`` and ``u_lb1`` (sram_256x48) and the object table ``u_ot``
+(sram_512x64). It is instantiated as ``u_view_a`` and ``u_view_b``.
+
+The stream between pixel_split, classifier and run_encoder carries
+``valid``, ``kind`` (0 pixel, 1 end of line, 2 end of frame), ``x[10:0]``,
+``first`` and the pixel or its class, in order and with a fixed latency.
+
+``classifier`` registers the 9-bit word address into the color table wrapper
+and the 5-bit field select beside it, registers A_DOUT in the wrapper, and
+registers the selected class. The pixel path is therefore
+
+====== ================================= =======================
+edge   register loaded                   unit
+====== ================================= =======================
+0      FIFO output register              cam_fifo
+1      color table input register        sram_512x64 (u_ct)
+2      (macro clock edge: array read)    macro
+3      A_DOUT register                   sram_512x64 (u_ct)
+4      class register = run encoder input classifier
+====== ================================= =======================
+
+or 4 cycles, against the limit of 7. A color table write from ``regs`` waits
+for a cycle without a read. ``classifier`` of view A also measures the latency
+of each line's first pixel (edge 0 to edge 4) for ``STATUS.PIX_LATENCY``.
+
+``run_encoder`` turns the class stream into runs. A run opens at a
+non-background pixel after background (or at the start of a line) and ends
+at the last non-background pixel before background or the end of the line.
+It counts the run's reject pixels (class 2 and 3), saturating at 255, and
+numbers the runs of a line from 0. A run past the 256th is dropped and
+counted. At the end of a line it hands the linker a line descriptor: run
+count (0 to 256), line time, and which buffer holds the line. An end of frame
+gives one more descriptor with no runs.
+
+``run_linker`` owns both line buffers and the object table. It is described
+under Linking below.
+
+Back end
+~~~~~~~~
+
+``pairing`` keeps ``QUEUE_DEPTH`` sightings and matches view B objects
+against them as doc/interface.rst states. The matching is parallel over the
+store. The nearest-nominal choice is a pipelined minimum tree, and the fire
+time comes from a two-stage 16 x 17 multiplier. A close is taken every 8
+cycles or faster, so a line's worst 256 closes per view take 2,048 cycles.
+
+``event_queue`` keeps ``QUEUE_DEPTH`` entries ``{time[23:0], first[5:0],
+last[5:0], valid}``, sorted with the earliest at entry 0. On insert every
+entry compares the new time with its own (sign of the 24-bit difference) and
+looks at its neighbour's result. Then, in the same cycle, it keeps its entry,
+takes its neighbour's, or takes the new event. The queue's registers sit
+behind one clock gate that is enabled on insert, removal and clear.
+
+``valve_driver`` keeps a 16-bit on-timer per valve, counting ticks, and
+shifts the 64 states out on 8 lanes in frames of 9 ``valve_clk`` periods. It
+divides ``clk`` by 4 for ``valve_clk``.
+
+``timebase`` divides ``clk`` by ``PRESCALE + 1`` for the tick, and counts
+ticks in the 24-bit ``TIME``.
+
+Control and test
+~~~~~~~~~~~~~~~~
+
+``spi_slave`` synchronizes the three SPI inputs with ``sync_bit``, finds the
+clock edges in the ``clk`` domain, and drives a register bus
+(``addr[6:0], wdata[15:0], we, re, rdata[15:0]``) into ``regs``. ``regs``
+holds the registers and counters of doc/interface.rst and passes color table
+words to the classifiers.
+
+``jtag_tap`` is the TAP controller in the ``jtag_tck`` domain. ``mbist_ctrl``
+is the core side of the BIST handshake and the March C- sequencer, in the
+``clk`` domain.
+
+Memories and field maps
+-----------------------
+
+======================= =========================== ==========================
+instance                macro                       contents
+======================= =========================== ==========================
+``u_view_*/u_ct``       RM_IHPSG13_1P_512x64_c2_... 32 two-bit classes a word
+``u_view_*/u_lb0, lb1`` RM_IHPSG13_1P_256x48_c2_... one run an entry, one line
+                                                    a buffer, ping-pong
+``u_view_*/u_ot``       RM_IHPSG13_1P_512x64_c2_... one record an object
+======================= =========================== ==========================
+
+Line buffer entry (48 bits):
+
+======= ==========================================
+bits    field
+======= ==========================================
+[47:37] ``x_start``
+[36:26] ``x_end``
+[25:18] ``rejects`` of the run, saturating
+[17:9]  ``label``: the object number, written by the linker
+[8:0]   0
+======= ==========================================
+
+Object table record (64 bits), by state:
+
+======= ====================== ===================== =====================
+bits    live (state 2 or 3)    merged (state 1)      free (state 0)
+======= ====================== ===================== =====================
+[63:62] state: ``2 + parity``  1                     0
+[61:54] ``cnt_prev``           0                     0
+[53:46] ``cnt_cur``            0                     0
+[45:35] ``x_min``              0                     0
+[34:24] ``x_max``              0                     0
+[23:16] ``rejects``            0                     0
+[15:0]  ``t_first[15:0]``      ``[8:0]`` survivor    ``[8:0]`` next free
+======= ====================== ===================== =====================
+
+The parity of a live record is the parity of the last line that extended or
+opened it. Each line's walk has the parity of its line count in the view. The
+two counts are stored as n - 1 and read by parity:
+
+- parity equal to the walk's: the object has runs in the current line.
+  ``cnt_cur + 1`` is their number and ``cnt_prev + 1`` the number of
+  previous-line runs not yet passed.
+- parity different: no run of the current line has reached the object yet.
+  ``cnt_cur + 1`` is the number of previous-line runs not yet passed, and
+  ``cnt_prev`` is unused.
+
+``t_first`` keeps the low 16 bits of the line time of the object's first
+line. At the close the full time is rebuilt from the line time t of the
+previous line: ``t - ((t[15:0] - t_first) mod 2^16)``.
+
+Sighting (pairing store, 56 bits): ``{valid, t_first[23:0], x_min[10:0],
+x_max[10:0], rejects[7:0]}``. Queue entry: 37 bits as above.
+
+Linking
+-------
+
+The linker of a view processes one line at a time, its current line L, in x
+order, beside the runs of the previous line L-1 (the other line buffer). The
+encoder writes each run into the current buffer as the run ends, so the
+buffer is also the linker's input queue. The linker reads back the run, reads
+the previous line's entries in order, and writes each run's final label into
+its entry.
+
+Walk
+~~~~
+
+For each current run C, in order:
+
+1. Every previous-line run P that ends before ``C.x_start`` is passed.
+2. The previous-line runs that overlap C are taken in order. The first one's
+   object is extended by C, or C opens a new object when none overlaps. Every
+   later one that resolves to another object is merged into it (the
+   survivor). The survivor's record is held in a working register while C is
+   processed and written back once.
+3. Every overlapping P that ends at or before ``C.x_end`` is passed, because
+   the next run starts at ``C.x_end + 2`` or later. The last overlapping P may
+   reach past C and stays for the next run.
+4. C's entry gets the survivor's number.
+
+At the end of the line every remaining P is passed. An end of frame is an
+empty line, so every object closes.
+
+Passing P (resolved to object O): if O has a run in L, its ``cnt_prev`` falls
+by one. Otherwise O's last unpassed previous-line run has gone if
+``cnt_cur`` is 0, and O closes: its close record goes to the pairing unit and
+its number returns to the free list. Otherwise ``cnt_cur`` falls by one.
+Closing here, during the walk, means no pass over the table is needed after
+the line.
+
+Extending O by C: on the first run of L, ``cnt_prev`` takes the unpassed count
+from ``cnt_cur``, ``cnt_cur`` becomes 0 and the parity becomes L's. On later
+runs ``cnt_cur`` rises by one. ``x_min``, ``x_max`` and ``rejects`` take in C.
+
+Merging O_x into the survivor O_s: O_s adds O_x's unpassed count to its
+``cnt_prev`` and O_x's current-line runs to its ``cnt_cur``, and takes the
+union of x, the saturated sum of rejects and the earlier ``t_first``. O_x's
+record is set to state merged. No count can pass 256, because every object has
+at least one run of its own in L-1.
+
+Merged numbers
+~~~~~~~~~~~~~~
+
+Runs that were written before a merge still carry the absorbed number, in the
+current line (to the left of the merging run) and in the previous line (to
+its right). Every label read from a line buffer is therefore resolved through
+a merge table of 32 flop entries ``{valid, line parity, absorbed, survivor}``.
+A new merge rewrites every entry whose survivor is the absorbed number, so a
+lookup takes one step. An entry made during the walk of line L stays until
+the walk of line L+1 ends, because only then has every run that carries the
+absorbed number been passed. The absorbed record is then freed, once.
+
+When the table is full a further merge is not made and is counted; the
+overlapping P is still passed. Records are taken from the free list on an
+open; if none is free the run is dropped and counted with the dropped runs.
+
+Linker cost
+~~~~~~~~~~~
+
+The object table is single-ported. An open, an extension, a merge and a pass
+each take one read and at most one write, and the linker issues one such
+operation every 2 cycles, forwarding the working register when consecutive
+operations touch one object. Reading a line buffer entry and writing a label
+share the line buffer port with the encoder's writes, which take priority.
+
+Read-ahead bound
+~~~~~~~~~~~~~~~~
+
+The walk of line L may still be running when the encoder starts writing line
+L+1 into the buffer that holds L-1. The linker reads L-1 entries in order
+into a lookahead of two entries. Before writing entry i of the old buffer,
+the encoder checks that the linker has read it; a run that must wait is held
+in a queue of four runs inside the linker. The derivation below shows that
+the queue never fills at the camera's rates.
+
+Entry i of L+1 is written no earlier than 9.4 (i + 1) cycles after the line
+starts, because every run and gap takes at least one pixel, and a view pixel
+comes every 4.7 cycles. The walk of L at that moment has at most its backlog
+B left. Backlog builds only from operations beyond one per run: merges and
+passes of previous-line runs that no current run overlaps. Each costs 2
+cycles and uses up one previous-line entry, so at most 256 of them remain,
+and B is at most 512 cycles plus the current run's 2. While the backlog
+lasts, each 2-cycle operation reads at most one new entry, and the merges and
+passes that make up B read one entry each. The linker's read index in L-1 at
+time t after the start of L+1 is therefore at least ``j0 + t / 2`` for
+entries still to read, where j0 is the index it had reached, while the
+encoder's write index is at most ``t / 9.4``. The reads stay ahead from j0 =
+0 on, and the holding queue is only used when the walk stalls on a full
+pairing input. The testbench case ``linker`` runs a dense line, a line whose
+last run merges 255 objects, and a dense line after it, and checks that no
+run is dropped.
+
+Pairing and prediction
+----------------------
+
+The rules are in doc/interface.rst. Two decisions need their reasons here.
+
+- Nearest nominal interval, not oldest match: in one lane with objects every
+  400 ticks, a nominal interval of 2,000 and a window of 1,500 to 2,500, two
+  view B objects that touch close as one at 2,400 and match sightings at 0
+  and 400. Taking the oldest would leave the sighting at 400 to pair with the
+  next object, and every later object in the lane would pair one object
+  early.
+- Only the best match is always retired. A second match is retired only when
+  it lies inside the view B object in x and, shifted by the chosen interval,
+  in time. Two separate grains in one lane, 1 ms apart with 10.5 ms between
+  views and a window of 9 to 11 ms, both match the first grain's view B
+  object. Retiring both would add the second grain's rejects to the first
+  and leave the second unmatched.
+- The sighting times are the line times of each object's first line, so the
+  prediction is for the leading edge whatever the object's height.
+
+The interval ``d`` is 24 bits modulo 2^24 and is compared with 16-bit window
+bounds, so its upper 8 bits must be 0 for a match. The product
+``RATIO * d_best`` is at most 2^16 x 2^16, and after the shift by 12 adds at
+most 20 bits to ``tB``.
+
+Fire queue timing
+-----------------
+
+The insert compares the new time with all 48 entries at once. Each
+comparator is a 24-bit subtraction whose sign bit, with the neighbour's sign,
+selects one of three sources for the entry's 37 bits. The new event is
+registered at the centre of the queue block and fanned out to 1,776 flops
+through a buffer tree, which takes about 1.5 ns at the slow corner; the
+subtraction takes about 3 ns and the selection 1 ns, inside the 8.51 ns
+period.
+
+Clocks, resets and modes
+------------------------
+
+======== ============ ================================================
+clock    period       source
+======== ============ ================================================
+clk      8.51 ns      pad ``clk``
+cam_clk  20 ns        pad ``cam_clk``, both edges used
+jtag_tck 100 ns       pad ``jtag_tck``
+valve_clk 34.04 ns    generated at the pad ``valve_clk``, clk / 4
+======== ============ ================================================
+
+The three input clocks are asynchronous to each other. The crossings are:
+
+=========================== =============== ======================================
+crossing                    scheme          bound in the SDC
+=========================== =============== ======================================
+FIFO write pointer to clk   Gray, sync_bit  one clk period (8.51 ns)
+FIFO read pointer to cam_clk Gray, sync_bit one clk period
+FIFO words to the read side qualified       one clk period
+SPI inputs to clk           sync_bit        one clk period
+BIST request to clk         sync_bit        one clk period
+BIST acknowledge to tck     sync_bit        one clk period
+BIST status to tck          qualified by a  one clk period
+                            synchronized
+                            valid flag
+rst_n to clk and cam_clk    reset_sync      asynchronous assertion
+=========================== =============== ======================================
+
+The BIST status is changed only while its valid flag is low. The core lowers
+the flag, waits 256 core cycles so that the TAP has stopped taking the
+status, changes it, and raises the flag again.
+
+Resets
+~~~~~~
+
+``rst_n`` clears the ``clk`` and ``cam_clk`` domains, each through its own
+``reset_sync``. What each domain does alone:
+
+- ``clk`` domain in reset: the FIFO read side, the pipelines, the linkers,
+  pairing, the queue, the valves (off), the timebase, the registers and the
+  BIST sequencer are cleared; the color tables keep their words. After the
+  release the linkers initialize both object tables (512 cycles), then
+  ``READY`` rises.
+- ``cam_clk`` domain in reset: capture and the FIFO write side are cleared.
+  After the release capture waits for the next rise of ``cam_lval``.
+
+Both domains come from one pin, so in operation they are reset together. The
+FIFO is safe when one side leaves reset before the other, because each side
+only moves its own pointer and compares against the other side's
+synchronized pointer, which both start at 0.
+
+The minimum length of ``rst_n`` is 100 ns with ``clk`` running. It has to
+cover the synchronous clear of the macro enables (3 core cycles, 25.5 ns)
+and the two-stage synchronizers of both domains; the cam_clk side is cleared
+asynchronously, so it needs no running clock.
+
+Macro inputs must never change near a macro clock edge, or the stored words
+are no longer certain. The registers that drive them therefore have no
+reset, and their enables are cleared synchronously by ``hold``, a copy of the
+reset that passes two flops on assertion as well as on release.
+
+``jtag_trst_n`` resets the TAP alone; the BIST handshake is safe against
+either side's reset (see Memory BIST).
+
+Modes
+~~~~~
+
+======== ======================================= =============================
+mode     case analysis                           clocks
+======== ======================================= =============================
+func     test_mode = 0, scan_en = 0, no BIST     as above
+bist     test_mode = 0, scan_en = 0, BIST enable as above
+         = 1
+shift    test_mode = 1, scan_en = 1              clk, cam_clk and jtag_tck all
+                                                 40 ns, in phase
+======== ======================================= =============================
+
+Memory BIST
+-----------
+
+The handshake is level-based. The TAP raises ``bist_req`` at Update-IR of
+MBIST_RUN if both its request and the synchronized acknowledge are low. The
+core acknowledges every request that it sees high, and drops the
+acknowledge when the request falls; the TAP drops the request when it sees
+the acknowledge. The core starts a run only for a request that rose after
+its own reset. Every other request is acknowledged as refused. So a request
+pending across ``rst_n`` completes its handshake and starts nothing, and a
+TAP reset in mid-handshake leaves the core to drop its acknowledge when it
+sees the request fall.
+
+The sequencer sends each March C- operation on a command bus
+``{bist_en, bist_men, bist_wen, bist_ren, bist_addr[8:0], bist_data,
+bist_clear}`` that every collar registers next to its macro, so the long
+wires across the die get a whole cycle. ``bist_data`` is the data background
+(0 for all zeros, 1 for all ones). A collar drives its macro's BIST ports from
+those registers, expects on a read the background in force two cycles
+earlier, and compares the A_DOUT register with it one cycle after the macro
+read. The 256-word collars ignore operations at addresses 256 and up. Before
+and after every change of ``bist_en`` the sequencer holds ``bist_men`` low for
+one cycle, as the macro datasheet requires, and the wrapper holds A_MEN low
+while ``bist_en`` is high or changes.
+
+A run is 10 x 512 operations, one a cycle, plus the status updates on each
+side, or about 5,700 cycles, against the limit of 50,000.
+
+Scan
+----
+
+Every flop is replaced by a scan flop after floorplanning, and the flops are
+stitched after placement into 8 chains in location order, with lengths within
+2% of each other. A lockup latch (``sg13g2_dllrq_1``) is placed at every
+change of clock domain or clock edge along a chain. No chain ends on the
+first stage of a synchronizer. In test mode ``cam_d[7:0]`` feed the chains and
+the chains drive ``valve_data[7:0]``; the scan outputs are tied low in the
+RTL and connected by the stitching. Clock gates pass the clock while
+``scan_en`` is high. In test mode the asynchronous resets come straight from
+``rst_n``.
+
+Pads and floorplan
+------------------
+
+The pad ring has 20 pads a side as doc/interface.rst lists, with the core
+supply pads spread over all four sides. The floorplan follows the data flow
+from west to east:
+
+::
+
+  north  | CT_A (pins down)      |  SPI, regs  | OT_A (pins down)       |
+         |  classifier A     run encoder A      run linker A           |
+ camera  |-FE-| LB_A0 (pins up)   | LB_A1 (pins up)   |  pairing,     | valve
+  pads   |FIFO| LB_B0 (pins down) | LB_B1 (pins down) |  event queue, | pads
+         |  classifier B     run encoder B      run linker B  valves   |
+  south  | CT_B (pins up)        | TAP, BIST   | OT_B (pins up)         |
+
+Every macro stays in R0 or MX, because its signal pins are on Metal2 along
+one long edge. Macro halos are 40 um, and the channels between macros carry
+soft placement blockages. The outline is fixed at RTL freeze from the
+measured cell area at 52% utilization.
+
+Power grid
+----------
+
+A core ring on TopMetal1 and TopMetal2 joins the five VDD and five VSS pads.
+TopMetal1 straps run vertically and TopMetal2 straps horizontally over the
+core, with Metal1 rails under the cells, and Metal5 straps cross the Metal4
+supply pins of every SRAM. The static IR drop must stay under 2% per rail at
+1.25 times the worse of the functional peak and scan shift, so the sign-off
+run holds the functional peak to 1.6%.
