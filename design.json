@@ -40,7 +40,19 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=linker",
+      "+test=pairing",
+      "+test=queue",
+      "+test=spi",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_view_a.u_ct",
+      "+test=bist_fault +sram_fault=u_view_b.u_lb1",
+      "+test=bist_fault +sram_fault=u_view_b.u_ot",
+      "+test=resets",
+      "+test=resets_bist"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/sorter_model.py",

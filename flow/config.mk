@@ -1,0 +1,77 @@
+export DESIGN_NAME     = sorter_chip
+export DESIGN_NICKNAME = sorter
+export PLATFORM        = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow/scripts
+SRAM_NAMES   = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# SOURCES
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE      ?= $(PROJECT_DIR)/constraints/func.sdc
+export PAD_TABLE     ?= $(PROJECT_DIR)/flow/pads.tsv
+
+# LIBRARIES
+# The SRAM Liberty views are read from run-time copies with max_capacitance
+# in the library's unit (flow/scripts/sram_views.py).
+SRAM_VIEWS := $(PROJECT_DIR)/build/sorter/views
+$(shell $(or $(PYTHON_EXE),python3) $(FLOW_DIR)/sram_views.py $(FLOW_HOME)/platforms/$(PLATFORM)/lib $(SRAM_VIEWS) $(SRAM_NAMES))
+export ADDITIONAL_LEFS      += $(foreach m,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       += $(foreach m,$(SRAM_NAMES),$(PLATFORM_DIR)/gds/$(m).gds)
+export ADDITIONAL_TYP_LIBS  += $(foreach m,$(SRAM_NAMES),$(SRAM_VIEWS)/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS += $(foreach m,$(SRAM_NAMES),$(SRAM_VIEWS)/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS += $(foreach m,$(SRAM_NAMES),$(SRAM_VIEWS)/$(m)_fast_1p32V_m55C.lib)
+export CORNERS = slow fast
+
+# SYNTHESIS
+# QUEUE_DEPTH empty keeps the default of rtl/sorter_core.sv
+export QUEUE_DEPTH          ?=
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_params.tcl
+export ABC_AREA              = 1
+export REMOVE_ABC_BUFFERS    = 1
+export SYNTH_HIERARCHICAL    = 1
+export SYNTH_REPEATABLE_BUILD = 1
+export DONT_USE_CELLS       += sg13g2_IOPad*
+export DONT_BUFFER_PORTS     = 1
+
+# The SDC leaves scan_en free when this is set, so repair sees the shift paths
+export SCAN_EN_FREE          = 1
+
+# FLOORPLAN
+export CORE_TARGET_UTILIZATION ?= 52
+export IO_CORE_GAP             ?= 40
+export PRE_FLOORPLAN_TCL        = $(FLOW_DIR)/floorplan_size.tcl
+export FOOTPRINT_TCL            = $(FLOW_DIR)/pad_ring.tcl
+export POST_FLOORPLAN_TCL       = $(FLOW_DIR)/scan_replace.tcl
+export MAKE_TRACKS              = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL            = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER        = Metal2
+export MAX_ROUTING_LAYER        = TopMetal2
+
+# MACROS
+export MACRO_PLACE_HALO    = 40 40
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+# The density is the uniform density over the rows left free by halos and
+# blockages, plus a fifth of the remaining room for repair buffers.
+export PLACE_DENSITY_LB_ADDON ?= 0.20
+export GPL_TIMING_DRIVEN       = 0
+export GPL_ROUTABILITY_DRIVEN  = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export TNS_END_PERCENT         = 100
+export SETUP_SLACK_MARGIN      = 0.05
+export HOLD_SLACK_MARGIN       = 0.03
+export SKIP_REPORT_METRICS    ?= 0
+export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/supply_connect.tcl
+
+# CLOCK TREE AND ROUTING
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export OR_SEED           = 42

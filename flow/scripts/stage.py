@@ -1,0 +1,205 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+
+import yaml
+
+STAGES = ["synth", "floorplan", "place"]
+
+ORFS_TARGETS = {
+    "synth": ["clean_synth", "synth"],
+    "floorplan": ["do-floorplan"],
+    "place": ["do-place"],
+}
+
+OUTPUTS = {
+    "synth": ["1_2_yosys.v", "1_synth.sdc", "1_synth.odb"],
+    "floorplan": ["2_floorplan.odb", "2_floorplan.sdc"],
+    "place": ["3_place.odb", "3_place.sdc"],
+}
+
+# Results of the stage before that a stage reads. The netlist stands for the
+# synthesis database, which is rebuilt from it.
+UPSTREAM = {
+    "floorplan": ["1_2_yosys.v", "1_synth.sdc"],
+    "place": ["2_floorplan.odb", "2_floorplan.sdc"],
+}
+
+# Variables that variables.yaml does not tie to a stage
+OWN_STAGES = {
+    "QUEUE_DEPTH": ["synth"],
+    "VERILOG_FILES": ["synth"],
+    "SDC_FILE": ["synth"],
+    "CORE_TARGET_UTILIZATION": ["floorplan"],
+    "IO_CORE_GAP": ["floorplan"],
+    "PAD_TABLE": ["floorplan"],
+    "MACRO_WEST_GAP": ["floorplan"],
+    "MACRO_COLUMN_GAP": ["floorplan"],
+    "MACRO_BACK_GAP": ["floorplan"],
+    "MACRO_CHANNEL_MAX": ["floorplan"],
+}
+
+SYNTH_PLATFORM = [
+    "PLATFORM", "DESIGN_NAME", "LIB_FILES", "DONT_USE_CELLS", "TECH_LEF",
+    "SC_LEF", "ADDITIONAL_LEFS", "TIEHI_CELL_AND_PORT", "TIELO_CELL_AND_PORT",
+    "MIN_BUF_CELL_AND_PORTS", "ABC_DRIVER_CELL", "ABC_LOAD_IN_FF",
+    "LATCH_MAP_FILE", "CLKGATE_MAP_FILE", "ABC_CLOCK_PERIOD_IN_PS",
+]
+
+# Paths and lists that ORFS derives from the others or from the results
+IGNORED = re.compile(r"^(RESULTS_\w+|\w+_DIR|WORK_HOME|FLOW_VARIANT|DESIGN_CONFIG|"
+                     r"DESIGN_HOME|PLATFORM_HOME|ISSUE_\w+|GDS_\w+_FILE|TCLLIBPATH)$")
+
+
+def sha(data):
+    return hashlib.sha256(data).hexdigest()
+
+
+def file_digest(path):
+    with open(path, "rb") as handle:
+        return sha(handle.read())
+
+
+class Flow:
+    def __init__(self, args):
+        self.project = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+        self.flow_home = os.environ["FLOW_HOME"]
+        self.variant = args.variant
+        self.work = os.path.abspath(args.work)
+        self.cores = args.cores
+        # ORFS passes command line values on to its sub-makes and splits those
+        # that hold spaces, so overrides go in through the environment.
+        self.env = {name: value for name, value in os.environ.items()
+                    if name not in ("MAKEFLAGS", "MAKEOVERRIDES", "MFLAGS", "MAKELEVEL")}
+        self.env["TMPDIR"] = "/tmp"
+        for assignment in args.set:
+            name, _, value = assignment.partition("=")
+            self.env[name] = value
+        self.base = [
+            "make", "--no-print-directory", "-C", self.flow_home,
+            f"DESIGN_CONFIG={self.project}/flow/config.mk",
+            f"WORK_HOME={self.work}",
+            f"FLOW_VARIANT={self.variant}",
+            f"NUM_CORES={self.cores}",
+        ]
+        self.results = os.path.join(self.work, "results", "ihp-sg13g2", "sorter", self.variant)
+        self.objects = os.path.join(self.work, "objects", "ihp-sg13g2", "sorter", self.variant)
+        self.stamps = os.path.join(self.work, "stamps", self.variant)
+        with open(os.path.join(self.flow_home, "scripts", "variables.yaml")) as handle:
+            self.known = yaml.safe_load(handle)
+        self.values = self.read_variables()
+
+    def read_variables(self):
+        env = dict(self.env, PRESERVE_PATHS="1")
+        subprocess.run(self.base + ["vars"], check=True, env=env,
+                       stdout=subprocess.DEVNULL)
+        values = {}
+        with open(os.path.join(self.objects, "vars.sh")) as handle:
+            for line in handle:
+                match = re.match(r'export (\w+)="(.*)"$', line.rstrip("\n"))
+                if match:
+                    values[match.group(1)] = match.group(2).replace("${FLOW_HOME}", self.flow_home)
+        values["NUM_CORES"] = str(self.cores)
+        return values
+
+    def stages_of(self, name):
+        if name in OWN_STAGES:
+            return OWN_STAGES[name]
+        if name in self.known:
+            return self.known[name].get("stages")
+        return None
+
+    def inputs(self, stage):
+        items = {}
+        for name, value in sorted(self.values.items()):
+            if IGNORED.match(name):
+                continue
+            stages = self.stages_of(name)
+            if stage == "synth":
+                wanted = (stages and ("synth" in stages or "All stages" in stages)) \
+                    or name in SYNTH_PLATFORM
+            else:
+                wanted = stages is None or stage in stages or "All stages" in stages
+            if not wanted:
+                continue
+            items[f"var {name}"] = sha(value.encode())
+            for token in value.split():
+                if os.path.isfile(token):
+                    items[f"file {token}"] = file_digest(token)
+        for name in UPSTREAM.get(stage, []):
+            path = os.path.join(self.results, name)
+            items[f"result {name}"] = file_digest(path) if os.path.exists(path) else "missing"
+        return items
+
+    # A stage is stale when an output is missing or any input hash differs
+    # from the one stored after its last good run; file dates are not used.
+    def stamp_path(self, stage):
+        return os.path.join(self.stamps, f"{stage}.json")
+
+    def stale(self, stage, items):
+        missing = [name for name in OUTPUTS[stage]
+                   if not os.path.exists(os.path.join(self.results, name))]
+        if missing:
+            return [f"no {name}" for name in missing]
+        try:
+            with open(self.stamp_path(stage)) as handle:
+                old = json.load(handle)["inputs"]
+        except (OSError, ValueError, KeyError):
+            return ["no stamp"]
+        changed = [key for key in items if old.get(key) != items[key]]
+        changed += [f"{key} (gone)" for key in old if key not in items]
+        return changed
+
+    def run(self, stage, items):
+        start = time.time()
+        subprocess.run(self.base + ORFS_TARGETS[stage], check=True, env=self.env)
+        elapsed = time.time() - start
+        os.makedirs(self.stamps, exist_ok=True)
+        with open(self.stamp_path(stage), "w") as handle:
+            json.dump({"stage": stage, "seconds": round(elapsed), "cores": self.cores,
+                       "inputs": items}, handle, indent=1, sort_keys=True)
+        print(f"stage {stage}: done in {elapsed / 60:.1f} min")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("stage", choices=STAGES)
+    parser.add_argument("--variant", default="base")
+    parser.add_argument("--work", default="build/sorter")
+    parser.add_argument("--cores", type=int, default=4)
+    parser.add_argument("--force", action="store_true")
+    parser.add_argument("--dry-run", action="store_true")
+    parser.add_argument("set", nargs="*", help="VARIABLE=value for a ?= setting of the design")
+    args = parser.parse_args()
+
+    flow = Flow(args)
+    upstream_pending = False
+    for stage in STAGES[: STAGES.index(args.stage) + 1]:
+        items = flow.inputs(stage)
+        changed = flow.stale(stage, items)
+        if args.force and stage == args.stage and not changed:
+            changed = ["forced"]
+        if upstream_pending and not changed:
+            changed = ["the stage before runs"]
+        if not changed:
+            print(f"stage {stage}: up to date")
+            continue
+        reason = ", ".join(changed[:6])
+        if len(changed) > 6:
+            reason += f" and {len(changed) - 6} more"
+        print(f"stage {stage}: runs ({reason})")
+        if args.dry_run:
+            upstream_pending = True
+            continue
+        flow.run(stage, items)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

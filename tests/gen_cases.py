@@ -1,0 +1,989 @@
+import math
+import random
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+import sorter_model as sm  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+HEADER = "// tests/gen_cases.py generated this file\n"
+
+# SCRIPT OPCODES (tb/sorter_tb.sv reads the same numbers)
+OP_END, OP_WR, OP_RD, OP_WAIT, OP_AT, OP_LINE, OP_FVAL, OP_SYNC = range(8)
+OP_IDLE, OP_VALVES, OP_MARK, OP_RATE, OP_LATENCY, OP_PALETTE, OP_READY, OP_HOOK = range(8, 16)
+OP_CTMID, OP_WRN, OP_TICK, OP_WRCUT, OP_TIMECHK, OP_WAITLO = range(16, 22)
+
+# HOOKS (test-specific steps of the testbench)
+HOOK_TAP_BASICS, HOOK_BIST_REFUSED, HOOK_BIST_RUN, HOOK_BIST_PENDING_RESET, HOOK_BIST_LINE_ACTIVE = 1, 2, 3, 4, 5
+HOOK_RESET_MIDLINE, HOOK_RESET_SPI, HOOK_RESET_FIRST_ACCESS, HOOK_TRST_HANDSHAKE = 10, 11, 12, 13
+HOOK_RESET_HANDSHAKE, HOOK_BOTH_RESETS = 14, 15
+
+# BENCH TIMING (the same numbers as the testbench)
+SPI_BIT_NS = 104
+SPI_FRAME_NS = 260
+CAM_NS = 20
+LAUNCH_NS = 54
+STATUS_POLL_NS = 24 * SPI_BIT_NS + SPI_FRAME_NS
+VALVE_SLACK_CYCLES = 90
+FRAME_CYCLES = 36
+
+
+class Case:
+    def __init__(self, name, seed=1):
+        self.name = name
+        self.random = random.Random(seed)
+        self.words = []
+        self.valves = []
+        self.chip = sm.Chip()
+        self.prescale = 0
+        self.now = None
+        self.cam_free = None
+        self.window_end = None
+        self.palette = []
+        self.colors = [defaultdict(list), defaultdict(list)]
+        self.change = None
+
+    # time
+
+    @property
+    def cycles(self):
+        return self.prescale + 1
+
+    @property
+    def tick_ns(self):
+        return self.cycles * sm.CLK_NS
+
+    def spend(self, ns):
+        if self.now is not None:
+            self.now += ns / self.tick_ns
+
+    def tick(self):
+        if self.now is None:
+            raise sm.CaseError(f"{self.name}: a timed step before SYNC")
+        return math.ceil(self.now)
+
+    def op(self, code, value=0):
+        self.words.append(code << 56 | value)
+
+    # registers
+
+    def write(self, name, value):
+        self.op(OP_WR, sm.REGISTERS[name] << 48 | value & 0xFFFF)
+        self.chip.write(name, value, self.tick() if self.now is not None else 0)
+        self.spend(16 * SPI_BIT_NS + 8 * SPI_BIT_NS + SPI_FRAME_NS)
+        if name == "PRESCALE":
+            self.prescale = value & 0xFFFF
+            self.now = None
+
+    def write_words(self, name, values):
+        self.op(OP_WRN, sm.REGISTERS[name] << 48 | len(values))
+        for value in values:
+            self.words.append(value & 0xFFFF)
+            self.chip.write(name, value, self.tick() if self.now is not None else 0)
+        self.spend((8 + 16 * len(values)) * SPI_BIT_NS + SPI_FRAME_NS)
+
+    def read(self, name, expect=None, mask=None):
+        value, known = self.chip.read(name, self.tick() if self.now is not None else 0)
+        value = value if expect is None else expect
+        known = known if mask is None else mask
+        self.op(OP_RD, sm.REGISTERS[name] << 48 | known << 32 | value & 0xFFFF)
+        self.spend(24 * SPI_BIT_NS + SPI_FRAME_NS)
+
+    def write_raw(self, address, value):
+        self.op(OP_WR, address << 48 | value & 0xFFFF)
+        self.spend(24 * SPI_BIT_NS + SPI_FRAME_NS)
+
+    def read_raw(self, address, expect, mask=0xFFFF):
+        self.op(OP_RD, address << 48 | mask << 32 | expect & 0xFFFF)
+        self.spend(24 * SPI_BIT_NS + SPI_FRAME_NS)
+
+    def check(self, names=None):
+        names = names or sm.COUNTERS + ["PIXELS_LO", "PIXELS_HI", "QUEUE_LEVEL", "SIGHT_LEVEL", "STATUS"]
+        if self.now is not None:
+            start = self.tick()
+            span = math.ceil(len(names) * STATUS_POLL_NS / self.tick_ns) + 2
+            self.chip.check_quiet(start, start + span, f"{self.name}: a counter check")
+        for name in names:
+            self.read(name)
+
+    def load_tables(self, words):
+        """words: {(view, word): value}; consecutive words go in one transaction."""
+        for view, word in sorted(words):
+            self.chip.tables.words[view][word] = None
+        keys = sorted(words)
+        while keys:
+            view, first = keys[0]
+            count = 1
+            while count < len(keys) and keys[count] == (view, first + count):
+                count += 1
+            self.write("CT_ADDR", view << 9 | first)
+            parts = []
+            for index in range(count):
+                value = words[(view, first + index)]
+                parts += [(value >> shift) & 0xFFFF for shift in (48, 32, 16, 0)]
+            self.write_words("CT_DATA", parts)
+            keys = keys[count:]
+
+    def random_tables(self, words_per_view=6, fixed=None):
+        """Load random words, word 0 with background at index 0; returns them."""
+        words = {}
+        for view in (0, 1):
+            addresses = {0} | set(self.random.sample(range(1, 512), words_per_view - 1))
+            for address in sorted(addresses):
+                value = self.random.getrandbits(64)
+                if address == 0:
+                    value = (value & ~0xFF) | 0b11100100
+                words[(view, address)] = value
+        words.update(fixed or {})
+        self.load_tables(words)
+        self.colors = [defaultdict(list), defaultdict(list)]
+        for (view, address), value in words.items():
+            for position in range(32):
+                kind = (value >> (2 * position)) & 3
+                self.colors[view][kind].append(address << 5 | position)
+        return words
+
+    def color(self, view, kind):
+        index = self.random.choice(self.colors[view][kind][1:] or self.colors[view][kind])
+        return sm.color_of(index, self.random.getrandbits(10))
+
+    def set_palette(self, colors):
+        self.palette = list(colors)
+        self.op(OP_PALETTE, len(colors))
+        self.words += [color & 0xFFFFFF for color in colors]
+
+    # camera
+
+    def sync(self):
+        if self.cam_free is not None and self.chip.queue:
+            raise sm.CaseError(f"{self.name}: SYNC with events pending")
+        if any(self.chip.store):
+            raise sm.CaseError(f"{self.name}: SYNC with sightings pending")
+        self.op(OP_SYNC)
+        self.now = 1.0
+        self.cam_free = 0.0
+        self.window_end = 0
+        self.chip.timed_log = []
+
+    def wait_tick(self, tick):
+        if tick < self.now:
+            raise sm.CaseError(f"{self.name}: waits for tick {tick} at {self.now:.1f}")
+        self.op(OP_TICK, tick)
+        self.now = float(tick)
+
+    def pixels_of(self, segments, count, background=0):
+        pixels = [background] * count
+        for view, x_start, x_end, color in segments:
+            for x in range(x_start, x_end + 1):
+                index = 2 * x + view
+                if index < count:
+                    pixels[index] = self.palette[(x + color[1]) % len(self.palette)] if isinstance(color, tuple) else color
+        return pixels
+
+    def line(self, segments, count, at=None, background=0):
+        if self.now is None:
+            if self.chip.sorting:
+                raise sm.CaseError(f"{self.name}: an untimed line while sorting")
+            self.op(OP_LINE, background << 32 | count << 16 | len(segments))
+            self.words += [view << 62 | a << 48 | b << 32 | color for view, a, b, color in segments]
+            return None
+        tick = self.tick() if at is None else at
+        tick = max(tick, math.ceil(self.cam_free))
+        if tick < self.now or tick < self.cam_free:
+            raise sm.CaseError(f"{self.name}: line at {tick} while the bench is at {self.now:.1f}")
+        self.op(OP_AT, tick)
+        self.op(OP_LINE, background << 32 | count << 16 | len(segments))
+        for view, x_start, x_end, color in segments:
+            pattern = isinstance(color, tuple)
+            value = color[1] & 0xFF if pattern else color
+            self.words.append(pattern << 63 | view << 62 | x_start << 48 | x_end << 32 | value)
+        pixels = self.pixels_of(segments, count, background)
+        previous = sum(len(linker.prev) for linker in self.chip.linkers)
+        runs = 0
+        if self.chip.sorting:
+            for view in (0, 1):
+                classes = [self.chip.tables.classify(view, rgb) for rgb in pixels[view:4096:2]]
+                runs += len(sm.find_runs(classes)[0])
+        work = 64 + 10 * previous + 4 * runs
+        window = math.ceil((count * CAM_NS + 60 + work * sm.CLK_NS) / self.tick_ns) + 2
+        self.chip.line(tick, pixels, window, self.change)
+        self.change = None
+        self.window_end = max(self.window_end, tick + window)
+        self.now = tick + 0.5
+        self.cam_free = tick + 0.5 + (LAUNCH_NS + count * CAM_NS + 3 * CAM_NS + 40) / self.tick_ns
+        return tick
+
+    def table_during_line(self, view, word, value, pixel):
+        """Commit a color table word while the next line passes camera pixel number pixel."""
+        self.op(OP_CTMID, (view << 9 | word) << 32 | pixel)
+        self.words.append(value)
+        self.change = (pixel, view, word, value)
+        self.chip.regs["CT_ADDR"] = view << 9 | ((word + 1) & 0x1FF)
+        self.chip.part = 0
+
+    def frame(self, level, at=None):
+        if self.now is None:
+            if self.chip.sorting:
+                raise sm.CaseError(f"{self.name}: an untimed frame edge while sorting")
+            self.op(OP_FVAL, level)
+            return None
+        tick = max(self.tick() if at is None else at, math.ceil(self.cam_free))
+        self.op(OP_AT, tick)
+        self.op(OP_FVAL, level)
+        if not level:
+            previous = sum(len(linker.prev) for linker in self.chip.linkers)
+            window = math.ceil((60 + (64 + 10 * previous) * sm.CLK_NS) / self.tick_ns) + 2
+            self.chip.frame_end(tick, window)
+            self.window_end = max(self.window_end, tick + window)
+        self.now = tick + 0.5
+        self.cam_free = tick + 0.5 + (LAUNCH_NS + 3 * CAM_NS) / self.tick_ns
+        return tick
+
+    def idle(self):
+        self.op(OP_IDLE)
+        if self.now is not None:
+            self.now = max(self.now, self.cam_free, self.window_end) + 2 * STATUS_POLL_NS / self.tick_ns
+
+    def ready(self):
+        self.op(OP_READY)
+
+    # checks and marks
+
+    def mark(self, number):
+        self.op(OP_MARK, number)
+
+    def valves_check(self):
+        found = self.chip.valve_intervals()
+        pulse = self.chip.regs["PULSE_LEN"]
+        if found and pulse * self.cycles < 4 * FRAME_CYCLES:
+            raise sm.CaseError(f"{self.name}: pulses of {pulse} ticks are too short to see")
+        smallest = 3 * (self.cycles + VALVE_SLACK_CYCLES) + FRAME_CYCLES
+        for valve in range(64):
+            spans = sorted((on, off) for number, on, off in found if number == valve)
+            for (_, off), (on, _) in zip(spans, spans[1:]):
+                if (on - off) * self.cycles < smallest:
+                    raise sm.CaseError(f"{self.name}: valve {valve} has a gap of {on - off} ticks")
+        self.op(OP_VALVES, len(found))
+        self.valves += found
+        for spans in self.chip.intervals.values():
+            spans.clear()
+        return found
+
+    def hook(self, number, argument=0):
+        self.op(OP_HOOK, (argument & 0xFFFFFFFF) << 16 | number)
+        self.now = None
+        self.window_end = 0
+
+    def reset(self, hook=HOOK_RESET_MIDLINE, argument=100):
+        """A hook that applies rst_n; everything but the color tables returns to reset."""
+        self.hook(hook, argument)
+        self.chip.reset()
+        self.prescale = 0
+        self.cam_free = None
+
+    def save(self):
+        self.op(OP_END)
+        CASES.mkdir(parents=True, exist_ok=True)
+        (CASES / f"{self.name}.hex").write_text(HEADER + "".join(f"{word:016x}\n" for word in self.words))
+        lines = [f"{len(self.valves):016x}\n"]
+        lines += [f"{valve << 56 | (on & sm.MASK24) << 24 | (off & sm.MASK24):016x}\n" for valve, on, off in self.valves]
+        (CASES / f"{self.name}_valves.hex").write_text(HEADER + "".join(lines))
+
+
+# SHAPES
+
+def reject_run(case, view, x_start, x_end, rejects):
+    """Segments of one run with its first pixels in the reject classes and the rest good."""
+    rejects = min(rejects, x_end - x_start + 1)
+    segments = []
+    for x in range(x_start, x_start + rejects):
+        segments.append((view, x, x, case.color(view, 2 + (x & 1))))
+    if rejects <= x_end - x_start:
+        segments.append((view, x_start + rejects, x_end, case.color(view, 1)))
+    return merge_segments(segments)
+
+
+def merge_segments(segments):
+    merged = []
+    for segment in segments:
+        if merged and merged[-1][0] == segment[0] and merged[-1][3] == segment[3] and merged[-1][2] + 1 == segment[1]:
+            merged[-1] = (segment[0], merged[-1][1], segment[2], segment[3])
+        else:
+            merged.append(segment)
+    return merged
+
+
+class Timeline:
+    """Line contents on a grid of line times; every line with content is followed by one."""
+
+    def __init__(self, case, period, count):
+        self.case, self.period, self.count = case, period, count
+        self.rows = defaultdict(list)
+
+    def put(self, tick, segments):
+        if tick % self.period:
+            raise sm.CaseError(f"line time {tick} is off the grid of {self.period}")
+        self.rows[tick] += segments
+
+    def runs(self, tick, view, spans):
+        """spans: (x_start, x_end, rejects) of one line of one view."""
+        for x_start, x_end, rejects in spans:
+            self.put(tick, reject_run(self.case, view, x_start, x_end, rejects))
+
+    def shape(self, tick, view, rows, x_offset=0):
+        for number, spans in enumerate(rows):
+            self.runs(tick + number * self.period, view,
+                      [(x_offset + a, x_offset + b, r) for a, b, r in spans])
+
+    def emit(self):
+        ticks = sorted(self.rows)
+        for tick in sorted(set(ticks) | {tick + self.period for tick in ticks}):
+            segments = sorted(self.rows.get(tick, []), key=lambda segment: (segment[1], segment[0]))
+            self.case.line(segments, self.count, at=tick)
+        self.rows.clear()
+
+
+def standard_setup(case, prescale, settings):
+    case.mark(1)
+    case.ready()
+    case.read("ID")
+    case.read("CONFIG")
+    case.write("PRESCALE", prescale)
+    for name, value in settings.items():
+        case.write(name, value)
+    case.write("CONTROL", 1)
+    case.read("STATUS")
+    case.sync()
+
+
+def finish(case, drain_to=None):
+    case.idle()
+    if drain_to is not None:
+        case.wait_tick(max(drain_to, case.tick()))
+    case.check()
+    case.op(OP_LATENCY)
+    case.valves_check()
+
+
+# CASES
+
+def workload():
+    case = Case("workload", seed=11)
+    reject_words = {}
+    for view in (0, 1):
+        for address in range(100, 116):
+            value = 0
+            for position in range(32):
+                value |= (2 + case.random.getrandbits(1)) << (2 * position)
+            reject_words[(view, address)] = value
+    case.random_tables(6, reject_words)
+    palette = [sm.color_of(case.random.randrange(100 * 32, 116 * 32), case.random.getrandbits(10)) for _ in range(64)]
+    case.set_palette(palette)
+    standard_setup(case, 31, {"WIN_MIN": 1800, "WIN_MAX": 2000, "NOMINAL": 1920, "RATIO": 0x2000,
+                              "THRESHOLD": 1, "PULSE_LEN": 8})
+
+    # fill the queue: 48 grains in 8 lanes, seen again 1,920 ticks later
+    case.mark(2)
+    case.frame(1)
+    timeline = Timeline(case, 160, 2048)
+    for row in range(6):
+        for lane in range(8):
+            x_start = 128 * lane + 10 + 3 * row
+            rejects = 1 + case.random.randrange(12)
+            timeline.runs(320 * row + 320, 0, [(x_start, x_start + 30, rejects)])
+            timeline.runs(320 * row + 320 + 1920, 1, [(x_start + 2, x_start + 28, 0)])
+    timeline.emit()
+    case.frame(0)
+    case.idle()
+    case.read("QUEUE_LEVEL", 48)
+    case.read("SIGHT_LEVEL", 0)
+
+    # full lines of reject pixels while the queue stays full
+    case.mark(3)
+    case.frame(1)
+    case.op(OP_RATE, 0)
+    case.spend(2 * (24 * SPI_BIT_NS + SPI_FRAME_NS))
+    start = case.tick() + 2
+    for number in range(4):
+        case.line([(0, 0, 2047, ("pattern", 0)), (1, 0, 2047, ("pattern", 7 * number + 3))], 4096,
+                  at=start + 302 * number)
+    case.frame(0)
+    case.idle()
+    case.op(OP_RATE, 1)
+    case.spend(2 * (24 * SPI_BIT_NS + SPI_FRAME_NS))
+    case.read("QUEUE_LEVEL", 48)
+    case.op(OP_LATENCY)
+    case.spend(24 * SPI_BIT_NS + SPI_FRAME_NS)
+
+    case.mark(4)
+    finish(case, drain_to=320 * 6 + 320 + 1920 + 3840 + 8 + 40)
+    return case
+
+
+def shape_rows(case, rows, total=None, most=3):
+    """Rows of (x_start, x_end) with random reject counts, or with total rejects spread over them."""
+    if total is None:
+        return [[(a, b, case.random.randrange(most + 1)) for a, b in row] for row in rows]
+    spans = [(number, a, b) for number, row in enumerate(rows) for a, b in row]
+    counts = [0] * len(spans)
+    for _ in range(total):
+        choice = case.random.choice([index for index, (_, a, b) in enumerate(spans) if counts[index] <= b - a])
+        counts[choice] += 1
+    result = [[] for _ in rows]
+    for (number, a, b), count in zip(spans, counts):
+        result[number].append((a, b, count))
+    return result
+
+
+U_SHAPE = [[(31, 38), (89, 96)]] * 3 + [[(31, 96)]]
+V_SHAPE = [[(128 + 4 * k, 133 + 4 * k), (186 - 4 * k, 191 - 4 * k)] for k in range(6)] + [[(152, 167)]]
+W_SHAPE = [[(a + 10, b + 10) for a, b in row] for row in [
+    [(192, 197), (236, 243), (282, 287)],
+    [(196, 201), (232, 237), (242, 247), (278, 283)],
+    [(200, 205), (228, 233), (246, 251), (274, 279)],
+    [(204, 209), (224, 229), (250, 255), (270, 275)],
+    [(208, 213), (220, 225), (254, 259), (266, 271)],
+    [(212, 221), (258, 267)],
+]]
+# a bar left of the W absorbs it one line after its two merges, so both merge entries are rewritten
+W_SHAPE = [[(194, 197)] + row for row in W_SHAPE] + [[(194, 229), (270, 275)]]
+INVERTED_V = [[(348, 355)]] + [[(348 - 4 * k, 353 - 4 * k), (350 + 4 * k, 355 + 4 * k)] for k in range(1, 8)]
+ARCHES = [
+    [(0, 129)],
+    [(0, 9), (120, 129)],
+    [(0, 9), (40, 109), (120, 129)],
+    [(0, 9), (40, 49), (100, 109), (120, 129)],
+    [(0, 9), (40, 49), (100, 129)],
+    [(0, 9), (40, 49), (100, 129)],
+    [(0, 9), (40, 129)],
+]
+COMB = [
+    [(160 + 2 * i, 160 + 2 * i) for i in range(34)],
+    [(160, 200)] + [(160 + 2 * i, 160 + 2 * i) for i in range(21, 42)],
+    [(160, 200), (202, 242)],
+]
+
+
+def linker():
+    case = Case("linker", seed=22)
+    case.random_tables(6)
+    standard_setup(case, 31, {"WIN_MIN": 900, "WIN_MAX": 1000, "NOMINAL": 960, "THRESHOLD": 40,
+                              "PULSE_LEN": 6, "AGE_LIMIT": 2000})
+    period, later_view = 80, 960
+
+    # dense line, a last run that merges 255 objects, dense line
+    case.mark(2)
+    case.frame(1)
+    timeline = Timeline(case, period, 1024)
+    dense = [(2 * i, 2 * i, 1) for i in range(256)]
+    timeline.runs(80, 0, dense)
+    timeline.runs(160, 0, [(0, 0, 1), (2, 511, 40)])
+    timeline.runs(240, 0, dense)
+    timeline.runs(80 + later_view, 1, [(x, x, 1) for x in (100, 162, 164, 300)])
+    timeline.emit()
+    case.frame(0)
+    case.idle()
+    case.check()
+
+    # U, V, W, inverted V; then nested arches and merges pending over two lines
+    case.mark(3)
+    start = 2400
+    case.wait_tick(start - 40)
+    case.check(["SIGHT_LEVEL", "SIGHTINGS_AGED"])
+    case.frame(1)
+    timeline = Timeline(case, period, 1024)
+    # U just under the threshold and V on it
+    for rows, view_a, view_b in ((U_SHAPE, 20, 19), (V_SHAPE, 20, 20), (W_SHAPE, None, None), (INVERTED_V, None, None)):
+        timeline.shape(start, 0, shape_rows(case, rows, view_a))
+        timeline.shape(start + later_view, 1, shape_rows(case, rows, view_b))
+    timeline.shape(start + 12 * period, 0, shape_rows(case, ARCHES, 30))
+    timeline.shape(start + 12 * period + later_view, 1, shape_rows(case, ARCHES, 30))
+    timeline.shape(start + 12 * period, 0, shape_rows(case, COMB, most=5))
+    timeline.shape(start + 12 * period + later_view, 1, shape_rows(case, COMB, most=5))
+    timeline.emit()
+    case.frame(0)
+    case.idle()
+    case.check()
+    case.wait_tick(start + 12 * period + 2 * later_view + 12 * period)
+    case.check()
+    case.valves_check()
+
+    # runs past 256 in a line, pixels past the 4,096th
+    case.mark(4)
+    case.frame(1)
+    timeline = Timeline(case, 320, 1200)
+    timeline.runs(case.tick() // 320 * 320 + 320, 1, [(2 * i, 2 * i, 1) for i in range(300)])
+    timeline.emit()
+    tail = [(view, 2048, 2099, case.color(view, 3)) for view in (0, 1)]
+    case.line([(0, 100, 110, case.color(0, 2))] + tail, 4200)
+    case.line([], 1200)
+    case.frame(0)
+    finish(case)
+    return case
+
+
+def tall(timeline, tick, view, x_start, x_end, lines, rejects):
+    per_line = [rejects // lines + (number < rejects % lines) for number in range(lines)]
+    for number in range(lines):
+        timeline.runs(tick + number * timeline.period, view, [(x_start, x_end, per_line[number])])
+
+
+def pairing():
+    case = Case("pairing", seed=33)
+    case.random_tables(6)
+    standard_setup(case, 31, {"WIN_MIN": 1500, "WIN_MAX": 2500, "NOMINAL": 2000, "THRESHOLD": 8, "PULSE_LEN": 6})
+
+    # one lane, an object every 400 ticks; the first two touch in view B
+    case.mark(2)
+    case.frame(1)
+    timeline = Timeline(case, 40, 512)
+    for number, rejects in enumerate((3, 6, 0, 10, 1, 9, 12)):
+        tall(timeline, 400 * number + 40, 0, 34, 60, 2, rejects)
+        if number >= 2:
+            tall(timeline, 400 * number + 2040, 1, 33, 61, 2, 0)
+    tall(timeline, 2040, 1, 33, 61, 11, 0)
+    timeline.emit()
+    case.frame(0)
+    case.idle()
+    case.wait_tick(6600)
+    case.check()
+    case.valves_check()
+
+    # two grains 1 ms apart, 10.5 ms between views, window 9 to 11 ms (1 ms is 160 ticks)
+    case.mark(3)
+    for name, value in (("WIN_MIN", 1440), ("WIN_MAX", 1760), ("NOMINAL", 1680)):
+        case.write(name, value)
+    start = math.ceil(case.now / 40) * 40 + 40
+    case.frame(1)
+    timeline = Timeline(case, 40, 512)
+    tall(timeline, start, 0, 100, 120, 2, 0)
+    tall(timeline, start + 160, 0, 100, 120, 2, 10)
+    tall(timeline, start + 1680, 1, 98, 122, 2, 0)
+    tall(timeline, start + 1840, 1, 98, 122, 2, 0)
+    timeline.emit()
+    case.frame(0)
+    case.idle()
+    case.wait_tick(start + 3600)
+    case.check()
+    case.valves_check()
+
+    # a tie on the distance to nominal, x tolerance at both edges, R over 255
+    case.mark(4)
+    for name, value in (("WIN_MIN", 900), ("WIN_MAX", 1300), ("NOMINAL", 1120), ("THRESHOLD", 300),
+                        ("X_TOL", 2), ("AGE_LIMIT", 1500)):
+        case.write(name, value)
+    start = math.ceil(case.now / 80) * 80 + 80
+    case.frame(1)
+    timeline = Timeline(case, 80, 1024)
+    tall(timeline, start, 0, 160, 199, 7, 280)
+    tall(timeline, start + 160, 0, 210, 249, 7, 280)
+    tall(timeline, start + 1200, 1, 160, 259, 1, 60)
+    for a_start, b_start, b_end in ((300, 322, 340), (350, 371, 390), (420, 400, 417), (460, 442, 458)):
+        tall(timeline, start, 0, a_start, a_start + 19, 13, 260)
+        tall(timeline, start + 1120, 1, b_start, b_end, 3, 57)
+    timeline.emit()
+    case.frame(0)
+    case.idle()
+    case.wait_tick(start + 2600)
+    case.check()
+    case.valves_check()
+
+    # a sighting that ages before its view B object, and a view B object with no sighting
+    case.mark(5)
+    case.write("AGE_LIMIT", 600)
+    start = math.ceil(case.now / 80) * 80 + 80
+    case.frame(1)
+    timeline = Timeline(case, 80, 1024)
+    tall(timeline, start, 0, 160, 179, 2, 300)
+    tall(timeline, start + 1040, 1, 160, 179, 2, 60)
+    tall(timeline, start + 1040, 1, 300, 319, 2, 60)
+    timeline.emit()
+    case.frame(0)
+    finish(case, start + 1400)
+    return case
+
+
+def queue():
+    case = Case("queue", seed=44)
+    case.random_tables(6)
+
+    # TIME[15:0] wraps while an object passes, so its first line time is rebuilt across the wrap
+    case.mark(1)
+    case.ready()
+    case.op(OP_WAITLO, 0x10000 - 1220)
+    case.write("PRESCALE", 32)
+    for name, value in {"WIN_MIN": 900, "WIN_MAX": 2500, "NOMINAL": 1500, "RATIO": 0x3000,
+                        "THRESHOLD": 1, "PULSE_LEN": 6}.items():
+        case.write(name, value)
+    case.write("CONTROL", 1)
+    case.sync()
+    case.frame(1)
+    timeline = Timeline(case, 240, 3328)
+    tall(timeline, 240, 0, 1500, 1600, 6, 20)
+    tall(timeline, 240 + 960, 1, 1500, 1600, 6, 0)
+    timeline.emit()
+    case.frame(0)
+    case.idle()
+    case.check()
+    case.wait_tick(240 + 960 + 3 * 960 + 200)
+    case.check()
+    case.valves_check()
+    case.sync()
+
+    # 48 events, one a valve, in six groups of equal times; then four more into the full queue
+    case.mark(2)
+    case.frame(1)
+    timeline = Timeline(case, 240, 3328)
+    lanes = list(range(48))
+    case.random.shuffle(lanes)
+    for number, lane in enumerate(lanes):
+        tall(timeline, 240 + 240 * (number // 8), 0, 32 * lane + 8, 32 * lane + 23, 1, 2)
+        tall(timeline, 2400, 1, 32 * lane + 10, 32 * lane + 21, 1, 0)
+    # earlier than the latest, equal to a middle group, later than all, equal to the latest
+    for lane, t_a, t_b in ((49, 2640, 3600), (51, 2880, 3840), (48, 2640, 4560), (50, 3120, 4560)):
+        tall(timeline, t_a, 0, 32 * lane + 8, 32 * lane + 23, 1, 2)
+        tall(timeline, t_b, 1, 32 * lane + 10, 32 * lane + 21, 1, 0)
+    timeline.emit()
+    case.frame(0)
+    case.idle()
+    case.check(["QUEUE_LEVEL", "EVENTS_DROPPED", "REJECTED", "EVENTS_FIRED"])
+    case.wait_tick(9100)
+    case.check()
+    case.valves_check()
+
+    # an object wider than 16 valves
+    case.mark(3)
+    case.write("RATIO", 0x1000)
+    start = math.ceil(case.now / 240) * 240 + 240
+    case.frame(1)
+    timeline = Timeline(case, 240, 3328)
+    tall(timeline, start, 0, 100, 700, 1, 5)
+    tall(timeline, start + 960, 1, 96, 703, 1, 0)
+    timeline.emit()
+    case.frame(0)
+    finish(case, start + 2200)
+    return case
+
+
+def spi():
+    case = Case("spi", seed=55)
+    case.mark(1)
+    case.ready()
+
+    # reset values
+    for name in sm.REGISTERS:
+        case.read(name)
+    case.read("STATUS", 0x0001, 0xFFFF)
+    for address in (0x22, 0x23, 0x40, 0x7F):
+        case.read_raw(address, 0)
+
+    # read and write
+    case.mark(2)
+    for name in sm.WRITABLE:
+        if name in ("CONTROL", "PRESCALE"):
+            continue
+        for pattern in (0xFFFF, 0x0000, 0xA5A5, 0x5A5A):
+            case.write(name, pattern)
+            case.read(name)
+        case.write(name, sm.WRITABLE[name][1])
+        case.read(name)
+    case.write("CONTROL", 0xFFFD)
+    case.read("CONTROL", 0x0001)
+    case.read("STATUS", 0x0005, 0xFF0F)
+    case.write("CONTROL", 0x0000)
+    case.read("CONTROL", 0x0000)
+    for name in ("ID", "CONFIG", "STATUS", "TIME_HI", "OBJECTS_A", "EVENTS_FIRED", "PIXELS_HI", "QUEUE_LEVEL", "SIGHT_LEVEL"):
+        case.write_raw(sm.REGISTERS[name], 0x1234)
+        case.read(name)
+    case.write_raw(0x7F, 0xFFFF)
+    case.read_raw(0x7F, 0)
+    case.write_words("X_TOL", [0x0123, 0x0456])
+    case.read("X_TOL")
+    case.op(OP_WRCUT, sm.REGISTERS["X_TOL"] << 48 | 9 << 32 | 0x07FF)
+    case.read("X_TOL", 0x0456)
+    case.write("X_TOL", 0)
+
+    # TIME, its latch and its rate
+    case.mark(3)
+    case.op(OP_TIMECHK, 0)
+    case.op(OP_TIMECHK, 70000 << 16 | 1)
+    case.write("PRESCALE", 9)
+    case.op(OP_TIMECHK, 0)
+    case.op(OP_TIMECHK, 3000 << 16 | 1)
+
+    # CT_ADDR wraps, keeps its view bit, and restarts the four parts when written
+    case.mark(4)
+    words = case.random_tables(5)
+    for view in (0, 1):
+        case.write("CT_ADDR", view << 9 | 511)
+        case.write_words("CT_DATA", [0, 0, 0, 0])
+        case.read("CT_ADDR")
+    word = sorted(address for view, address in words if view == 1 and address)[0]
+    value = words[(1, word)]
+    case.write("CT_ADDR", 1 << 9 | word)
+    case.write_words("CT_DATA", [0xFFFF, 0xFFFF])
+    case.write("CT_ADDR", 1 << 9 | word)
+    case.write_words("CT_DATA", [(value >> shift) & 0xFFFF for shift in (48, 32, 16, 0)])
+    case.read("CT_ADDR")
+
+    # traffic, then COUNT_CLEAR
+    case.mark(5)
+    case.write("PRESCALE", 31)
+    for name, value in (("WIN_MIN", 300), ("WIN_MAX", 700), ("NOMINAL", 500), ("THRESHOLD", 1), ("PULSE_LEN", 6)):
+        case.write(name, value)
+    case.write("CONTROL", 1)
+    case.sync()
+    case.frame(1)
+    timeline = Timeline(case, 40, 1024)
+    for lane in range(8):
+        tall(timeline, 40, 0, 64 * lane + 4, 64 * lane + 40, 2, lane)
+        tall(timeline, 520, 1, 64 * lane + 6, 64 * lane + 38, 2, 0)
+    timeline.emit()
+    case.frame(0)
+    case.idle()
+    case.check()
+    case.wait_tick(1200)
+    case.check()
+    case.valves_check()
+    case.write("CONTROL", 0x0003)
+    case.read("CONTROL", 0x0001)
+    case.read("STATUS", 0x0005, 0xFFFF)
+    case.check()
+
+    # a color table word changes in the middle of a line, and others are rewritten while pixels flow
+    case.mark(6)
+    view_a_word = sorted(address for view, address in words if view == 0 and address)[0]
+    old = words[(0, view_a_word)]
+    field = next(position for position in range(32) if (old >> (2 * position)) & 3 >= 2)
+    color = sm.color_of(view_a_word << 5 | field, 0x155)
+    new = old & ~(3 << (2 * field))
+    other = case.color(1, 2)
+    start = case.tick() + 4
+    case.frame(1)
+    segments = [(0, 100, 109, color), (0, 1900, 1909, color), (0, 500, 520, case.color(0, 3)),
+                (1, 300, 309, other), (1, 1700, 1709, other)]
+    case.table_during_line(0, view_a_word, new, 2000)
+    case.line(segments, 4096, at=start)
+    case.line([], 4096)
+    case.line(segments, 4096)
+    busy_word = sorted(address for view, address in words if view == 1)[0]
+    for _ in range(4):
+        case.write("CT_ADDR", 1 << 9 | busy_word)
+        case.write_words("CT_DATA", [(words[(1, busy_word)] >> shift) & 0xFFFF for shift in (48, 32, 16, 0)])
+    case.line([], 4096)
+    case.frame(0)
+    case.idle()
+    case.check()
+    case.op(OP_LATENCY)
+    case.valves_check()
+    return case
+
+
+PAIR_SETTINGS = {"WIN_MIN": 300, "WIN_MAX": 700, "NOMINAL": 480, "THRESHOLD": 4, "PULSE_LEN": 6}
+
+
+def grain_traffic(case, lanes=6):
+    """A short frame of grains seen in both views, half of them rejects; checked and drained."""
+    start = case.tick() + 40
+    start += -start % 40
+    case.frame(1, at=start - 20)
+    timeline = Timeline(case, 40, 1024)
+    for lane in range(lanes):
+        tall(timeline, start, 0, 80 * lane + 4, 80 * lane + 40, 2, 2 * lane)
+        tall(timeline, start + 480, 1, 80 * lane + 6, 80 * lane + 60, 2, lane % 3)
+    timeline.emit()
+    case.frame(0)
+    case.idle()
+    case.wait_tick(start + 1100)
+    case.check()
+    case.valves_check()
+
+
+def configure(case, sort=True):
+    case.ready()
+    case.write("PRESCALE", 31)
+    for name, value in PAIR_SETTINGS.items():
+        case.write(name, value)
+    if sort:
+        case.write("CONTROL", 1)
+    case.sync()
+
+
+def bist():
+    case = Case("bist", seed=66)
+    case.mark(1)
+    case.ready()
+    case.hook(HOOK_TAP_BASICS)
+    tables = case.random_tables(6)
+    configure(case)
+    grain_traffic(case)
+
+    # refused while sorting: no run, tables intact
+    case.mark(2)
+    case.hook(HOOK_BIST_REFUSED, 0)
+    case.read("STATUS")
+    case.write("CONTROL", 3)
+    case.sync()
+    grain_traffic(case)
+
+    # refused while a line is active
+    case.mark(3)
+    case.frame(1)
+    case.line([], 4096)
+    case.chip.write("CONTROL", 0, case.tick())
+    case.hook(HOOK_BIST_LINE_ACTIVE, 0)
+    case.frame(0)
+    case.idle()
+    case.read("CONTROL")
+
+    # refused when the request is pending across rst_n; tables survive the reset
+    case.mark(4)
+    case.reset(HOOK_BIST_PENDING_RESET)
+    configure(case)
+    grain_traffic(case)
+
+    # accepted; READY stays 0 until rst_n, and a further request is refused
+    case.mark(5)
+    case.write("CONTROL", 0)
+    case.idle()
+    case.hook(HOOK_BIST_RUN, 1)
+    case.chip.bist_done()
+    case.read("STATUS")
+    case.write("CONTROL", 1)
+    case.read("STATUS")
+    case.read("PIXELS_LO")
+    case.frame(1)
+    case.line([], 512)
+    case.line([], 512)
+    case.frame(0)
+    case.idle()
+    case.read("PIXELS_LO")
+    case.read("STATUS")
+    case.hook(HOOK_BIST_REFUSED, 1)
+    case.read("STATUS")
+
+    # rst_n brings READY back; the tables are loaded again
+    case.mark(6)
+    case.reset()
+    case.ready()
+    case.load_tables(tables)
+    configure(case)
+    grain_traffic(case)
+    case.op(OP_LATENCY)
+    return case
+
+
+def bist_fault():
+    case = Case("bist_fault", seed=77)
+    case.mark(1)
+    case.ready()
+    case.hook(HOOK_BIST_RUN, 0)
+    case.chip.bist_done()
+    case.read("STATUS")
+    return case
+
+
+def resets():
+    case = Case("resets", seed=88)
+    case.random_tables(6)
+    configure(case)
+
+    # rst_n alone in the middle of a line, with events queued; nothing fires afterwards
+    case.mark(2)
+    start = case.tick() + 40
+    start += -start % 40
+    case.frame(1, at=start - 20)
+    timeline = Timeline(case, 40, 1024)
+    for lane in range(4):
+        tall(timeline, start, 0, 80 * lane + 4, 80 * lane + 40, 2, 8)
+        tall(timeline, start + 480, 1, 80 * lane + 6, 80 * lane + 60, 2, 0)
+    timeline.emit()
+    case.idle()
+    case.read("QUEUE_LEVEL", 4)
+    case.line([(0, 100, 140, case.color(0, 2))], 4096)
+    case.reset()
+    case.valves_check()
+    case.ready()
+    for name in ("CONTROL", "PRESCALE", "RATIO", "AGE_LIMIT", "QUEUE_LEVEL", "SIGHT_LEVEL", "OBJECTS_A", "PIXELS_LO"):
+        case.read(name)
+    configure(case)
+    grain_traffic(case)
+
+    # SPI during reset is ignored; first accesses right after the release
+    case.mark(3)
+    case.reset(HOOK_RESET_SPI)
+    case.ready()
+    case.read("PRESCALE")
+    case.reset(HOOK_RESET_FIRST_ACCESS)
+    case.ready()
+    case.read("PIXELS_LO")
+    case.read("CONTROL")
+
+    # rst_n at several points of the camera FIFO transfer, then traffic without a table load
+    for number, offset in enumerate((0, 4, 9, 13, 17)):
+        case.mark(10 + number)
+        configure(case)
+        case.frame(1)
+        case.line([(0, 50, 90, case.color(0, 3)), (1, 50, 90, case.color(1, 2))], 4096)
+        case.reset(HOOK_RESET_MIDLINE, offset << 16 | 100)
+        configure(case)
+        grain_traffic(case, 3)
+
+    # both resets together
+    case.mark(4)
+    case.reset(HOOK_BOTH_RESETS)
+    configure(case)
+    grain_traffic(case)
+    case.op(OP_LATENCY)
+    return case
+
+
+def resets_bist():
+    case = Case("resets_bist", seed=99)
+    case.mark(1)
+    case.ready()
+    tables = case.random_tables(6)
+
+    # jtag_trst_n at several points after the Update-IR of MBIST_RUN
+    for number, offset in enumerate((0, 15, 40, 90, 250)):
+        case.mark(10 + number)
+        case.hook(HOOK_TRST_HANDSHAKE, offset)
+        case.reset()
+        case.chip.tables.forget()
+        case.ready()
+        case.load_tables(tables)
+
+    # rst_n at several core cycles after the Update-IR of MBIST_RUN
+    for number, offset in enumerate((0, 1, 2, 3, 5, 8, 14, 30)):
+        case.mark(20 + number)
+        case.reset(HOOK_RESET_HANDSHAKE, offset)
+        case.chip.tables.forget()
+        case.load_tables(tables)
+
+    # the handshake still works, and the tables classify as before
+    case.mark(2)
+    case.reset()
+    configure(case)
+    case.hook(HOOK_BIST_REFUSED, 0)
+    case.sync()
+    grain_traffic(case)
+    case.op(OP_LATENCY)
+    return case
+
+
+CASE_LIST = [workload, linker, pairing, queue, spi, bist, bist_fault, resets, resets_bist]
+
+
+def main():
+    for make in CASE_LIST:
+        case = make()
+        case.save()
+        counts = {name: case.chip.counters[name] for name in sm.COUNTERS}
+        print(f"{case.name}: {len(case.words)} words, {len(case.valves)} valve pulses, {counts}")
+
+
+if __name__ == "__main__":
+    main()
