@@ -60,7 +60,10 @@ its launch.
   second to view B at x = 0, the third to view A at x = 1, and so on. A line
   pair holds at most 4,096 pixels; pixels after the 4,096th are ignored.
   Shorter lines are processed as they are.
-- ``cam_lval`` must stay low for at least 2 ``cam_clk`` periods between lines.
+- ``cam_lval`` must stay low for at least 2 ``cam_clk`` periods between lines,
+  and ``cam_fval`` for at least 2,500 ``cam_clk`` periods (50 us) between
+  frames, so that the objects of a frame's last line are closed before the
+  next frame's first line reaches the linker.
 - The fall of ``cam_fval`` ends the frame. Every object still open is closed
   then, as if an empty line had followed.
 - A line is processed only if sorting was enabled (``CONTROL.SORT_EN`` = 1 and
@@ -194,6 +197,8 @@ address. 16-bit data words follow, MSB first, all to that address. A write
 takes effect after the 16th bit of each word; a read returns the register as
 it was when the command byte (or the previous word) ended. A word cut short by
 the rise of ``spi_cs_n`` is discarded. ``spi_miso`` is 0 outside a read.
+The value of a read is sampled 3 core cycles after the last rising edge of
+the command byte or of the previous word.
 While ``rst_n`` holds the core in reset, SPI transfers are ignored.
 
 Registers
@@ -252,7 +257,7 @@ address name               type reset   contents
 - ``ACTIVE`` is 1 while a line is in progress or any unit still holds work of
   a line. ``SORTING`` is ``SORT_EN`` and ``READY``.
 - ``PIX_LATENCY`` is the largest pixel latency seen since the last counter
-  clear: the core cycles from the clock edge that loads a line's first pixel
+  clear (``COUNT_CLEAR`` also clears it): the core cycles from the clock edge that loads a line's first pixel
   into the camera FIFO output register to the edge that loads its class into
   the run encoder input register.
 - ``CT_DATA``: the four writes carry word bits [63:48], [47:32], [31:16] and
@@ -273,7 +278,8 @@ the same table in one cycle                     the old word; the write waits
                                                 read of that table, at most
                                                 one cycle later. Pixels read
                                                 after it see the new word.
-Color table write during a BIST run             Discarded.
+Color table write from the acceptance of a BIST Discarded.
+run until the next ``rst_n``
 Two runs of one line on one object record       Handled in x order; the
                                                 second sees the first's update.
 Merge of a record that an earlier run of the    The absorbed number stays
@@ -296,6 +302,9 @@ core is not ready, or a line is active          run, ``refused`` set.
 Request found pending after ``rst_n``           Acknowledged and refused.
 Second ``MBIST_RUN`` while a handshake is in    Ignored.
 progress
+``MBIST_RUN`` while a run is in progress        Acknowledged after the run
+                                                ends and refused: ``done``
+                                                and ``refused`` are both 1.
 =============================================== ==============================
 
 JTAG test access port
@@ -306,14 +315,14 @@ and the BYPASS and IDCODE registers. It has no boundary-scan register, so
 EXTEST, SAMPLE and PRELOAD are not provided. ``jtag_trst_n`` or five TCK
 periods with TMS high reset the TAP alone; ``rst_n`` does not reset it.
 
-=========== ====== ============ ===========================================
-instruction code   data reg.    action
-=========== ====== ============ ===========================================
-IDCODE      0x1    32 bits      ``0x1057C001``; selected after a TAP reset
-MBIST_RUN   0x8    1 bit        requests a memory BIST run at Update-IR
-MBIST_STATUS 0x9   11 bits      captures the BIST status
-BYPASS      0xF    1 bit        every other code selects it too
-=========== ====== ============ ===========================================
+============ ====== ============ ===========================================
+instruction  code   data reg.    action
+============ ====== ============ ===========================================
+IDCODE       0x1    32 bits      ``0x1057C001``; selected after a TAP reset
+MBIST_RUN    0x8    1 bit        requests a memory BIST run at Update-IR
+MBIST_STATUS 0x9    11 bits      captures the BIST status
+BYPASS       0xF    1 bit        every other code selects it too
+============ ====== ============ ===========================================
 
 The instruction register is 4 bits and captures ``0b0001``. Data and
 instructions shift in at TDI, least significant bit first.
@@ -370,9 +379,11 @@ reset           clears                         minimum       ports held
   edge after ``rst_n`` rises. ``cam_clk`` need not run during reset.
 - The first SPI transaction may start in the first core cycle after the
   release. The first line is accepted from the next rise of ``cam_lval``
-  after the release; a line already in progress is ignored.
-- While ``rst_n`` is low the valve outputs carry frames of zeros once
-  ``clk`` runs, ``spi_miso`` is 0 and SPI transfers are ignored.
+  after the release; a line already in progress is ignored, because capture
+  first waits for ``cam_lval`` low.
+- While ``rst_n`` is low ``valve_clk``, ``valve_data`` and ``valve_latch``
+  are held low, ``spi_miso`` is 0 and SPI transfers are ignored. The first
+  valve frame starts in the first core cycle after the release.
 - The color tables keep their contents through ``rst_n``: the registers that
   drive the macro inputs have no reset, and their enables are cleared
   synchronously. A color table load cut by ``rst_n`` must be repeated.

@@ -54,20 +54,20 @@ module           ports and function
 
 SRAM wrapper ports (``AW``/``DW`` are 9/64 and 8/48):
 
-=============== ===== ====================================================
-port            dir   function
-=============== ===== ====================================================
-``clk``         in    core clock; also drives A_CLK and A_BIST_CLK
-``hold``        in    1 blocks every functional access (synchronous)
-``en``          in    access request in this cycle
-``we``          in    1 write, 0 read
-``addr[AW-1:0]``in    word address
-``wdata[DW-1:0]``in   write data
-``rdata[DW-1:0]``out  A_DOUT register: the word of a read requested in cycle
-                      c is in ``rdata`` during cycle c + 3
-``bist_*``      in    the BIST command bus (see Memory BIST)
-``bist_fail``   out   sticky compare failure of this macro
-=============== ===== ====================================================
+================= ===== ====================================================
+port              dir   function
+================= ===== ====================================================
+``clk``           in    core clock; also drives A_CLK and A_BIST_CLK
+``hold``          in    1 blocks every functional access (synchronous)
+``en``            in    access request in this cycle
+``we``            in    1 write, 0 read
+``addr[AW-1:0]``  in    word address
+``wdata[DW-1:0]`` in    write data
+``rdata[DW-1:0]`` out   A_DOUT register: the word of a read requested in
+                        cycle c is in ``rdata`` during cycle c + 3
+``bist_*``        in    the BIST command bus (see Memory BIST)
+``bist_fail``     out   sticky compare failure of this macro
+================= ===== ====================================================
 
 The request is registered in the wrapper (A_MEN, A_WEN, A_REN, A_ADDR,
 A_DIN). These registers have no reset. Their enables are cleared by ``hold``,
@@ -123,15 +123,15 @@ The stream between pixel_split, classifier and run_encoder carries
 and the 5-bit field select beside it, registers A_DOUT in the wrapper, and
 registers the selected class. The pixel path is therefore
 
-====== ================================= =======================
+====== ================================= ==========================
 edge   register loaded                   unit
-====== ================================= =======================
+====== ================================= ==========================
 0      FIFO output register              cam_fifo
 1      color table input register        sram_512x64 (u_ct)
 2      (macro clock edge: array read)    macro
 3      A_DOUT register                   sram_512x64 (u_ct)
-4      class register = run encoder input classifier
-====== ================================= =======================
+4      class register, run encoder input classifier
+====== ================================= ==========================
 
 or 4 cycles, against the limit of 7. A color table write from ``regs`` waits
 for a cycle without a read. ``classifier`` of view A also measures the latency
@@ -188,14 +188,14 @@ is the core side of the BIST handshake and the March C- sequencer, in the
 Memories and field maps
 -----------------------
 
-======================= =========================== ==========================
-instance                macro                       contents
-======================= =========================== ==========================
-``u_view_*/u_ct``       RM_IHPSG13_1P_512x64_c2_... 32 two-bit classes a word
-``u_view_*/u_lb0, lb1`` RM_IHPSG13_1P_256x48_c2_... one run an entry, one line
-                                                    a buffer, ping-pong
-``u_view_*/u_ot``       RM_IHPSG13_1P_512x64_c2_... one record an object
-======================= =========================== ==========================
+=========================== ============================== =========================
+instance                    macro                          contents
+=========================== ============================== =========================
+``u_view_*/u_ct``           ``RM_IHPSG13_1P_512x64_c2...`` 32 two-bit classes a word
+``u_view_*/u_lb0``, ``lb1`` ``RM_IHPSG13_1P_256x48_c2...`` one run an entry, one
+                                                           line a buffer, ping-pong
+``u_view_*/u_ot``           ``RM_IHPSG13_1P_512x64_c2...`` one record an object
+=========================== ============================== =========================
 
 Line buffer entry (48 bits):
 
@@ -378,31 +378,31 @@ period.
 Clocks, resets and modes
 ------------------------
 
-======== ============ ================================================
-clock    period       source
-======== ============ ================================================
-clk      8.51 ns      pad ``clk``
-cam_clk  20 ns        pad ``cam_clk``, both edges used
-jtag_tck 100 ns       pad ``jtag_tck``
-valve_clk 34.04 ns    generated at the pad ``valve_clk``, clk / 4
-======== ============ ================================================
+========= ============ ================================================
+clock     period       source
+========= ============ ================================================
+clk       8.51 ns      pad ``clk``
+cam_clk   20 ns        pad ``cam_clk``, both edges used
+jtag_tck  100 ns       pad ``jtag_tck``
+valve_clk 34.04 ns     generated at the pad ``valve_clk``, clk / 4
+========= ============ ================================================
 
 The three input clocks are asynchronous to each other. The crossings are:
 
-=========================== =============== ======================================
-crossing                    scheme          bound in the SDC
-=========================== =============== ======================================
-FIFO write pointer to clk   Gray, sync_bit  one clk period (8.51 ns)
-FIFO read pointer to cam_clk Gray, sync_bit one clk period
-FIFO words to the read side qualified       one clk period
-SPI inputs to clk           sync_bit        one clk period
-BIST request to clk         sync_bit        one clk period
-BIST acknowledge to tck     sync_bit        one clk period
-BIST status to tck          qualified by a  one clk period
-                            synchronized
-                            valid flag
-rst_n to clk and cam_clk    reset_sync      asynchronous assertion
-=========================== =============== ======================================
+============================ =============== ==========================
+crossing                     scheme          bound in the SDC
+============================ =============== ==========================
+FIFO write pointer to clk    Gray, sync_bit  one clk period (8.51 ns)
+FIFO read pointer to cam_clk Gray, sync_bit  one clk period
+FIFO words to the read side  qualified       one clk period
+SPI inputs to clk            sync_bit        one clk period
+BIST request to clk          sync_bit        one clk period
+BIST acknowledge to tck      sync_bit        one clk period
+BIST status to tck           qualified by a  one clk period
+                             synchronized
+                             valid flag
+rst_n to clk and cam_clk     reset_sync      asynchronous assertion
+============================ =============== ==========================
 
 The BIST status is changed only while its valid flag is low. The core lowers
 the flag, waits 256 core cycles so that the TAP has stopped taking the
