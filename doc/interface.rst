@@ -108,7 +108,7 @@ smaller x_min, the larger x_max, the saturated sum of rejects and the earlier
 t_first. ``t_first`` is kept as 16 bits in the object table, so an object must
 pass a view in fewer than 65,536 ticks (65 ms at a 1 us tick).
 
-When more than 32 merges are pending in one view (the merge table is full), a
+When more than 16 merges are pending in one view (the merge table is full), a
 further merge is not made. The two objects then stay separate, the run joins
 the first of them, and ``MERGES_DROPPED_A`` or ``_B`` counts the event.
 
@@ -160,8 +160,10 @@ removed once its time is not after ``TIME`` (``EVENTS_FIRED``). An insert and
 a removal in one cycle both take effect; the result equals the removal
 followed by the insert.
 
-A fired event turns on valves ``first`` to ``last`` for ``PULSE_LEN`` ticks;
-a valve that is already on restarts its count. Valve v serves pixels 32v to
+A fired event turns on valves ``first`` to ``last`` for ``PULSE_LEN`` ticks; a
+valve that is already on restarts its count. A valve turns on at most 64 core
+cycles after its event fired and turns off between ``PULSE_LEN`` ticks and
+``PULSE_LEN`` ticks plus 64 core cycles after it. Valve v serves pixels 32v to
 32v + 31. While sorting is disabled every valve is off, and the sighting store
 and the queue are empty.
 

@@ -293,51 +293,67 @@ Merged numbers
 Runs that were written before a merge still carry the absorbed number, in the
 current line (to the left of the merging run) and in the previous line (to
 its right). Every label read from a line buffer is therefore resolved through
-a merge table of 32 flop entries ``{valid, line parity, absorbed, survivor}``.
-A new merge rewrites every entry whose survivor is the absorbed number, so a
-lookup takes one step. An entry made during the walk of line L stays until
-the walk of line L+1 ends, because only then has every run that carries the
-absorbed number been passed. The absorbed record is then freed, once.
+a merge table of 16 flop entries ``{absorbed, survivor}``, kept in merge order
+in a ring. Two pointers split the ring into the entries of the previous line
+and those of the current line, so no line tag is stored. A new merge rewrites
+every entry whose survivor is the absorbed number, so a lookup takes one
+step; the lookup and the rewrite share one bank of comparators in alternate
+cycles. An entry made during the walk of line L stays until the walk of line
+L+1 ends, because only then has every run that carries the absorbed number
+been passed. The absorbed record is then freed, once.
 
-When the table is full a further merge is not made and is counted; the
-overlapping P is still passed. Records are taken from the free list on an
-open; if none is free the run is dropped and counted with the dropped runs.
+When the table is full a further merge is not made and is counted once for
+each overlapping previous-line run whose merge is not made; the overlapping
+run is still passed. Records are taken from the free list on an open; if none
+is free the run is dropped and counted with the dropped runs.
 
 Linker cost
 ~~~~~~~~~~~
 
 The object table is single-ported. An open, an extension, a merge and a pass
 each take one read and at most one write, and the linker issues one such
-operation every 2 cycles, forwarding the working register when consecutive
-operations touch one object. Reading a line buffer entry and writing a label
-share the line buffer port with the encoder's writes, which take priority.
+operation every 2 cycles. Two cases take 4 cycles: an open right after an
+open, because the free-list pop must first read the next link, and an
+operation on the record that the previous operation has just written back
+from the working register, which is not forwarded to save its 64 flops. A
+change to the survivor held in the working register takes one cycle and no
+table access. Reading a line buffer entry and writing a label share the line
+buffer port with the encoder's writes, which take priority.
+
+A close is handed to the pairing unit through a one-deep close register. A
+pass that finds the register full leaves its record live and is repeated in
+order, and a line's walk ends only once its last close has been taken.
 
 Read-ahead bound
 ~~~~~~~~~~~~~~~~
 
 The walk of line L may still be running when the encoder starts writing line
-L+1 into the buffer that holds L-1. The linker reads L-1 entries in order
-into a lookahead of two entries. Before writing entry i of the old buffer,
-the encoder checks that the linker has read it; a run that must wait is held
-in a queue of four runs inside the linker. The derivation below shows that
-the queue never fills at the camera's rates.
+L+1 into the buffer that holds L-1. Before writing entry i of that buffer,
+the linker checks that the walk has read it; a run that must wait is held in
+a one-run register, and a second waiting run is dropped and counted.
 
-Entry i of L+1 is written no earlier than 9.4 (i + 1) cycles after the line
+Entry i of L+1 is written no earlier than 9.4 (i + 1) cycles after L+1
 starts, because every run and gap takes at least one pixel, and a view pixel
-comes every 4.7 cycles. The walk of L at that moment has at most its backlog
-B left. Backlog builds only from operations beyond one per run: merges and
-passes of previous-line runs that no current run overlaps. Each costs 2
-cycles and uses up one previous-line entry, so at most 256 of them remain,
-and B is at most 512 cycles plus the current run's 2. While the backlog
-lasts, each 2-cycle operation reads at most one new entry, and the merges and
-passes that make up B read one entry each. The linker's read index in L-1 at
-time t after the start of L+1 is therefore at least ``j0 + t / 2`` for
-entries still to read, where j0 is the index it had reached, while the
-encoder's write index is at most ``t / 9.4``. The reads stay ahead from j0 =
-0 on, and the holding queue is only used when the walk stalls on a full
-pairing input. The testbench case ``linker`` runs a dense line, a line whose
-last run merges 255 objects, and a dense line after it, and checks that no
-run is dropped.
+comes every 4.7 cycles. By then the walk of L has read the first two entries
+of L-1, and every operation that uses up an L-1 entry issues the read of the
+next one in the same slot. The runs of L were linked as they arrived, at 4
+cycles each or less against at least 9.4 between runs, so what is left of the
+walk at the start of L+1 is its backlog of passes and merges, each of which
+uses up one entry. If each of those takes c cycles, the read index is at
+least 2 + t / c at time t, while the highest index written is at most
+t / 9.4 - 1, so every run finds its entry read whenever c is below 9.4.
+
+- A merge or a pass that closes nothing takes 2 cycles.
+- A pass that closes an object waits for the close register, so c is the
+  pairing unit's time per close for that view. The bound holds while the
+  pairing unit takes a close of each view at least every 9 cycles.
+
+The testbench case ``linker`` runs a dense line, a line whose last run
+merges 255 objects, and a dense line after it, and checks that no run is
+dropped. A line in which both views close many objects at its end, followed
+by a dense line, exceeds the bound when the pairing unit needs more than 9
+cycles per close; runs of the following line are then dropped and counted
+in ``RUNS_DROPPED``. This case is listed as open in the review table.
 
 Pairing and prediction
 ----------------------

@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 MASK24 = (1 << 24) - 1
 QUEUE_DEPTH = 48
-MERGE_SLOTS = 32
+MERGE_SLOTS = 16
 MAX_RUNS = 256
 RECORDS = 512
 LINE_PIXELS = 4096
@@ -341,8 +341,8 @@ class Chip:
         self.cut_valves(now)
 
     def bist_done(self):
-        """A BIST run destroys every table and leaves READY at 0 until rst_n."""
-        self.tables.forget()
+        """A BIST run leaves every word 0 (March C- ends with r0) and READY at 0 until rst_n."""
+        self.tables.words = [[0] * 512, [0] * 512]
         self.ready = False
 
     # timed work: aging and firing, in time order
@@ -564,11 +564,11 @@ def self_test():
     _scene(chip, arches, [], 0, 10)
     assert chip.counters["OBJECTS_A"] == 1 and chip.store[0].x_min == 0 and chip.store[0].x_max == 129
 
-    # the 33rd pending merge is dropped, and merges of the previous line still count
+    # the 17th pending merge is dropped, and merges of the previous line still count
     chip = _chip()
     _scene(chip, [[(2 * i, 2 * i) for i in range(42)], [(0, 40)] + [(2 * i, 2 * i) for i in range(21, 42)],
                   [(0, 40), (42, 82)]], [], 0, 10)
-    assert chip.counters["MERGES_DROPPED_A"] == 20 - 12 and chip.counters["OBJECTS_A"] == 2 + 8
+    assert chip.counters["MERGES_DROPPED_A"] == 4 + 20 and chip.counters["OBJECTS_A"] == 4 + 20 + 2
 
     # two view B objects that touch pair with both sightings, and the stream stays in step
     chip = _chip(WIN_MIN=1500, WIN_MAX=2500, NOMINAL=2000, THRESHOLD=2, PULSE_LEN=4)

@@ -84,19 +84,19 @@ module classifier (
   // CLASS REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid        <= 1'b0;
-      out_kind         <= 2'd0;
-      out_first        <= 1'b0;
-      out_class        <= 2'd0;
-      pixel_classified <= 1'b0;
+      out_valid <= 1'b0;
+      out_kind  <= 2'd0;
+      out_first <= 1'b0;
+      out_class <= 2'd0;
     end else begin
-      out_valid        <= stage_valid[2];
-      out_kind         <= stage_kind[2];
-      out_first        <= stage_first[2];
-      out_class        <= stage_kind[2] == 2'd0 ? ct_rdata[2*stage_field[2] +: 2] : 2'd0;
-      pixel_classified <= stage_valid[2] && stage_kind[2] == 2'd0;
+      out_valid <= stage_valid[2];
+      out_kind  <= stage_kind[2];
+      out_first <= stage_first[2];
+      out_class <= stage_kind[2] == 2'd0 ? ct_rdata[2*stage_field[2] +: 2] : 2'd0;
     end
   end
+
+  assign pixel_classified = out_valid && out_kind == 2'd0;
 
   always_ff @(posedge clk) begin
     out_x <= stage_x[2];

@@ -102,12 +102,15 @@ module run_encoder (
   always_ff @(posedge clk) begin
     run_buffer  <= buffer;
     run_index   <= count[7:0];
-    run_x_start <= x_start;
-    run_x_end   <= x_last;
-    run_rejects <= rejects;
     desc_buffer <= buffer;
     desc_count  <= count + {8'd0, run_end && run_keep};
   end
+
+  // The run registers change at the next non-background pixel at the
+  // earliest, so they still hold the run while run_valid is high.
+  assign run_x_start = x_start;
+  assign run_x_end   = x_last;
+  assign run_rejects = rejects;
 
   assign busy = in_line || in_run || run_valid || desc_valid;
 

@@ -62,10 +62,13 @@ module run_linker (
     logic [10:0] x_start;
     logic [10:0] x_end;
     logic [7:0]  rejects;
-    logic [8:0]  label;
-    logic [7:0]  zero;
-    logic        orphan;
-  } entry_t;
+  } run_t;
+
+  typedef struct packed {
+    logic [10:0] x_start;
+    logic [10:0] x_end;
+    logic [8:0]  object;
+  } prev_t;
 
   typedef enum logic [3:0] {
     ACT_NONE,
@@ -78,18 +81,21 @@ module run_linker (
     ACT_FINISH,
     ACT_DROP,
     ACT_WRITE_BACK,
-    ACT_FREE
+    ACT_FREE,
+    ACT_CLOSE
   } action_kind_t;
 
-  typedef struct packed {
-    logic [8:0]   object;
-    logic [8:0]   label;
-    logic         pass;
-    logic [7:0]   index;
-    logic [10:0]  x_start;
-    logic [10:0]  x_end;
-    logic [7:0]   rejects;
-  } action_t;
+  function automatic logic reads_table(input action_kind_t kind);
+    return kind == ACT_PASS
+        || kind == ACT_EXTEND
+        || kind == ACT_MERGE
+        || kind == ACT_OPEN
+        || kind == ACT_FREE
+        || kind == ACT_CLOSE;
+  endfunction
+
+  localparam int MergeSlots = 16;
+  localparam int RunSlots   = 4;
 
   function automatic logic [7:0] add_saturated(input logic [7:0] a, input logic [7:0] b);
     logic [8:0] sum;
@@ -97,173 +103,162 @@ module run_linker (
     return sum[8] ? 8'hff : sum[7:0];
   endfunction
 
-  // LINE SLOTS
-  // Slot s holds the run count and line time of the line whose sequence number
-  // is s mod 4. ahead counts the descriptors received for the walked line and
-  // the lines after it.
+  // LINES
+  // ahead counts the complete lines held: 0 while the walked line is still
+  // written, 1 while the next line is written, 2 when both are complete. Runs
+  // of any later line are dropped, so such a line is empty and only its
+  // parity matters: extra counts those lines, and two empty lines after an
+  // empty line change nothing, so a third one cancels the second.
 
-  logic [1:0]  walk_seq;
+  logic [1:0]  ahead;
+  logic [1:0]  extra;
   logic        walk_par;
-  logic [2:0]  ahead;
-  logic        skip_odd;
-  logic [8:0]  slot_count [4];
-  logic [23:0] slot_time [4];
-  logic [1:0]  intake_seq;
-  logic [8:0]  walk_count;
+  logic        intake_par;
   logic [23:0] walk_time;
-  logic        advance;
-  logic        arrive;
-  logic        arrive_full;
-  logic        fill;
-
-  assign walk_par   = walk_seq[0];
-  assign intake_seq = walk_seq + ahead[1:0];
-  assign walk_count = slot_count[walk_seq];
-  assign walk_time  = slot_time[walk_seq];
-
-  // WALK COUNTERS
-  logic [8:0]  prev_count;
   logic [23:0] prev_time;
-  logic [8:0]  p_issued;
-  logic [8:0]  p_taken;
+  logic [15:0] open_time;
+  logic [8:0]  prev_count;
   logic [8:0]  cur_written;
   logic [8:0]  next_written;
+  logic        advance;
+  logic        arrive;
+
+  assign arrive    = desc_valid;
+  assign open_time = ahead == 2'd0 ? run_time[15:0] : walk_time[15:0];
+
+  // WALK COUNTERS
+  logic        phase;
+  logic [8:0]  p_issued;
   logic [8:0]  c_issued;
-  logic [8:0]  c_taken;
+  logic        init_busy;
+  logic [8:0]  init_index;
+  logic        init_write;
+  logic [8:0]  c_labeled;
+  prev_t       p_head;
+  logic        take_p;
+  logic [8:0]  work_tag;
+  logic        work_valid;
+  logic [8:0]  work_id;
 
-  // INTAKE AND HOLDING QUEUE
+  // INTAKE
+  // Every run goes through the holding register. A run of the next line goes
+  // into the buffer that still holds the previous line, so it stays there
+  // until that entry has been read.
 
-  logic [8:0]  intake_count;
-  logic        intake_par;
-
-  logic [1:0]  queue_seq [4];
-  logic [7:0]  queue_index [4];
-  logic [29:0] queue_run [4];
-  logic [1:0]  queue_rd;
-  logic [1:0]  queue_wr;
-  logic [2:0]  queue_count;
-
-  logic [1:0]  head_dist;
-  logic        head_free;
-  logic        new_free;
-  logic        run_take;
-  logic        run_direct;
-  logic        queue_pop;
-  logic        queue_push;
+  logic        held;
+  logic        held_par;
+  run_t        held_run;
+  logic        held_dist;
+  logic        held_pop;
+  logic        held_push;
   logic        run_lost;
   logic        enc_write;
-  logic        enc_next;
   logic        enc_buf;
-  logic [7:0]  enc_index;
-  logic [29:0] enc_run;
-  logic [8:0]  desc_total;
-  logic        write_q;
-  logic        write_buf_q;
-  logic        write_dist_q;
-  logic [7:0]  write_index_q;
-  logic [29:0] write_run_q;
+  logic        enc_dist;
+  logic [8:0]  enc_index;
+  run_t        enc_run;
+  logic [8:0]  intake_count;
 
-  // A run of the line after the walked one goes into the buffer that still
-  // holds the previous line, so it waits until that entry has been read.
-  assign head_dist = queue_seq[queue_rd] - walk_seq;
-  assign head_free = head_dist == 2'd0
-                  || (head_dist == 2'd1
-                      && ({1'b0, queue_index[queue_rd]} < p_issued
-                          || {1'b0, queue_index[queue_rd]} >= prev_count));
-  assign new_free  = ahead == 3'd0
-                  || (ahead == 3'd1 && (intake_count < p_issued || intake_count >= prev_count));
+  assign held_dist = held_par ^ walk_par;
+  assign enc_dist  = held_dist;
+  assign enc_index = enc_dist ? next_written : cur_written;
+  assign held_pop  = held && (!held_dist || enc_index < p_issued || enc_index >= prev_count);
+  assign held_push = run_valid && ahead != 2'd2 && (!held || held_pop);
+  assign run_lost  = run_valid && !held_push;
 
-  // Runs three or more lines ahead of the walk are dropped. A run is stored at
-  // the count of runs taken so far in its line, so a drop leaves no hole.
-  assign run_take   = run_valid && ahead <= 3'd2;
-  assign run_direct = run_take && queue_count == 3'd0 && new_free;
-  assign queue_pop  = queue_count != 3'd0 && head_free;
-  assign queue_push = run_take && !run_direct && (queue_count != 3'd4 || queue_pop);
-  assign run_lost   = run_valid && !run_direct && !queue_push;
+  assign enc_write = held_pop;
+  assign enc_buf   = held_par;
+  assign enc_run   = held_run;
 
-  assign enc_write = run_direct || queue_pop;
-  assign enc_next  = queue_pop ? head_dist[0] : ahead[0];
-  assign enc_buf   = queue_pop ? queue_seq[queue_rd][0] : intake_seq[0];
-  assign enc_index = queue_pop ? queue_index[queue_rd] : intake_count[7:0];
-  assign enc_run   = queue_pop ? queue_run[queue_rd] : {run_x_start, run_x_end, run_rejects};
-
-  assign desc_total  = intake_count + {8'd0, run_direct || queue_push};
-  assign arrive      = desc_valid && ahead != 3'd4;
-  assign arrive_full = desc_valid && ahead == 3'd4;
-
-  // With four lines pending, further lines are empty. Two empty lines after
-  // an empty line change nothing, so they are dropped in pairs.
-  assign fill = advance && (skip_odd ^ arrive_full);
+  // Runs of the line being written, whether written or held.
+  assign intake_count = (ahead == 2'd2) ? 9'd0 : (ahead[0] ? next_written : cur_written)
+                                                 + {8'd0, held && !held_pop && held_par == intake_par};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      intake_count <= 9'd0;
-      intake_par   <= 1'b0;
-      queue_rd     <= 2'd0;
-      queue_wr     <= 2'd0;
-      queue_count  <= 3'd0;
-      ahead        <= 3'd0;
-      skip_odd     <= 1'b0;
+      held       <= 1'b0;
+      held_par   <= 1'b0;
+      intake_par <= 1'b0;
     end else begin
-      if (run_direct || queue_push) begin
-        intake_count <= intake_count + 9'd1;
+      if (held_push) begin
+        held     <= 1'b1;
+        held_par <= intake_par;
+      end else if (held_pop) begin
+        held <= 1'b0;
       end
       if (desc_valid) begin
-        intake_count <= 9'd0;
-        intake_par   <= !intake_par;
+        intake_par <= !intake_par;
       end
-
-      if (queue_pop) begin
-        queue_rd <= queue_rd + 2'd1;
-      end
-      if (queue_push) begin
-        queue_wr <= queue_wr + 2'd1;
-      end
-      queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
-
-      ahead    <= ahead + {2'd0, arrive} - {2'd0, advance} + {2'd0, fill};
-      skip_odd <= advance ? 1'b0 : skip_odd ^ arrive_full;
 
       if (run_valid) begin
         assert (run_buffer == intake_par && {1'b0, run_index} >= intake_count);
       end
       if (desc_valid) begin
-        assert (desc_buffer == intake_par && desc_count >= desc_total);
+        assert (desc_buffer == intake_par && desc_count >= intake_count + {8'd0, held_push});
       end
     end
   end
 
-  // The chosen write goes to the port one cycle later. The entry check used
-  // reads issued before the decision, so it still holds.
+  always_ff @(posedge clk) begin
+    if (held_push) begin
+      held_run <= {run_x_start, run_x_end, run_rejects};
+    end
+  end
+
+  // LINE BOOKKEEPING
+  logic [2:0]  empties;
+  logic [23:0] line_time [2];
+
+  assign empties   = {1'b0, extra} + {2'd0, arrive};
+  assign walk_time = line_time[walk_par];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_q <= 1'b0;
+      ahead        <= 2'd0;
+      extra        <= 2'd0;
+      walk_par     <= 1'b0;
+      prev_count   <= 9'd0;
+      prev_time    <= 24'd0;
+      cur_written  <= 9'd0;
+      next_written <= 9'd0;
     end else begin
-      write_q <= enc_write;
+      if (enc_write && !enc_dist) begin
+        cur_written <= enc_index + 9'd1;
+      end
+      if (enc_write && enc_dist) begin
+        next_written <= enc_index + 9'd1;
+      end
+
+      if (advance) begin
+        walk_par     <= !walk_par;
+        prev_count   <= cur_written;
+        prev_time    <= walk_time;
+        cur_written  <= (enc_write && enc_dist) ? enc_index + 9'd1 : next_written;
+        next_written <= 9'd0;
+        if (ahead == 2'd2) begin
+          if (empties != 3'd0) begin
+            extra <= empties[1:0] - 2'd1;
+          end else begin
+            ahead <= 2'd1;
+          end
+        end else if (!arrive) begin
+          ahead <= 2'd0;
+        end
+      end else if (arrive) begin
+        if (ahead == 2'd2) begin
+          extra <= (extra == 2'd2) ? 2'd1 : extra + 2'd1;
+        end else begin
+          ahead <= ahead + 2'd1;
+        end
+      end
     end
   end
 
+  // Each held line keeps its time in the slot of its parity. An empty line's
+  // time is never used.
   always_ff @(posedge clk) begin
-    write_buf_q   <= enc_buf;
-    write_dist_q  <= enc_next && !advance;
-    write_index_q <= enc_index;
-    write_run_q   <= enc_run;
-  end
-
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_seq[queue_wr]   <= intake_seq;
-      queue_index[queue_wr] <= intake_count[7:0];
-      queue_run[queue_wr]   <= {run_x_start, run_x_end, run_rejects};
-    end
-    if ((run_valid || desc_valid) && ahead != 3'd4) begin
-      slot_time[intake_seq] <= run_time;
-    end
-    if (arrive) begin
-      slot_count[intake_seq] <= desc_total;
-    end
-    if (fill) begin
-      slot_count[walk_seq] <= 9'd0;
+    if (arrive && ahead != 2'd2) begin
+      line_time[intake_par] <= run_time;
     end
   end
 
@@ -276,47 +271,52 @@ module run_linker (
   logic        p_read_want;
   logic [2:0]  c_flight;
   logic [2:0]  p_flight;
-  logic [2:0]  c_count;
-  logic [2:0]  p_count;
-  logic [2:0]  label_count;
-  logic        label_pop;
-  logic [7:0]  label_index [4];
-  logic [47:0] label_entry [4];
-  logic [1:0]  label_rd;
-  logic [1:0]  label_wr;
+  logic [1:0]  p_count;
+  logic [2:0]  c_used;
+  logic        label_go;
+  logic        label_want;
+  logic [9:0]  label_value;
+  logic [7:0]  label_addr;
+  run_t        label_run;
 
   logic [1:0]  lb_en;
   logic [1:0]  lb_we;
   logic [7:0]  lb_addr [2];
-  logic [47:0] lb_wdata [2];
+  logic [47:0] lb_wdata;
   logic [47:0] lb_rdata [2];
-
   logic [2:0]  read_valid [2];
-  logic [2:0]  read_cur [2];
 
-  assign c_read_want = ready && c_issued < cur_written && {1'b0, c_count} + {1'b0, c_flight} < 4'd4;
-  assign p_read_want = ready && p_issued < prev_count && {1'b0, p_count} + {1'b0, p_flight} < 4'd4;
+  assign c_read_want = ready && c_issued < cur_written && {1'b0, c_used} + {1'b0, c_flight} < 4'(RunSlots);
+  // A take frees its place in the same cycle, so the next entry is read in
+  // the slot that uses this one.
+  assign p_read_want = ready && !phase && p_issued < prev_count
+                    && {1'b0, p_count} + {1'b0, p_flight} < 4'd2 + {3'd0, take_p};
+  // Runs read but not yet labeled are in flight or in the run buffer.
+  assign c_labeled   = c_issued - {6'd0, c_flight} - {6'd0, c_used};
+  assign label_addr  = c_labeled[7:0];
+
+  // Both buffers share one write bus, so a label also waits for an encoder
+  // write to the other buffer.
+  assign lb_wdata = enc_write ? {enc_run, 18'd0} : {label_run, label_value[9:1], 8'd0, label_value[0]};
 
   always_comb begin
-    c_read    = 1'b0;
-    p_read    = 1'b0;
-    label_pop = 1'b0;
+    c_read   = 1'b0;
+    p_read   = 1'b0;
+    label_go = 1'b0;
     for (int b = 0; b < 2; b++) begin
-      lb_en[b]    = 1'b0;
-      lb_we[b]    = 1'b0;
-      lb_addr[b]  = c_issued[7:0];
-      lb_wdata[b] = label_entry[label_rd];
-      if (write_q && write_buf_q == b[0]) begin
-        lb_en[b]    = 1'b1;
-        lb_we[b]    = 1'b1;
-        lb_addr[b]  = write_index_q;
-        lb_wdata[b] = {write_run_q, 18'd0};
+      lb_en[b]   = 1'b0;
+      lb_we[b]   = 1'b0;
+      lb_addr[b] = c_issued[7:0];
+      if (enc_write && enc_buf == b[0]) begin
+        lb_en[b]   = 1'b1;
+        lb_we[b]   = 1'b1;
+        lb_addr[b] = enc_index[7:0];
       end else if (walk_par == b[0]) begin
-        if (label_count != 3'd0) begin
+        if (label_want && !enc_write) begin
           lb_en[b]   = 1'b1;
           lb_we[b]   = 1'b1;
-          lb_addr[b] = label_index[label_rd];
-          label_pop  = 1'b1;
+          lb_addr[b] = label_addr;
+          label_go   = 1'b1;
         end else if (c_read_want) begin
           lb_en[b] = 1'b1;
           c_read   = 1'b1;
@@ -332,184 +332,209 @@ module run_linker (
   assign lb0_en      = lb_en[0];
   assign lb0_we      = lb_we[0];
   assign lb0_addr    = lb_addr[0];
-  assign lb0_wdata   = lb_wdata[0];
+  assign lb0_wdata   = lb_wdata;
   assign lb1_en      = lb_en[1];
   assign lb1_we      = lb_we[1];
   assign lb1_addr    = lb_addr[1];
-  assign lb1_wdata   = lb_wdata[1];
+  assign lb1_wdata   = lb_wdata;
   assign lb_rdata[0] = lb0_rdata;
   assign lb_rdata[1] = lb1_rdata;
 
-  // Each read is tagged until its word is in the wrapper's output register.
+  // A read is tagged until its word is in the wrapper's output register. The
+  // walk only advances with no read in flight, so the buffer tells the line.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int b = 0; b < 2; b++) begin
-        read_valid[b] <= 3'b000;
-        read_cur[b]   <= 3'b000;
-      end
+      read_valid[0] <= 3'b000;
+      read_valid[1] <= 3'b000;
     end else begin
       for (int b = 0; b < 2; b++) begin
         read_valid[b] <= {read_valid[b][1:0], lb_en[b] && !lb_we[b]};
-        read_cur[b]   <= {read_cur[b][1:0], c_read && walk_par == b[0]};
       end
     end
   end
 
-  always_comb begin
-    c_flight = 3'd0;
-    p_flight = 3'd0;
-    for (int b = 0; b < 2; b++) begin
-      for (int s = 0; s < 3; s++) begin
-        c_flight = c_flight + {2'd0, read_valid[b][s] && read_cur[b][s]};
-        p_flight = p_flight + {2'd0, read_valid[b][s] && !read_cur[b][s]};
-      end
-    end
-  end
+  logic [2:0]  c_tags;
+  logic [2:0]  p_tags;
+  logic        c_arrive;
+  logic        p_arrive;
+  logic [47:0] c_word;
+  logic [47:0] p_word;
+  logic [8:0]  p_label;
 
-  logic   c_arrive;
-  logic   p_arrive;
-  entry_t c_word;
-  entry_t p_word;
+  assign c_tags   = read_valid[walk_par];
+  assign p_tags   = read_valid[!walk_par];
+  assign c_flight = {2'd0, c_tags[0]} + {2'd0, c_tags[1]} + {2'd0, c_tags[2]};
+  assign p_flight = {2'd0, p_tags[0]} + {2'd0, p_tags[1]} + {2'd0, p_tags[2]};
+  assign c_arrive = c_tags[2];
+  assign p_word   = lb_rdata[!walk_par];
+  assign c_word   = lb_rdata[walk_par];
+  assign p_label  = p_word[17:9];
 
-  assign c_arrive = (read_valid[0][2] && read_cur[0][2]) || (read_valid[1][2] && read_cur[1][2]);
-  assign p_arrive = (read_valid[0][2] && !read_cur[0][2]) || (read_valid[1][2] && !read_cur[1][2]);
-  assign c_word   = (read_valid[0][2] && read_cur[0][2]) ? lb_rdata[0] : lb_rdata[1];
-  assign p_word   = (read_valid[0][2] && !read_cur[0][2]) ? lb_rdata[0] : lb_rdata[1];
+  // A dropped run carries no label and is not kept.
+  assign p_arrive = p_tags[2] && !p_word[0];
 
   // MERGE TABLE
+  // A ring in merge order. Entries from head to middle belong to the previous
+  // line's walk and are freed at the end of this one. One comparator bank
+  // serves both uses: merges issue in even cycles and compare survivors, and
+  // previous-line words arrive in odd cycles and compare absorbed numbers.
 
-  logic [31:0] merge_valid;
-  logic [31:0] merge_par;
-  logic [8:0]  merge_absorbed [32];
-  logic [8:0]  merge_survivor [32];
+  logic [MergeSlots-1:0] merge_valid;
+  logic [MergeSlots-1:0] merge_load;
+  logic [MergeSlots-1:0] merge_match;
+  logic [8:0]  merge_key;
+  logic        match_phase;
+  logic [8:0]  merge_absorbed [MergeSlots];
+  logic [8:0]  merge_survivor [MergeSlots];
+  logic [4:0]  merge_head;
+  logic [4:0]  merge_middle;
+  logic [4:0]  merge_tail;
   logic        merge_full;
-  logic [4:0]  merge_slot;
-  logic [31:0] expire;
   logic        expire_any;
-  logic [4:0]  expire_slot;
   logic        merge_now;
   logic        free_now;
+  logic [8:0]  merge_hit;
+  logic        merge_any;
 
-  assign merge_full = &merge_valid;
-  assign expire     = merge_valid & (merge_par ^ {32{walk_par}});
-  assign expire_any = |expire;
+  assign merge_full = merge_valid[merge_tail[3:0]];
+  assign expire_any = merge_head != merge_middle;
 
-  always_comb begin
-    merge_slot  = 5'd0;
-    expire_slot = 5'd0;
-    for (int i = 31; i >= 0; i--) begin
-      if (!merge_valid[i]) begin
-        merge_slot = 5'(i);
-      end
-      if (expire[i]) begin
-        expire_slot = 5'(i);
-      end
+  // A copy of phase selects for half of the bank, so neither copy drives the
+  // whole bank.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_phase <= 1'b0;
+    end else begin
+      match_phase <= !match_phase;
     end
   end
 
-  // LOOKAHEAD
-  // Current-line runs and previous-line runs in x order. A previous-line run
-  // keeps its label resolved through the merge table, and every merge renames
-  // the absorbed number in place.
-
-  logic [10:0] cq_x_start [4];
-  logic [10:0] cq_x_end [4];
-  logic [7:0]  cq_rejects [4];
-  logic [1:0]  cq_rd;
-  logic [1:0]  cq_wr;
-
-  logic [10:0] pq_x_start [4];
-  logic [10:0] pq_x_end [4];
-  logic [8:0]  pq_object [4];
-  logic [3:0]  pq_orphan;
-  logic [1:0]  pq_rd;
-  logic [1:0]  pq_wr;
-
-  logic        take_c;
-  logic        take_p;
-  logic [8:0]  survivor;
-  logic [8:0]  arrive_object;
-  logic [8:0]  arrive_mapped;
-  logic [8:0]  merge_hit;
-  logic        merge_any;
+  assign merge_key = match_phase ? p_label : p_head.object;
 
   // An absorbed number is in at most one entry, so the hits are ORed.
   always_comb begin
     merge_hit = 9'd0;
-    merge_any = 1'b0;
-    for (int i = 0; i < 32; i++) begin
-      if (merge_valid[i] && merge_absorbed[i] == p_word.label) begin
-        merge_hit = merge_hit | merge_survivor[i];
-        merge_any = 1'b1;
+    for (int i = 0; i < MergeSlots; i++) begin
+      merge_match[i] = merge_valid[i] && ((i < MergeSlots / 2 ? phase : match_phase) ? merge_absorbed[i] : merge_survivor[i]) == merge_key;
+      merge_hit      = merge_hit | ({9{merge_match[i]}} & merge_survivor[i]);
+    end
+  end
+
+  assign merge_any = |merge_match;
+
+  // PREVIOUS LINE LOOKAHEAD
+  // Each entry is resolved through the merge table once, on arrival, and a
+  // merge renames the absorbed number in place. The head is held here. The
+  // entry behind it stays in the buffer's output register, because no read
+  // is issued while two entries wait, and only its number is kept.
+
+  logic        p_head_valid;
+  logic        p_next_valid;
+  logic [8:0]  p_next_object;
+  logic [8:0]  arrive_object;
+  logic [8:0]  move_object;
+
+  assign arrive_object = merge_any ? merge_hit : p_label;
+  assign p_count       = {p_head_valid && p_next_valid, p_head_valid ^ p_next_valid};
+
+  // A merge moving the next entry up renames it on the way.
+  assign move_object = (merge_now && p_next_object == p_head.object) ? work_tag : p_next_object;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_head_valid <= 1'b0;
+      p_next_valid <= 1'b0;
+    end else begin
+      if (p_arrive && p_head_valid && !take_p) begin
+        p_next_valid <= 1'b1;
+      end else if (take_p) begin
+        p_next_valid <= 1'b0;
+      end
+      if (p_arrive || (take_p && p_next_valid)) begin
+        p_head_valid <= 1'b1;
+      end else if (take_p) begin
+        p_head_valid <= 1'b0;
       end
     end
   end
 
-  assign arrive_object = merge_any ? merge_hit : p_word.label;
+  always_ff @(posedge clk) begin
+    if (p_arrive) begin
+      p_next_object <= arrive_object;
+    end else if (merge_now && p_next_object == p_head.object) begin
+      p_next_object <= work_tag;
+    end
+    if (merge_now) begin
+      p_head.object <= work_tag;
+    end
+    if (take_p && p_next_valid) begin
+      p_head <= {p_word[47:26], move_object};
+    end else if (p_arrive && (!p_head_valid || take_p)) begin
+      p_head <= {p_word[47:26], arrive_object};
+    end
+  end
 
-  assign arrive_mapped = (merge_now && arrive_object == pq_object[pq_rd]) ? survivor : arrive_object;
+  // CURRENT LINE RUNS
+  // A run keeps its slot from its read until its label is written. The slots
+  // from c_label to c_finish wait for their label write, from c_finish to
+  // c_next are being linked, and from c_next to c_fill are waiting.
+
+  run_t        c_run [RunSlots];
+  logic [2:0]  c_fill;
+  logic [2:0]  c_next;
+  logic [2:0]  c_finish;
+  logic [2:0]  c_label;
+  logic        take_c;
+  logic        finish_now;
+  run_t        c_head;
+  run_t        c_work;
+
+  assign c_used = c_fill - c_label;
+  assign c_head = c_run[c_next[1:0]];
+  assign c_work = c_run[c_finish[1:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cq_rd   <= 2'd0;
-      cq_wr   <= 2'd0;
-      c_count <= 3'd0;
-      pq_rd   <= 2'd0;
-      pq_wr   <= 2'd0;
-      p_count <= 3'd0;
+      c_fill   <= 3'd0;
+      c_next   <= 3'd0;
+      c_finish <= 3'd0;
+      c_label  <= 3'd0;
     end else begin
       if (c_arrive) begin
-        cq_wr <= cq_wr + 2'd1;
+        c_fill <= c_fill + 3'd1;
       end
       if (take_c) begin
-        cq_rd <= cq_rd + 2'd1;
+        c_next <= c_next + 3'd1;
       end
-      c_count <= c_count + {2'd0, c_arrive} - {2'd0, take_c};
-      if (p_arrive) begin
-        pq_wr <= pq_wr + 2'd1;
+      if (finish_now) begin
+        c_finish <= c_finish + 3'd1;
       end
-      if (take_p) begin
-        pq_rd <= pq_rd + 2'd1;
+      if (label_go) begin
+        c_label <= c_label + 3'd1;
       end
-      p_count <= p_count + {2'd0, p_arrive} - {2'd0, take_p};
     end
   end
 
   always_ff @(posedge clk) begin
     if (c_arrive) begin
-      cq_x_start[cq_wr] <= c_word.x_start;
-      cq_x_end[cq_wr]   <= c_word.x_end;
-      cq_rejects[cq_wr] <= c_word.rejects;
-    end
-    if (merge_now) begin
-      for (int i = 0; i < 4; i++) begin
-        if (pq_object[i] == pq_object[pq_rd]) begin
-          pq_object[i] <= survivor;
-        end
-      end
-    end
-    if (p_arrive) begin
-      pq_x_start[pq_wr] <= p_word.x_start;
-      pq_x_end[pq_wr]   <= p_word.x_end;
-      pq_object[pq_wr]  <= arrive_mapped;
-      pq_orphan[pq_wr]  <= p_word.orphan;
+      c_run[c_fill[1:0]] <= c_word[47:18];
     end
   end
 
   // WALK
   // One action a cycle. Actions that use the object table start only in even
   // slots: the read goes out at issue and the write three cycles later, so
-  // reads and writes never meet and only the previous action's write has to
-  // be forwarded.
+  // reads and writes never meet and only the previous action's write can be
+  // missed by a read.
 
   action_kind_t issue_kind;
   action_kind_t act_kind [3];
-  action_t     issue;
-  action_t [2:0] act;
-  logic        phase;
+  logic [8:0]  issue_object;
+  logic        issue_pass;
+  logic [8:0]  act_object [3];
+  logic [2:0]  act_pass;
   logic        c_started;
-  logic        work_tag_valid;
-  logic [8:0]  work_tag;
+  logic        tag_valid;
   logic        write_back_done;
   logic        merge_lost_now;
   logic        orphan_now;
@@ -520,23 +545,20 @@ module run_linker (
   logic        p_none;
   logic        runs_done;
   logic        slot_ok;
+  logic        evicting;
+  logic        p_slot;
   logic        close_room;
   logic        label_room;
   logic        open_pending;
   logic        pass_pending;
   logic        pipe_empty;
-  logic [2:0]  close_pending;
-  logic [2:0]  label_pending;
-  logic [2:0]  close_count;
-  logic        close_stage_valid;
-
-  logic [10:0] c_x_start;
-  logic [10:0] c_x_end;
-  logic [7:0]  c_rejects;
-  logic [10:0] p_x_start;
-  logic [10:0] p_x_end;
-  logic [8:0]  p_object;
-  logic        p_orphan;
+  logic [1:0]  close_pending;
+  logic [1:0]  label_pending;
+  logic        close_full;
+  logic        close_waiting;
+  logic [8:0]  close_object;
+  logic        close_pop;
+  logic [1:0]  label_count;
   logic        p_pass;
 
   logic [8:0]  free_head;
@@ -544,82 +566,46 @@ module run_linker (
   logic        free_known;
   logic [9:0]  free_count;
 
-  assign c_x_start = cq_x_start[cq_rd];
-  assign c_x_end   = cq_x_end[cq_rd];
-  assign c_rejects = cq_rejects[cq_rd];
-  assign p_x_start = pq_x_start[pq_rd];
-  assign p_x_end   = pq_x_end[pq_rd];
-  assign p_object  = pq_object[pq_rd];
-  assign p_orphan  = pq_orphan[pq_rd];
-  assign p_pass    = p_x_end <= c_x_end;
-
-  assign c_ready   = c_count != 3'd0;
-  assign p_ready   = p_count != 3'd0;
-  assign p_none    = p_taken == prev_count;
-  assign runs_done = ahead != 3'd0 && c_taken == walk_count;
+  assign p_pass    = p_head.x_end <= c_head.x_end;
+  assign c_ready   = c_fill != c_next;
+  assign p_ready   = p_head_valid;
+  assign p_none    = p_issued == prev_count && p_tags == 3'b000 && !p_ready;
+  assign runs_done = ahead != 2'd0 && !(held && !held_dist) && c_issued == cur_written && c_tags == 3'b000;
   assign slot_ok   = !phase;
 
+  // The record that the action two cycles ago writes back from the working
+  // register is read only in the next slot.
+  assign evicting = act_kind[1] == ACT_EXTEND || act_kind[1] == ACT_OPEN || act_kind[1] == ACT_WRITE_BACK;
+  assign p_slot   = slot_ok && !(evicting && work_valid && p_head.object == work_id);
+
   // PENDING ACTIONS
-  // Counted from the next pipeline contents and registered, which keeps the
-  // adders out of the walk decision. A pass holds its close slot until the
-  // close stage, closing or not.
-  action_kind_t next_kind [4];
-  logic [2:0]   close_next;
-  logic [2:0]   label_next;
-  logic         open_next;
-  logic         pass_next;
-  logic         empty_next;
-
+  // A pass holds its close slot until its record update, closing or not.
   always_comb begin
-    next_kind[0] = issue_kind;
-    next_kind[1] = act_kind[0];
-    next_kind[2] = act_kind[1];
-    next_kind[3] = act_kind[2];
-    close_next   = {2'd0, next_kind[3] == ACT_PASS};
-    label_next   = 3'd0;
-    open_next    = 1'b0;
-    pass_next    = 1'b0;
-    empty_next   = 1'b1;
+    close_pending = 2'd0;
+    label_pending = 2'd0;
+    open_pending  = 1'b0;
+    pass_pending  = 1'b0;
+    pipe_empty    = 1'b1;
     for (int s = 0; s < 3; s++) begin
-      close_next = close_next + {2'd0, next_kind[s] == ACT_PASS};
-      label_next = label_next + {2'd0, next_kind[s] == ACT_FINISH
-                                     || next_kind[s] == ACT_OPEN
-                                     || next_kind[s] == ACT_DROP};
-      open_next  = open_next || next_kind[s] == ACT_OPEN;
-      pass_next  = pass_next || next_kind[s] == ACT_PASS;
-      empty_next = empty_next && next_kind[s] == ACT_NONE;
+      close_pending = close_pending + {1'b0, act_kind[s] == ACT_PASS || act_kind[s] == ACT_CLOSE};
+      label_pending = label_pending + {1'b0, act_kind[s] == ACT_FINISH
+                                           || act_kind[s] == ACT_OPEN
+                                           || act_kind[s] == ACT_DROP};
+      open_pending  = open_pending || act_kind[s] == ACT_OPEN;
+      pass_pending  = pass_pending || act_kind[s] == ACT_PASS || act_kind[s] == ACT_CLOSE;
+      pipe_empty    = pipe_empty && act_kind[s] == ACT_NONE;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      close_pending <= 3'd0;
-      label_pending <= 3'd0;
-      open_pending  <= 1'b0;
-      pass_pending  <= 1'b0;
-      pipe_empty    <= 1'b1;
-    end else begin
-      close_pending <= close_next;
-      label_pending <= label_next;
-      open_pending  <= open_next;
-      pass_pending  <= pass_next;
-      pipe_empty    <= empty_next;
-    end
-  end
-
-  assign close_room = {1'b0, close_count} + {1'b0, close_pending} < 4'd4;
-  assign label_room = {1'b0, label_count} + {1'b0, label_pending} < 4'd4;
+  // A close that finds the close register full waits as a number and is
+  // closed again later, so it counts as one place, and no pass goes ahead of it.
+  assign close_room = !close_waiting && {1'b0, close_full && !close_pop} + {1'b0, close_pending} < 3'd2;
+  assign label_room = {1'b0, label_count} + {1'b0, label_pending} < 3'd2;
 
   always_comb begin
     issue_kind     = ACT_NONE;
-    issue          = '0;
-    issue.object   = p_object;
-    issue.label    = survivor;
-    issue.pass     = p_pass;
-    issue.index    = c_taken[7:0];
-    issue.x_start  = c_x_start;
-    issue.x_end    = c_x_end;
-    issue.rejects  = c_rejects;
+    issue_object   = p_head.object;
+    issue_pass     = p_pass;
     take_c         = 1'b0;
     take_p         = 1'b0;
     merge_now      = 1'b0;
@@ -629,29 +615,30 @@ module run_linker (
     advance        = 1'b0;
 
     if (ready) begin
-      if (p_ready && p_orphan) begin
-        take_p = 1'b1;
+      if (close_waiting && !close_full && slot_ok) begin
+        issue_kind   = ACT_CLOSE;
+        issue_object = close_object;
       end else if (c_ready && (p_ready || p_none)) begin
-        if (p_ready && p_x_end < c_x_start) begin
+        if (p_ready && p_head.x_end < c_head.x_start) begin
           // Previous-line run ending before this run
-          if (work_tag_valid && p_object == work_tag) begin
+          if (tag_valid && p_head.object == work_tag) begin
             issue_kind = ACT_PASS_WORK;
             take_p     = 1'b1;
-          end else if (slot_ok && close_room) begin
+          end else if (p_slot && close_room) begin
             issue_kind = ACT_PASS;
             take_p     = 1'b1;
           end
-        end else if (p_ready && p_x_start <= c_x_end) begin
+        end else if (p_ready && p_head.x_start <= c_head.x_end) begin
           // Overlapping previous-line run
           if (!c_started) begin
-            if (work_tag_valid && p_object == work_tag) begin
+            if (tag_valid && p_head.object == work_tag) begin
               issue_kind = ACT_EXTEND_WORK;
               take_p     = p_pass;
-            end else if (slot_ok) begin
+            end else if (p_slot) begin
               issue_kind = ACT_EXTEND;
               take_p     = p_pass;
             end
-          end else if (p_object == survivor) begin
+          end else if (p_head.object == work_tag) begin
             if (p_pass) begin
               issue_kind = ACT_PASS_WORK;
               take_p     = 1'b1;
@@ -661,7 +648,7 @@ module run_linker (
             end
           end else if (merge_full) begin
             if (p_pass) begin
-              if (slot_ok && close_room) begin
+              if (p_slot && close_room) begin
                 issue_kind     = ACT_PASS;
                 take_p         = 1'b1;
                 merge_lost_now = 1'b1;
@@ -671,7 +658,7 @@ module run_linker (
               take_c         = 1'b1;
               merge_lost_now = 1'b1;
             end
-          end else if (slot_ok) begin
+          end else if (p_slot) begin
             issue_kind = ACT_MERGE;
             take_p     = p_pass;
             merge_now  = 1'b1;
@@ -684,24 +671,24 @@ module run_linker (
           end
         end else if (free_count == 10'd0) begin
           // A drop waits for passes in flight, which may free a record, and for
-          // a cycle without an encoder drop so that no pulse is lost.
-          if (label_room && !pass_pending && !enc_dropped && !run_lost) begin
+          // a cycle without another drop so that no pulse is lost.
+          if (label_room && !pass_pending && !close_waiting && !enc_dropped && !run_lost) begin
             issue_kind = ACT_DROP;
             take_c     = 1'b1;
             orphan_now = 1'b1;
           end
         end else if (slot_ok && label_room && !open_pending) begin
           issue_kind   = ACT_OPEN;
-          issue.object = free_head;
+          issue_object = free_head;
           take_c       = 1'b1;
         end
       end else if (!c_ready && runs_done) begin
         // End of line
         if (p_ready) begin
-          if (work_tag_valid && p_object == work_tag) begin
+          if (tag_valid && p_head.object == work_tag) begin
             issue_kind = ACT_PASS_WORK;
             take_p     = 1'b1;
-          end else if (slot_ok && close_room) begin
+          end else if (p_slot && close_room) begin
             issue_kind = ACT_PASS;
             take_p     = 1'b1;
           end
@@ -713,10 +700,10 @@ module run_linker (
           end else if (expire_any) begin
             if (slot_ok) begin
               issue_kind   = ACT_FREE;
-              issue.object = merge_absorbed[expire_slot];
+              issue_object = merge_absorbed[merge_head[3:0]];
               free_now     = 1'b1;
             end
-          end else if (pipe_empty && label_count == 3'd0) begin
+          end else if (pipe_empty && c_label == c_fill && !close_full && !close_waiting) begin
             advance = 1'b1;
           end
         end
@@ -724,31 +711,21 @@ module run_linker (
     end
   end
 
-  assign ot_read = issue_kind == ACT_PASS
-                || issue_kind == ACT_EXTEND
-                || issue_kind == ACT_MERGE
-                || issue_kind == ACT_OPEN
-                || issue_kind == ACT_FREE;
+  assign ot_read = reads_table(issue_kind);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase           <= 1'b0;
       c_started       <= 1'b0;
-      survivor        <= 9'd0;
-      work_tag_valid  <= 1'b0;
       work_tag        <= 9'd0;
+      tag_valid       <= 1'b0;
       write_back_done <= 1'b0;
-      walk_seq        <= 2'd0;
-      prev_count      <= 9'd0;
-      prev_time       <= 24'd0;
       p_issued        <= 9'd0;
-      p_taken         <= 9'd0;
-      cur_written     <= 9'd0;
-      next_written    <= 9'd0;
       c_issued        <= 9'd0;
-      c_taken         <= 9'd0;
-      merge_valid     <= 32'd0;
-      merge_par       <= 32'd0;
+      merge_valid     <= '0;
+      merge_head      <= 5'd0;
+      merge_middle    <= 5'd0;
+      merge_tail      <= 5'd0;
       for (int s = 0; s < 3; s++) begin
         act_kind[s] <= ACT_NONE;
       end
@@ -759,259 +736,284 @@ module run_linker (
       act_kind[1] <= act_kind[0];
       act_kind[2] <= act_kind[1];
 
+      // The work tag is also the survivor of the run being linked.
       if (issue_kind == ACT_EXTEND || issue_kind == ACT_EXTEND_WORK) begin
         c_started <= 1'b1;
-        survivor  <= p_object;
+        work_tag  <= p_head.object;
+        tag_valid <= 1'b1;
       end
       if (take_c) begin
         c_started <= 1'b0;
       end
-      if (issue_kind == ACT_EXTEND) begin
-        work_tag_valid <= 1'b1;
-        work_tag       <= p_object;
-      end
       // An opened number is known only when the free list pops it, and no
       // previous-line run can name it, so the tag is simply dropped.
       if (issue_kind == ACT_OPEN || issue_kind == ACT_WRITE_BACK) begin
-        work_tag_valid <= 1'b0;
+        tag_valid <= 1'b0;
       end
       if (issue_kind == ACT_WRITE_BACK) begin
         write_back_done <= 1'b1;
       end
 
       if (merge_now) begin
-        merge_valid[merge_slot] <= 1'b1;
-        merge_par[merge_slot]   <= walk_par;
+        merge_valid[merge_tail[3:0]] <= 1'b1;
+        merge_tail                   <= merge_tail + 5'd1;
       end
       if (free_now) begin
-        merge_valid[expire_slot] <= 1'b0;
+        merge_valid[merge_head[3:0]] <= 1'b0;
+        merge_head                   <= merge_head + 5'd1;
       end
 
-      if (c_read) begin
+      if (c_read || init_write) begin
         c_issued <= c_issued + 9'd1;
       end
       if (p_read) begin
         p_issued <= p_issued + 9'd1;
       end
-      if (take_c) begin
-        c_taken <= c_taken + 9'd1;
-      end
-      if (take_p) begin
-        p_taken <= p_taken + 9'd1;
-      end
-      if (write_q && !write_dist_q) begin
-        cur_written <= {1'b0, write_index_q} + 9'd1;
-      end
-      if (write_q && write_dist_q) begin
-        next_written <= {1'b0, write_index_q} + 9'd1;
-      end
 
       if (advance) begin
-        walk_seq        <= walk_seq + 2'd1;
-        prev_count      <= walk_count;
-        prev_time       <= walk_time;
         p_issued        <= 9'd0;
-        p_taken         <= 9'd0;
         c_issued        <= 9'd0;
-        c_taken         <= 9'd0;
-        cur_written     <= (write_q && write_dist_q) ? {1'b0, write_index_q} + 9'd1 : next_written;
-        next_written    <= 9'd0;
         write_back_done <= 1'b0;
+        merge_middle    <= merge_tail;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    act_object[0] <= issue_object;
+    act_object[1] <= act_object[0];
+    act_object[2] <= act_object[1];
+    act_pass      <= {act_pass[1:0], issue_pass};
+  end
+
   // Entries that named the absorbed number as survivor now name the new one,
   // so every lookup takes one step.
-  always_ff @(posedge clk) begin
-    act[0] <= issue;
-    act[1] <= act[0];
-    act[2] <= act[1];
+  always_comb begin
+    for (int i = 0; i < MergeSlots; i++) begin
+      merge_load[i] = merge_now && merge_tail[3:0] == 4'(i);
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (merge_now) begin
-      for (int i = 0; i < 32; i++) begin
-        if (merge_valid[i] && merge_survivor[i] == p_object) begin
-          merge_survivor[i] <= survivor;
-        end
+    for (int i = 0; i < MergeSlots; i++) begin
+      if (merge_load[i]) begin
+        merge_absorbed[i] <= p_head.object;
       end
-      merge_absorbed[merge_slot] <= p_object;
-      merge_survivor[merge_slot] <= survivor;
+      if (merge_load[i] || (merge_now && merge_match[i])) begin
+        merge_survivor[i] <= work_tag;
+      end
     end
   end
 
   // RECORD UPDATE
   // The action in its third stage meets its record in the table's output
-  // register, or in the last write when that write went out after the read.
+  // register.
 
   action_kind_t run3_kind;
-  logic [8:0]  run2_object;
-  action_t     run3;
+  logic [8:0]  run3_object;
+  logic        run3_pass;
   record_t     rec;
   record_t     work;
-  logic        work_valid;
-  logic [8:0]  work_id;
-  logic        forward;
-  logic        last_valid;
-  logic [8:0]  last_addr;
-  logic [63:0] last_data;
+  logic [61:0] work_fields;
+  record_t     raw;
+  logic        raw_same;
+  logic        stale;
+  logic        stale_pass;
+  logic        stale_free;
+  logic        next_pass;
+  logic        next_free;
 
+  logic        is_extend;
+  logic        is_merge;
+  logic        is_open;
+  logic        is_pass;
+  logic        work_update;
   record_t     base;
-  record_t     extended;
-  record_t     folded;
-  record_t     passed;
-  record_t     opened;
+  logic        base_same;
+  logic        rec_same;
   logic        close_now;
+  logic        closing;
+  logic        close_defer;
   logic        push;
   logic        s3_write;
   logic [8:0]  s3_addr;
   logic [63:0] s3_data;
-  logic [63:0] free_word;
-  logic        label_push;
-  logic [47:0] label_word;
+  logic        s3_from_work;
+  logic        s3_link_only;
+  logic [8:0]  s3_link;
+  record_t     passed;
 
-  logic        init_busy;
-  logic [8:0]  init_index;
-  logic        init_write;
+  assign run3_kind   = act_kind[2];
+  assign run3_object = act_object[2];
+  assign run3_pass   = act_pass[2];
+  assign finish_now  = run3_kind == ACT_FINISH || run3_kind == ACT_OPEN || run3_kind == ACT_DROP;
 
-  assign run3_kind = act_kind[2];
-  assign run2_object = act[1].object;
-  assign run3      = act[2];
-  assign rec       = forward ? last_data : ot_rdata;
-  assign free_word = {55'd0, free_head};
-
-  // Extension by the current run
-  always_comb begin
-    base     = run3_kind == ACT_EXTEND ? rec : work;
-    extended = base;
-    if (base.state[0] != walk_par) begin
-      extended.state    = {1'b1, walk_par};
-      extended.cnt_prev = base.cnt_cur;
-      extended.cnt_cur  = 8'd0;
-    end else begin
-      extended.cnt_cur = base.cnt_cur + 8'd1;
-    end
-    extended.x_min    = run3.x_start < base.x_min ? run3.x_start : base.x_min;
-    extended.x_max    = run3.x_end > base.x_max ? run3.x_end : base.x_max;
-    extended.rejects  = add_saturated(base.rejects, run3.rejects);
-    extended.cnt_prev = extended.cnt_prev - {7'd0, run3.pass};
-  end
-
-  // Merge of the absorbed record into the survivor
-  logic [7:0]  unpassed;
-  logic [7:0]  current;
-  logic [15:0] age_work;
-  logic [15:0] age_rec;
+  // FORWARDING
+  // An action reads its record one cycle before the previous action writes
+  // it. After a pass the word read is passed once more, and after a free it
+  // reads as free. A record written back from the working register is never
+  // read in that cycle, because the walk holds such an action for one slot.
+  assign raw      = ot_rdata;
+  assign raw_same = raw.state[0] == walk_par;
+  assign stale    = s3_write && reads_table(act_kind[0]) && s3_addr == act_object[0];
 
   always_comb begin
-    if (rec.state[0] == walk_par) begin
-      unpassed = rec.cnt_prev + 8'd1;
-      current  = rec.cnt_cur + 8'd1;
-    end else begin
-      unpassed = rec.cnt_cur + 8'd1;
-      current  = 8'd0;
+    rec = raw;
+    if (stale_pass) begin
+      if (raw_same) begin
+        rec.cnt_prev = raw.cnt_prev - 8'd1;
+      end else begin
+        rec.cnt_cur = raw.cnt_cur - 8'd1;
+      end
     end
-    age_work         = prev_time[15:0] - work.t_first;
-    age_rec          = prev_time[15:0] - rec.t_first;
-    folded           = work;
-    folded.cnt_prev  = work.cnt_prev + unpassed - {7'd0, run3.pass};
-    folded.cnt_cur   = work.cnt_cur + current;
-    folded.x_min     = rec.x_min < work.x_min ? rec.x_min : work.x_min;
-    folded.x_max     = rec.x_max > work.x_max ? rec.x_max : work.x_max;
-    folded.rejects   = add_saturated(work.rejects, rec.rejects);
-    folded.t_first   = age_rec > age_work ? rec.t_first : work.t_first;
+    if (stale_free) begin
+      rec.state = 2'b00;
+    end
   end
+
+  assign is_extend   = run3_kind == ACT_EXTEND;
+  assign is_merge    = run3_kind == ACT_MERGE;
+  assign is_open     = run3_kind == ACT_OPEN;
+  assign is_pass     = run3_kind == ACT_PASS;
+  assign work_update = is_extend || run3_kind == ACT_EXTEND_WORK || is_merge || is_open;
+  assign base        = (is_extend || is_pass) ? rec : work;
+  assign base_same   = base.state[0] == walk_par;
+  assign rec_same    = rec.state[0] == walk_par;
+
+  // Counts
+  // One adder serves the unpassed count of every action: an extension takes
+  // off a passed run, a merge adds the absorbed record's unpassed runs, and
+  // a pass takes off one. The other adder counts the current-line runs.
+  logic [7:0]  prev_a;
+  logic [7:0]  prev_b;
+  logic        prev_carry;
+  logic [7:0]  prev_sum;
+  logic [7:0]  cur_a;
+  logic [7:0]  cur_b;
+  logic        cur_carry;
+  logic [7:0]  cur_sum;
+
+  always_comb begin
+    prev_a     = base_same ? base.cnt_prev : base.cnt_cur;
+    prev_b     = 8'd0;
+    prev_carry = 1'b0;
+    if (is_merge) begin
+      prev_b     = rec_same ? rec.cnt_prev : rec.cnt_cur;
+      prev_carry = !run3_pass;
+    end else if (run3_pass || is_pass || run3_kind == ACT_PASS_WORK) begin
+      prev_b = 8'hff;
+    end
+    cur_a     = base_same ? base.cnt_cur : 8'd0;
+    cur_b     = (is_merge && rec_same) ? rec.cnt_cur : 8'd0;
+    cur_carry = is_merge ? rec_same : base_same;
+  end
+
+  assign prev_sum = prev_a + prev_b + {7'd0, prev_carry};
+  assign cur_sum  = cur_a + cur_b + {7'd0, cur_carry};
+
+  // Union of x spans and rejects. A new object is the union with an empty record.
+  logic [10:0] union_min_a;
+  logic [10:0] union_max_a;
+  logic [7:0]  union_rej_a;
+  logic [10:0] union_min_b;
+  logic [10:0] union_max_b;
+  logic [7:0]  union_rej_b;
+  logic [10:0] union_min;
+  logic [10:0] union_max;
+  logic [7:0]  union_rejects;
+
+  assign union_min_a = base.x_min | {11{is_open}};
+  assign union_max_a = base.x_max & ~{11{is_open}};
+  assign union_rej_a = base.rejects & ~{8{is_open}};
+  assign union_min_b = is_merge ? rec.x_min : c_work.x_start;
+  assign union_max_b = is_merge ? rec.x_max : c_work.x_end;
+  assign union_rej_b = is_merge ? rec.rejects : c_work.rejects;
+
+  assign union_min     = union_min_b < union_min_a ? union_min_b : union_min_a;
+  assign union_max     = union_max_b > union_max_a ? union_max_b : union_max_a;
+  assign union_rejects = add_saturated(union_rej_a, union_rej_b);
+
+  // Earlier t_first
+  // Every live t_first lies in the 2^16 ticks up to the previous line's time
+  // p, so the order on that circle decides: a value above p wraps and is the
+  // older one, otherwise the smaller one is.
+  logic        rec_wraps;
+  logic        work_wraps;
+  logic        rec_older;
+
+  assign rec_wraps  = rec.t_first > prev_time[15:0];
+  assign work_wraps = work.t_first > prev_time[15:0];
+  assign rec_older  = (rec_wraps == work_wraps) ? rec.t_first < work.t_first : rec_wraps;
 
   // Pass of a previous-line run
   always_comb begin
-    passed    = rec;
-    close_now = 1'b0;
-    if (rec.state[0] == walk_par) begin
-      passed.cnt_prev = rec.cnt_prev - 8'd1;
-    end else if (rec.cnt_cur == 8'd0) begin
-      close_now = run3_kind == ACT_PASS;
+    passed = rec;
+    if (rec_same) begin
+      passed.cnt_prev = prev_sum;
     end else begin
-      passed.cnt_cur = rec.cnt_cur - 8'd1;
+      passed.cnt_cur = prev_sum;
     end
   end
 
-  // New object. cnt_prev holds -1 because no previous-line run is left.
-  always_comb begin
-    opened.state    = {1'b1, walk_par};
-    opened.cnt_prev = 8'hff;
-    opened.cnt_cur  = 8'd0;
-    opened.x_min    = run3.x_start;
-    opened.x_max    = run3.x_end;
-    opened.rejects  = run3.rejects;
-    opened.t_first  = walk_time[15:0];
-  end
+  assign closing     = !rec_same && rec.cnt_cur == 8'd0;
+  assign close_defer = is_pass && closing && close_full && !close_pop;
+  assign close_now   = (is_pass && closing && !close_defer) || run3_kind == ACT_CLOSE;
 
   always_comb begin
-    s3_write   = 1'b0;
-    s3_addr    = run3.object;
-    s3_data    = passed;
-    push       = 1'b0;
-    label_push = 1'b0;
-    label_word = {run3.x_start, run3.x_end, run3.rejects, run3.label, 9'd0};
+    s3_write     = 1'b0;
+    s3_addr      = run3_object;
+    s3_from_work = 1'b0;
+    push         = 1'b0;
     case (run3_kind)
       ACT_PASS: begin
+        s3_write = !close_defer;
+        push     = close_now;
+      end
+      ACT_CLOSE: begin
         s3_write = 1'b1;
-        if (close_now) begin
-          s3_data = free_word;
-          push    = 1'b1;
-        end
-      end
-      ACT_EXTEND, ACT_WRITE_BACK: begin
-        s3_write = work_valid;
-        s3_addr  = work_id;
-        s3_data  = work;
-      end
-      ACT_OPEN: begin
-        s3_write   = work_valid;
-        s3_addr    = work_id;
-        s3_data    = work;
-        label_push = 1'b1;
-        label_word = {run3.x_start, run3.x_end, run3.rejects, free_head, 9'd0};
-      end
-      ACT_MERGE: begin
-        s3_write = 1'b1;
-        s3_data  = {2'b01, 53'd0, run3.label};
-      end
-      ACT_FREE: begin
-        s3_write = 1'b1;
-        s3_data  = free_word;
         push     = 1'b1;
       end
-      ACT_FINISH: begin
-        label_push = 1'b1;
+      ACT_EXTEND, ACT_OPEN, ACT_WRITE_BACK: begin
+        s3_write     = work_valid;
+        s3_addr      = work_id;
+        s3_from_work = 1'b1;
       end
-      ACT_DROP: begin
-        label_push = 1'b1;
-        label_word = {run3.x_start, run3.x_end, run3.rejects, 9'd0, 9'd1};
+      ACT_MERGE, ACT_FREE: begin
+        s3_write = 1'b1;
+        push     = run3_kind == ACT_FREE;
       end
       default: begin
       end
     endcase
   end
 
+  // A freed or merged record, and every record written at reset, holds only a link.
+  assign s3_link_only = init_write || push || is_merge;
+  assign s3_link      = init_write ? init_index + 9'd1 : (is_merge ? work_id : free_head);
+  assign s3_data      = s3_from_work ? work : passed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       work_valid <= 1'b0;
       work_id    <= 9'd0;
-      forward    <= 1'b0;
-      last_valid <= 1'b0;
-      last_addr  <= 9'd0;
+      next_pass  <= 1'b0;
+      next_free  <= 1'b0;
+      stale_pass <= 1'b0;
+      stale_free <= 1'b0;
       free_head  <= 9'd0;
       free_next  <= 9'd1;
       free_known <= 1'b1;
       free_count <= 10'd512;
     end else begin
-      forward <= last_valid && last_addr == run2_object;
-      if (ot_en && ot_we) begin
-        last_valid <= 1'b1;
-        last_addr  <= ot_addr;
+      next_pass  <= stale && is_pass && !push;
+      next_free  <= stale && push;
+      stale_pass <= next_pass;
+      stale_free <= next_free;
+      if (stale) begin
+        assert (is_pass || push);
       end
+      assert (!(close_defer && close_waiting));
+      assert (!p_arrive || (phase && !p_next_valid));
 
       case (run3_kind)
         ACT_PASS: begin
@@ -1023,7 +1025,7 @@ module run_linker (
         ACT_EXTEND: begin
           assert (rec.state[1]);
           work_valid <= 1'b1;
-          work_id    <= run3.object;
+          work_id    <= run3_object;
         end
         ACT_EXTEND_WORK: begin
           assert (work_valid && work.state[1]);
@@ -1032,8 +1034,8 @@ module run_linker (
           assert (rec.state[1] && work_valid);
         end
         ACT_OPEN: begin
-          assert (free_known || run3.object == free_head);
-          assert (run3.object != free_head || rec.state == 2'b00);
+          assert (free_known || run3_object == free_head);
+          assert (run3_object != free_head || rec.state == 2'b00);
           work_valid <= 1'b1;
           work_id    <= free_head;
         end
@@ -1042,6 +1044,9 @@ module run_linker (
         end
         ACT_FREE: begin
           assert (rec.state == 2'b01);
+        end
+        ACT_CLOSE: begin
+          assert (rec.state[1] && closing && !close_full);
         end
         default: begin
         end
@@ -1052,78 +1057,96 @@ module run_linker (
       // is known after it. A pop takes the successor from the record that the
       // open read, unless a push came in between.
       if (push) begin
-        free_head  <= run3.object;
+        free_head  <= run3_object;
         free_next  <= free_head;
         free_known <= 1'b1;
         free_count <= free_count + 10'd1;
-      end else if (run3_kind == ACT_OPEN) begin
+      end else if (is_open) begin
         free_head  <= free_known ? free_next : rec[8:0];
         free_next  <= rec[8:0];
-        free_known <= free_known && run3.object == free_next;
+        free_known <= free_known && run3_object == free_next;
         free_count <= free_count - 10'd1;
       end
     end
   end
 
+  // WORKING RECORD
+  // The working record always has runs in the current line, so its state is
+  // not stored. A new object has cnt_prev at -1 because no previous-line run
+  // is left.
+  assign work = {1'b1, walk_par, work_fields};
+
   always_ff @(posedge clk) begin
-    if (ot_en && ot_we) begin
-      last_data <= ot_wdata;
+    if (work_update) begin
+      work_fields[61:46] <= {is_open ? 8'hff : prev_sum, is_open ? 8'd0 : cur_sum};
+      work_fields[45:16] <= {union_min, union_max, union_rejects};
     end
-    case (run3_kind)
-      ACT_EXTEND, ACT_EXTEND_WORK: begin
-        work <= extended;
-      end
-      ACT_PASS_WORK: begin
-        work.cnt_prev <= work.cnt_prev - 8'd1;
-      end
-      ACT_MERGE: begin
-        work <= folded;
-      end
-      ACT_OPEN: begin
-        work <= opened;
-      end
-      default: begin
-      end
-    endcase
+    if (run3_kind == ACT_PASS_WORK) begin
+      work_fields[61:54] <= prev_sum;
+    end
+    if (is_extend || (is_merge && rec_older)) begin
+      work_fields[15:0] <= rec.t_first;
+    end else if (is_open) begin
+      work_fields[15:0] <= open_time;
+    end
   end
 
   // LABEL WRITES
+  // A label goes out in its record update unless an encoder write holds the
+  // write bus. Then it waits here, in run order.
+
+  logic [9:0]  label_queue [2];
+  logic        label_rd;
+  logic        label_wr;
+  logic [9:0]  label_new;
+  logic        label_push;
+
+  always_comb begin
+    label_new = {work_id, 1'b0};
+    if (run3_kind == ACT_OPEN) begin
+      label_new = {free_head, 1'b0};
+    end else if (run3_kind == ACT_DROP) begin
+      label_new = 10'd1;
+    end
+  end
+
+  assign label_want  = label_count != 2'd0 || finish_now;
+  assign label_value = label_count != 2'd0 ? label_queue[label_rd] : label_new;
+  assign label_run   = c_run[c_label[1:0]];
+  assign label_push  = finish_now && !(label_go && label_count == 2'd0);
+  assign label_wr    = label_rd ^ label_count[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      label_rd    <= 2'd0;
-      label_wr    <= 2'd0;
-      label_count <= 3'd0;
+      label_rd    <= 1'b0;
+      label_count <= 2'd0;
     end else begin
-      if (label_push) begin
-        label_wr <= label_wr + 2'd1;
+      if (label_go && label_count != 2'd0) begin
+        label_rd <= !label_rd;
       end
-      if (label_pop) begin
-        label_rd <= label_rd + 2'd1;
-      end
-      label_count <= label_count + {2'd0, label_push} - {2'd0, label_pop};
+      label_count <= label_count + {1'b0, label_push} - {1'b0, label_go && label_count != 2'd0};
+      assert (!(label_push && label_count == 2'd2 && !label_go));
     end
   end
 
   always_ff @(posedge clk) begin
     if (label_push) begin
-      label_index[label_wr] <= run3.index;
-      label_entry[label_wr] <= label_word;
+      label_queue[label_wr] <= label_new;
     end
   end
 
   // OBJECT TABLE PORT
 
   assign init_write = init_busy && !hold;
+  assign init_index = c_issued;
 
   always_comb begin
     ot_en    = init_write || s3_write || ot_read;
     ot_we    = init_write || s3_write;
-    ot_addr  = issue.object;
-    ot_wdata = s3_data;
+    ot_addr  = issue_object;
+    ot_wdata = s3_link_only ? {1'b0, is_merge && !init_write, 53'd0, s3_link} : s3_data;
     if (init_write) begin
-      ot_addr  = init_index;
-      ot_wdata = {55'd0, init_index + 9'd1};
+      ot_addr = init_index;
     end else if (s3_write) begin
       ot_addr = s3_addr;
     end
@@ -1132,60 +1155,47 @@ module run_linker (
   // After reset every record is written free and linked to the next one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      init_busy  <= 1'b1;
-      init_index <= 9'd0;
-      ready      <= 1'b0;
+      init_busy <= 1'b1;
+      ready     <= 1'b0;
     end else begin
-      if (init_write) begin
-        init_index <= init_index + 9'd1;
-        if (init_index == 9'd511) begin
-          init_busy <= 1'b0;
-        end
+      if (init_write && init_index == 9'd511) begin
+        init_busy <= 1'b0;
       end
       ready <= !init_busy;
     end
   end
 
   // CLOSES
-  // t_first is rebuilt from its 16 stored bits and the previous line's time.
+  // A close keeps the 16 stored bits of t_first and whether they lie above the
+  // previous line's time. The walk does not advance while a close waits, so
+  // the previous line's time still rebuilds the full t_first at the output.
 
-  logic [10:0] cs_x_min;
-  logic [10:0] cs_x_max;
-  logic [7:0]  cs_rejects;
-  logic [15:0] cs_t_first;
-  logic [23:0] cs_t_last;
-  logic [15:0] cs_age;
+  logic [10:0] cf_x_min;
+  logic [10:0] cf_x_max;
+  logic [7:0]  cf_rejects;
+  logic [15:0] cf_t_first;
+  logic        cf_borrow;
 
-  logic [10:0] cf_x_min [4];
-  logic [10:0] cf_x_max [4];
-  logic [7:0]  cf_rejects [4];
-  logic [23:0] cf_t_first [4];
-  logic [23:0] cf_t_last [4];
-  logic [1:0]  cf_rd;
-  logic [1:0]  cf_wr;
-  logic        close_pop;
-
-  assign cs_age    = cs_t_last[15:0] - cs_t_first;
   assign close_pop = close_valid && close_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      close_stage_valid <= 1'b0;
-      cf_rd             <= 2'd0;
-      cf_wr             <= 2'd0;
-      close_count       <= 3'd0;
-      object_closed     <= 1'b0;
-      merge_dropped     <= 1'b0;
-      run_dropped       <= 1'b0;
+      close_full    <= 1'b0;
+      close_waiting <= 1'b0;
+      object_closed <= 1'b0;
+      merge_dropped <= 1'b0;
+      run_dropped   <= 1'b0;
     end else begin
-      close_stage_valid <= close_now;
-      if (close_stage_valid) begin
-        cf_wr <= cf_wr + 2'd1;
+      if (close_now) begin
+        close_full <= 1'b1;
+      end else if (close_pop) begin
+        close_full <= 1'b0;
       end
-      if (close_pop) begin
-        cf_rd <= cf_rd + 2'd1;
+      if (close_defer) begin
+        close_waiting <= 1'b1;
+      end else if (issue_kind == ACT_CLOSE) begin
+        close_waiting <= 1'b0;
       end
-      close_count   <= close_count + {2'd0, close_stage_valid} - {2'd0, close_pop};
       object_closed <= close_pop;
       merge_dropped <= merge_lost_now;
       run_dropped   <= enc_dropped || run_lost || orphan_now;
@@ -1193,35 +1203,30 @@ module run_linker (
   end
 
   always_ff @(posedge clk) begin
-    if (close_now) begin
-      cs_x_min   <= rec.x_min;
-      cs_x_max   <= rec.x_max;
-      cs_rejects <= rec.rejects;
-      cs_t_first <= rec.t_first;
-      cs_t_last  <= prev_time;
+    if (close_defer) begin
+      close_object <= run3_object;
     end
-    if (close_stage_valid) begin
-      cf_x_min[cf_wr]   <= cs_x_min;
-      cf_x_max[cf_wr]   <= cs_x_max;
-      cf_rejects[cf_wr] <= cs_rejects;
-      cf_t_first[cf_wr] <= cs_t_last - {8'd0, cs_age};
-      cf_t_last[cf_wr]  <= cs_t_last;
+    if (close_now) begin
+      cf_x_min   <= rec.x_min;
+      cf_x_max   <= rec.x_max;
+      cf_rejects <= rec.rejects;
+      cf_t_first <= rec.t_first;
+      cf_borrow  <= rec_wraps;
     end
   end
 
-  assign close_valid   = close_count != 3'd0;
-  assign close_x_min   = cf_x_min[cf_rd];
-  assign close_x_max   = cf_x_max[cf_rd];
-  assign close_rejects = cf_rejects[cf_rd];
-  assign close_t_first = cf_t_first[cf_rd];
-  assign close_t_last  = cf_t_last[cf_rd];
+  assign close_valid   = close_full;
+  assign close_x_min   = cf_x_min;
+  assign close_x_max   = cf_x_max;
+  assign close_rejects = cf_rejects;
+  assign close_t_first = {prev_time[23:16] - {7'd0, cf_borrow}, cf_t_first};
+  assign close_t_last  = prev_time;
 
-  assign busy = ahead != 3'd0
-             || write_q
-             || queue_count != 3'd0
+  assign busy = ahead != 2'd0
+             || held
              || !pipe_empty
-             || label_count != 3'd0
-             || close_count != 3'd0
-             || close_stage_valid;
+             || c_label != c_fill
+             || close_full
+             || close_waiting;
 
 endmodule

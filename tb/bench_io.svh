@@ -92,7 +92,7 @@ task automatic spi_read(input logic [6:0] address, output logic [15:0] data);
   data = spi_in[0];
 endtask
 
-// The read value is taken when the command byte ends, seen through the input synchronizer.
+// A read value is sampled 3 core cycles after the last rising edge of the command byte.
 function automatic realtime spi_sample_time();
   return spi_command_end + 3 * clk_period;
 endfunction
@@ -206,6 +206,12 @@ task automatic cam_send(input int count);
   cam_busy = 0;
 endtask
 
+realtime fval_fall_time = -1.0e9;
+always @(negedge cam_fval) fval_fall_time = $realtime;
+always @(posedge cam_fval)
+  if ($realtime - fval_fall_time < 50000.0)
+    fail($sformatf("cam_fval low for only %.0f ns between frames", $realtime - fval_fall_time));
+
 always @(cam_lval) begin
   if (cam_lval) lval_rise = $realtime;
   else if (rate_on) lval_high_ns += $realtime - lval_rise;
@@ -287,7 +293,37 @@ always @(valve_data or valve_latch) begin
   realtime since;
   since = $realtime - valve_fall_last;
   if (valves_judged() && valve_period >= 0 && (since < 0.5 * clk_period || since > 1.5 * clk_period))
-    fail($sformatf("valve outputs changed %.2f ns after the fall of valve_clk", since));
+    fail($sformatf("valve outputs changed %.2f ns after the fall of valve_clk (period %0d, data 0x%02h, latch %b)",
+                   since, valve_period, valve_data, valve_latch));
+end
+
+// While rst_n is low the valve port is held low; the first frame starts in the first core cycle
+// after the release, so its latch period begins 32 cycles later.
+realtime valve_release = 0;
+bit first_latch_due = 0;
+bit valve_reset_reported = 0;
+always @(negedge rst_n) valve_reset_reported = 0;
+always @(posedge clk) begin
+  if (reset_acted && !rst_n && rst_low_cycles > 4 && {valve_clk, valve_data, valve_latch} !== 10'd0
+      && !valve_reset_reported) begin
+    fail($sformatf("valve port not held low during reset: clk %b data 0x%02h latch %b, %0d cycles after rst_n fell",
+                   valve_clk, valve_data, valve_latch, rst_low_cycles));
+    valve_reset_reported = 1;
+  end
+end
+always @(posedge rst_n) begin
+  @(posedge clk);
+  @(posedge clk);
+  valve_release = $realtime;
+  first_latch_due = reset_acted;
+end
+always @(posedge valve_latch) begin
+  if (first_latch_due) begin
+    real after;
+    after = cycles_between(valve_release, $realtime);
+    if (after < 31.5 || after > 34.5) fail($sformatf("first valve latch %.1f core cycles after the reset release", after));
+  end
+  first_latch_due = 0;
 end
 
 // During reset the valves are off, and after it no pulse may carry over.

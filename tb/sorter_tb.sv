@@ -114,28 +114,39 @@ module sorter_tb;
   endtask
 
   // An accepted run: bist_cycles counts from the Update-IR of MBIST_RUN to the first capture with done.
-  task automatic bist_run(input bit table_write);
+  // A second request during the run is acknowledged after it and refused.
+  task automatic bist_run(input bit table_write, input bit second_request);
     logic [10:0] status;
     realtime update, capture;
     logic [3:0] captured;
     logic [15:0] readback;
+    realtime second_update;
     bit busy_seen;
     int cycles;
     ir_scan(IR_MBIST_RUN, captured, update);
     ir_load(IR_MBIST_STATUS);
     if (table_write) begin
       poll_bist(11'b001, 40, status, capture, busy_seen);
-      spi_write(A_CT_ADDR, 10'h02A);
+      spi_write(A_CT_ADDR, 16'h002A);
       for (int part = 0; part < 4; part++) spi_out[part] = 16'hFFFF;
       spi_transfer({1'b1, A_CT_DATA}, 4);
     end
+    if (second_request) begin
+      if (!table_write) poll_bist(11'b001, 40, status, capture, busy_seen);
+      ir_scan(IR_MBIST_RUN, captured, second_update);
+      ir_load(IR_MBIST_STATUS);
+    end
     poll_bist(11'b010, 400, status, capture, busy_seen);
-    cycles = int'(cycles_between(update, capture) + 0.5);
+    cycles = int'(cycles_between(update, capture));
     $display("FIGURE bist_cycles %0d", cycles);
     $display("[%.1f ns] BIST done: %s", $realtime, bist_text(status));
     if (cycles >= 50000) fail($sformatf("the BIST run took %0d core cycles", cycles));
     if (!busy_seen && !table_write) fail("MBIST_STATUS never showed busy");
-    if (status[0] || status[2]) fail($sformatf("BIST ended with %s", bist_text(status)));
+    if (second_request && !status[2]) begin
+      repeat (3) if (!status[2]) read_bist(status, capture);
+      if (!status[2] || !status[1]) fail($sformatf("a request during the run left %s", bist_text(status)));
+    end
+    if (status[0] || status[2] !== second_request) fail($sformatf("BIST ended with %s", bist_text(status)));
     if (status[10:3] != expected_fail[7:0])
       fail($sformatf("BIST fail bits 0x%02h, expected 0x%02h", status[10:3], expected_fail[7:0]));
     spi_read(A_STATUS, readback);
@@ -216,7 +227,7 @@ module sorter_tb;
         if (status !== 0) fail($sformatf("MBIST_STATUS after reset: %s", bist_text(status)));
       end
       2: bist_expect_refused(argument[0]);
-      3: bist_run(argument[0]);
+      3: bist_run(argument[0], argument[1]);
       4: begin
         rst_n = 0;
         ir_scan(IR_MBIST_RUN, captured, update);
@@ -344,7 +355,7 @@ module sorter_tb;
     jtag_trst_n = 1;
     tap_idle(2);
     run_script(test_name == "bist_fault" ? "bist_fault" : test_name);
-    if (latency_printed == 0 && test_name != "bist" && test_name != "bist_fault")
+    if (latency_printed == 0 && test_name != "bist_fault")
       fail("the run printed no pixel latency");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);

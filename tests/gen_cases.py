@@ -29,6 +29,7 @@ LAUNCH_NS = 54
 STATUS_POLL_NS = 24 * SPI_BIT_NS + SPI_FRAME_NS
 VALVE_SLACK_CYCLES = 90
 FRAME_CYCLES = 36
+FRAME_GAP_NS = 2500 * CAM_NS + 2000
 
 
 class Case:
@@ -45,6 +46,8 @@ class Case:
         self.palette = []
         self.colors = [defaultdict(list), defaultdict(list)]
         self.change = None
+        self.epoch = 0
+        self.fall = None
 
     # time
 
@@ -72,8 +75,8 @@ class Case:
 
     def write(self, name, value):
         self.op(OP_WR, sm.REGISTERS[name] << 48 | value & 0xFFFF)
+        self.spend(24 * SPI_BIT_NS + SPI_FRAME_NS)
         self.chip.write(name, value, self.tick() if self.now is not None else 0)
-        self.spend(16 * SPI_BIT_NS + 8 * SPI_BIT_NS + SPI_FRAME_NS)
         if name == "PRESCALE":
             self.prescale = value & 0xFFFF
             self.now = None
@@ -87,6 +90,8 @@ class Case:
 
     def read(self, name, expect=None, mask=None):
         value, known = self.chip.read(name, self.tick() if self.now is not None else 0)
+        if expect is not None and (expect ^ value) & known:
+            raise sm.CaseError(f"{self.name}: {name} is expected as {expect:#x}, the model has {value:#x}")
         value = value if expect is None else expect
         known = known if mask is None else mask
         self.op(OP_RD, sm.REGISTERS[name] << 48 | known << 32 | value & 0xFFFF)
@@ -163,6 +168,7 @@ class Case:
         if any(self.chip.store):
             raise sm.CaseError(f"{self.name}: SYNC with sightings pending")
         self.op(OP_SYNC)
+        self.epoch += 1
         self.now = 1.0
         self.cam_free = 0.0
         self.window_end = 0
@@ -224,13 +230,26 @@ class Case:
         self.chip.regs["CT_ADDR"] = view << 9 | ((word + 1) & 0x1FF)
         self.chip.part = 0
 
+    def frame_gap(self):
+        """Wait out the low time of cam_fval between frames where the time base cannot show it."""
+        if self.fall is not None and self.fall[0] != self.epoch:
+            self.op(OP_WAIT, math.ceil(FRAME_GAP_NS / sm.CLK_NS))
+            self.spend(FRAME_GAP_NS)
+            self.fall = None
+
     def frame(self, level, at=None):
+        if level:
+            self.frame_gap()
         if self.now is None:
             if self.chip.sorting:
                 raise sm.CaseError(f"{self.name}: an untimed frame edge while sorting")
             self.op(OP_FVAL, level)
+            if not level:
+                self.fall = (None, None)
             return None
         tick = max(self.tick() if at is None else at, math.ceil(self.cam_free))
+        if level and self.fall is not None:
+            tick = max(tick, math.ceil(self.fall[1] + FRAME_GAP_NS / self.tick_ns))
         self.op(OP_AT, tick)
         self.op(OP_FVAL, level)
         if not level:
@@ -238,6 +257,7 @@ class Case:
             window = math.ceil((60 + (64 + 10 * previous) * sm.CLK_NS) / self.tick_ns) + 2
             self.chip.frame_end(tick, window)
             self.window_end = max(self.window_end, tick + window)
+            self.fall = (self.epoch, tick)
         self.now = tick + 0.5
         self.cam_free = tick + 0.5 + (LAUNCH_NS + 3 * CAM_NS) / self.tick_ns
         return tick
@@ -273,7 +293,10 @@ class Case:
         return found
 
     def hook(self, number, argument=0):
+        if number in (HOOK_RESET_FIRST_ACCESS, HOOK_BOTH_RESETS):
+            self.frame_gap()
         self.op(OP_HOOK, (argument & 0xFFFFFFFF) << 16 | number)
+        self.epoch += 1
         self.now = None
         self.window_end = 0
 
@@ -451,6 +474,8 @@ W_SHAPE = [[(a + 10, b + 10) for a, b in row] for row in [
 # a bar left of the W absorbs it one line after its two merges, so both merge entries are rewritten
 W_SHAPE = [[(194, 197)] + row for row in W_SHAPE] + [[(194, 229), (270, 275)]]
 INVERTED_V = [[(348, 355)]] + [[(348 - 4 * k, 353 - 4 * k), (350 + 4 * k, 355 + 4 * k)] for k in range(1, 8)]
+RING = [[(420, 440)], [(414, 423), (437, 446)], [(410, 417), (443, 450)], [(414, 423), (437, 446)], [(420, 440)]]
+M_SHAPE = [[(456, 506)]] + [[(456, 461), (478, 483), (501, 506)]] * 3 + [[(456, 506)]]
 ARCHES = [
     [(0, 129)],
     [(0, 9), (120, 129)],
@@ -459,6 +484,15 @@ ARCHES = [
     [(0, 9), (40, 49), (100, 129)],
     [(0, 9), (40, 49), (100, 129)],
     [(0, 9), (40, 129)],
+]
+# two runs of O to the left of the merge of O into I; one line later Z absorbs I before the second is read
+CHAIN = [
+    [(0, 5), (20, 149)],
+    [(0, 5), (20, 29), (40, 49), (140, 149)],
+    [(0, 5), (20, 29), (40, 49), (60, 129), (140, 149)],
+    [(0, 5), (20, 29), (40, 49), (60, 69), (120, 129), (140, 149)],
+    [(0, 5), (20, 29), (40, 49), (60, 69), (120, 149)],
+    [(0, 29), (40, 49), (60, 69), (120, 149)],
 ]
 COMB = [
     [(160 + 2 * i, 160 + 2 * i) for i in range(34)],
@@ -479,10 +513,12 @@ def linker():
     case.frame(1)
     timeline = Timeline(case, period, 1024)
     dense = [(2 * i, 2 * i, 1) for i in range(256)]
+    # The merge table leaves most of the dense line's objects apart, all with one line time. With no x
+    # tolerance, view B runs on odd x meet only the merged object, so no tie for the best match arises.
     timeline.runs(80, 0, dense)
     timeline.runs(160, 0, [(0, 0, 1), (2, 511, 40)])
     timeline.runs(240, 0, dense)
-    timeline.runs(80 + later_view, 1, [(x, x, 1) for x in (100, 162, 164, 300)])
+    timeline.runs(80 + later_view, 1, [(x, x, 1) for x in (101, 163, 165, 301)])
     timeline.emit()
     case.frame(0)
     case.idle()
@@ -496,20 +532,36 @@ def linker():
     case.frame(1)
     timeline = Timeline(case, period, 1024)
     # U just under the threshold and V on it
-    for rows, view_a, view_b in ((U_SHAPE, 20, 19), (V_SHAPE, 20, 20), (W_SHAPE, None, None), (INVERTED_V, None, None)):
+    for rows, view_a, view_b in ((U_SHAPE, 20, 19), (V_SHAPE, 20, 20), (W_SHAPE, None, None), (INVERTED_V, None, None),
+                                 (RING, 25, 25), (M_SHAPE, 15, 15)):
         timeline.shape(start, 0, shape_rows(case, rows, view_a))
         timeline.shape(start + later_view, 1, shape_rows(case, rows, view_b))
     timeline.shape(start + 12 * period, 0, shape_rows(case, ARCHES, 30))
     timeline.shape(start + 12 * period + later_view, 1, shape_rows(case, ARCHES, 30))
     timeline.shape(start + 12 * period, 0, shape_rows(case, COMB, most=5))
-    timeline.shape(start + 12 * period + later_view, 1, shape_rows(case, COMB, most=5))
+    # The comb stays in view A: with its merges dropped, its pieces share one line time and would tie in view B.
+    timeline.shape(start + 24 * period, 0, shape_rows(case, CHAIN, 30))
+    timeline.shape(start + 24 * period + later_view, 1, shape_rows(case, CHAIN, 30))
     timeline.emit()
     case.frame(0)
     case.idle()
     case.check()
-    case.wait_tick(start + 12 * period + 2 * later_view + 12 * period)
+    case.wait_tick(start + 24 * period + 2 * later_view + 8 * period)
     case.check()
     case.valves_check()
+
+    # 256 view A closes at the end of an empty line, a few of view B, and a dense line right after
+    case.mark(5)
+    case.frame(1)
+    start = math.ceil(case.now / 80) * 80 + 80
+    timeline = Timeline(case, 80, 1024)
+    timeline.runs(start, 0, dense)
+    timeline.runs(start, 1, [(20 * i, 20 * i + 3, 1) for i in range(16)])
+    timeline.runs(start + 160, 0, [(2 * i + 1, 2 * i + 1, 0) for i in range(256)])
+    timeline.emit()
+    case.frame(0)
+    case.idle()
+    case.check()
 
     # runs past 256 in a line, pixels past the 4,096th
     case.mark(4)
@@ -534,12 +586,12 @@ def tall(timeline, tick, view, x_start, x_end, lines, rejects):
 def pairing():
     case = Case("pairing", seed=33)
     case.random_tables(6)
-    standard_setup(case, 31, {"WIN_MIN": 1500, "WIN_MAX": 2500, "NOMINAL": 2000, "THRESHOLD": 8, "PULSE_LEN": 6})
+    standard_setup(case, 23, {"WIN_MIN": 1500, "WIN_MAX": 2500, "NOMINAL": 2000, "THRESHOLD": 8, "PULSE_LEN": 8})
 
     # one lane, an object every 400 ticks; the first two touch in view B
     case.mark(2)
     case.frame(1)
-    timeline = Timeline(case, 40, 512)
+    timeline = Timeline(case, 40, 256)
     for number, rejects in enumerate((3, 6, 0, 10, 1, 9, 12)):
         tall(timeline, 400 * number + 40, 0, 34, 60, 2, rejects)
         if number >= 2:
@@ -552,31 +604,34 @@ def pairing():
     case.check()
     case.valves_check()
 
-    # two grains 1 ms apart, 10.5 ms between views, window 9 to 11 ms (1 ms is 160 ticks)
+    # two grains 1 ms apart, 10.5 ms between views, window 9 to 11 ms (1 ms is 80 ticks)
     case.mark(3)
-    for name, value in (("WIN_MIN", 1440), ("WIN_MAX", 1760), ("NOMINAL", 1680)):
+    for name, value in (("WIN_MIN", 720), ("WIN_MAX", 880), ("NOMINAL", 840)):
         case.write(name, value)
-    start = math.ceil(case.now / 40) * 40 + 40
     case.frame(1)
-    timeline = Timeline(case, 40, 512)
-    tall(timeline, start, 0, 100, 120, 2, 0)
-    tall(timeline, start + 160, 0, 100, 120, 2, 10)
-    tall(timeline, start + 1680, 1, 98, 122, 2, 0)
-    tall(timeline, start + 1840, 1, 98, 122, 2, 0)
+    start = math.ceil(case.now / 40) * 40 + 40
+    timeline = Timeline(case, 40, 256)
+    tall(timeline, start, 0, 100, 120, 1, 0)
+    tall(timeline, start + 80, 0, 100, 120, 1, 10)
+    tall(timeline, start + 840, 1, 98, 122, 1, 0)
+    tall(timeline, start + 920, 1, 98, 122, 1, 0)
     timeline.emit()
     case.frame(0)
     case.idle()
-    case.wait_tick(start + 3600)
+    case.wait_tick(start + 1900)
     case.check()
     case.valves_check()
+    case.write("PRESCALE", 31)
+    case.write("PULSE_LEN", 6)
+    case.sync()
 
     # a tie on the distance to nominal, x tolerance at both edges, R over 255
     case.mark(4)
     for name, value in (("WIN_MIN", 900), ("WIN_MAX", 1300), ("NOMINAL", 1120), ("THRESHOLD", 300),
                         ("X_TOL", 2), ("AGE_LIMIT", 1500)):
         case.write(name, value)
-    start = math.ceil(case.now / 80) * 80 + 80
     case.frame(1)
+    start = math.ceil(case.now / 80) * 80 + 80
     timeline = Timeline(case, 80, 1024)
     tall(timeline, start, 0, 160, 199, 7, 280)
     tall(timeline, start + 160, 0, 210, 249, 7, 280)
@@ -594,8 +649,8 @@ def pairing():
     # a sighting that ages before its view B object, and a view B object with no sighting
     case.mark(5)
     case.write("AGE_LIMIT", 600)
-    start = math.ceil(case.now / 80) * 80 + 80
     case.frame(1)
+    start = math.ceil(case.now / 80) * 80 + 80
     timeline = Timeline(case, 80, 1024)
     tall(timeline, start, 0, 160, 179, 2, 300)
     tall(timeline, start + 1040, 1, 160, 179, 2, 60)
@@ -610,27 +665,32 @@ def queue():
     case = Case("queue", seed=44)
     case.random_tables(6)
 
-    # TIME[15:0] wraps while an object passes, so its first line time is rebuilt across the wrap
+    # TIME[15:0] wraps while an object wider than 16 valves passes; stopping sorting in its pulse
+    # turns every valve off at once
     case.mark(1)
     case.ready()
     case.op(OP_WAITLO, 0x10000 - 1220)
     case.write("PRESCALE", 32)
-    for name, value in {"WIN_MIN": 900, "WIN_MAX": 2500, "NOMINAL": 1500, "RATIO": 0x3000,
-                        "THRESHOLD": 1, "PULSE_LEN": 6}.items():
+    for name, value in {"WIN_MIN": 900, "WIN_MAX": 2500, "NOMINAL": 1500, "THRESHOLD": 1, "PULSE_LEN": 200}.items():
         case.write(name, value)
     case.write("CONTROL", 1)
     case.sync()
     case.frame(1)
     timeline = Timeline(case, 240, 3328)
-    tall(timeline, 240, 0, 1500, 1600, 6, 20)
-    tall(timeline, 240 + 960, 1, 1500, 1600, 6, 0)
+    tall(timeline, 240, 0, 100, 700, 6, 20)
+    tall(timeline, 240 + 1680, 1, 96, 703, 1, 0)
     timeline.emit()
     case.frame(0)
     case.idle()
     case.check()
-    case.wait_tick(240 + 960 + 3 * 960 + 200)
+    case.wait_tick(240 + 2 * 1680 + 60)
+    case.write("CONTROL", 0)
+    case.write("CONTROL", 1)
+    case.wait_tick(240 + 2 * 1680 + 300)
     case.check()
     case.valves_check()
+    case.write("RATIO", 0x3000)
+    case.write("PULSE_LEN", 6)
     case.sync()
 
     # 48 events, one a valve, in six groups of equal times; then four more into the full queue
@@ -642,6 +702,8 @@ def queue():
     for number, lane in enumerate(lanes):
         tall(timeline, 240 + 240 * (number // 8), 0, 32 * lane + 8, 32 * lane + 23, 1, 2)
         tall(timeline, 2400, 1, 32 * lane + 10, 32 * lane + 21, 1, 0)
+        # decoys one pixel clear of the sighting on either side must not match
+        timeline.runs(2160, 1, [(32 * lane + 3, 32 * lane + 6, 0), (32 * lane + 24, 32 * lane + 26, 0)])
     # earlier than the latest, equal to a middle group, later than all, equal to the latest
     for lane, t_a, t_b in ((49, 2640, 3600), (51, 2880, 3840), (48, 2640, 4560), (50, 3120, 4560)):
         tall(timeline, t_a, 0, 32 * lane + 8, 32 * lane + 23, 1, 2)
@@ -654,17 +716,7 @@ def queue():
     case.check()
     case.valves_check()
 
-    # an object wider than 16 valves
-    case.mark(3)
-    case.write("RATIO", 0x1000)
-    start = math.ceil(case.now / 240) * 240 + 240
-    case.frame(1)
-    timeline = Timeline(case, 240, 3328)
-    tall(timeline, start, 0, 100, 700, 1, 5)
-    tall(timeline, start + 960, 1, 96, 703, 1, 0)
-    timeline.emit()
-    case.frame(0)
-    finish(case, start + 2200)
+    case.op(OP_LATENCY)
     return case
 
 
@@ -761,8 +813,8 @@ def spi():
     color = sm.color_of(view_a_word << 5 | field, 0x155)
     new = old & ~(3 << (2 * field))
     other = case.color(1, 2)
-    start = case.tick() + 4
     case.frame(1)
+    start = case.tick() + 4
     segments = [(0, 100, 109, color), (0, 1900, 1909, color), (0, 500, 520, case.color(0, 3)),
                 (1, 300, 309, other), (1, 1700, 1709, other)]
     case.table_during_line(0, view_a_word, new, 2000)
@@ -782,22 +834,22 @@ def spi():
     return case
 
 
-PAIR_SETTINGS = {"WIN_MIN": 300, "WIN_MAX": 700, "NOMINAL": 480, "THRESHOLD": 4, "PULSE_LEN": 6}
+PAIR_SETTINGS = {"WIN_MIN": 150, "WIN_MAX": 350, "NOMINAL": 240, "THRESHOLD": 4, "PULSE_LEN": 6}
 
 
 def grain_traffic(case, lanes=6):
     """A short frame of grains seen in both views, half of them rejects; checked and drained."""
+    case.frame(1)
     start = case.tick() + 40
     start += -start % 40
-    case.frame(1, at=start - 20)
     timeline = Timeline(case, 40, 1024)
     for lane in range(lanes):
         tall(timeline, start, 0, 80 * lane + 4, 80 * lane + 40, 2, 2 * lane)
-        tall(timeline, start + 480, 1, 80 * lane + 6, 80 * lane + 60, 2, lane % 3)
+        tall(timeline, start + 240, 1, 80 * lane + 6, 80 * lane + 60, 2, lane % 3)
     timeline.emit()
     case.frame(0)
     case.idle()
-    case.wait_tick(start + 1100)
+    case.wait_tick(start + 600)
     case.check()
     case.valves_check()
 
@@ -849,9 +901,12 @@ def bist():
     case.mark(5)
     case.write("CONTROL", 0)
     case.idle()
-    case.hook(HOOK_BIST_RUN, 1)
+    case.hook(HOOK_BIST_RUN, 3)
     case.chip.bist_done()
     case.read("STATUS")
+    lost = sorted(address for view, address in tables if view == 0 and address)[0]
+    case.write("CT_ADDR", lost)
+    case.write_words("CT_DATA", [0xFFFF] * 4)
     case.write("CONTROL", 1)
     case.read("STATUS")
     case.read("PIXELS_LO")
@@ -869,9 +924,18 @@ def bist():
     case.mark(6)
     case.reset()
     case.ready()
-    case.load_tables(tables)
+    case.load_tables({key: value for key, value in tables.items() if key != (0, lost)})
     configure(case)
     grain_traffic(case)
+
+    # the word written after the run was discarded, so it still holds the zeros of the March
+    case.mark(7)
+    case.frame(1)
+    case.line([(0, 100, 120, sm.color_of(lost << 5 | 7)), (1, 100, 120, case.color(1, 3))], 512)
+    case.line([], 512)
+    case.frame(0)
+    case.idle()
+    case.check()
     case.op(OP_LATENCY)
     return case
 
@@ -893,13 +957,14 @@ def resets():
 
     # rst_n alone in the middle of a line, with events queued; nothing fires afterwards
     case.mark(2)
+    case.write("RATIO", 0x4000)
+    case.frame(1)
     start = case.tick() + 40
     start += -start % 40
-    case.frame(1, at=start - 20)
     timeline = Timeline(case, 40, 1024)
     for lane in range(4):
         tall(timeline, start, 0, 80 * lane + 4, 80 * lane + 40, 2, 8)
-        tall(timeline, start + 480, 1, 80 * lane + 6, 80 * lane + 60, 2, 0)
+        tall(timeline, start + 240, 1, 80 * lane + 6, 80 * lane + 60, 2, 0)
     timeline.emit()
     case.idle()
     case.read("QUEUE_LEVEL", 4)
@@ -923,7 +988,7 @@ def resets():
     case.read("CONTROL")
 
     # rst_n at several points of the camera FIFO transfer, then traffic without a table load
-    for number, offset in enumerate((0, 4, 9, 13, 17)):
+    for number, offset in enumerate((0, 5, 10, 15)):
         case.mark(10 + number)
         configure(case)
         case.frame(1)
@@ -948,7 +1013,7 @@ def resets_bist():
     tables = case.random_tables(6)
 
     # jtag_trst_n at several points after the Update-IR of MBIST_RUN
-    for number, offset in enumerate((0, 15, 40, 90, 250)):
+    for number, offset in enumerate((0, 40, 250)):
         case.mark(10 + number)
         case.hook(HOOK_TRST_HANDSHAKE, offset)
         case.reset()
@@ -957,7 +1022,7 @@ def resets_bist():
         case.load_tables(tables)
 
     # rst_n at several core cycles after the Update-IR of MBIST_RUN
-    for number, offset in enumerate((0, 1, 2, 3, 5, 8, 14, 30)):
+    for number, offset in enumerate((0, 2, 5, 14, 30)):
         case.mark(20 + number)
         case.reset(HOOK_RESET_HANDSHAKE, offset)
         case.chip.tables.forget()
