@@ -159,3 +159,37 @@ Second review
        reset or received while sorting is reported as refused and starts
        nothing.
      - ``bist``: request while sorting, request pending across ``rst_n``.
+
+Changes after the first synthesis
+---------------------------------
+
+The first synthesis counted 93,500 cells at a queue depth of 32, against the
+planned 32,000 placed cells, so four units were rebuilt for area. Each change
+was worked through the same way as the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A 32-entry merge table with a CAM for every lookup made each linker
+       10,658 cells; a table of 16 entries fills sooner, and a run then
+       joins only its first object.
+     - minor
+     - The table has 16 entries; a merge that finds it full is counted in
+       ``MERGES_DROPPED``, and the objects stay apart.
+     - ``linker``: a comb with more than 16 pending merges against the
+       model.
+   * - Both views close 256 objects at the end of an empty line, and a
+       dense line follows. The linker waits for the pairing unit on every
+       close, so its reads of the previous line fall behind the encoder's
+       writes into that buffer, and runs of the dense line are dropped.
+     - serious
+     - None yet. The read-ahead bound (specification, Linking) holds while
+       the pairing unit takes a close of each view every 9 cycles. The
+       planned fix passes previous-line runs during the line, as soon as
+       the encoder's position shows that no run can reach them.
+     - Open; the dropped runs are counted in ``RUNS_DROPPED``.

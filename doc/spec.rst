@@ -152,22 +152,34 @@ under Linking below.
 Back end
 ~~~~~~~~
 
-``pairing`` keeps ``QUEUE_DEPTH`` sightings and matches view B objects
-against them as doc/interface.rst states. The matching is parallel over the
-store. The nearest-nominal choice is a pipelined minimum tree, and the fire
-time comes from a two-stage 16 x 17 multiplier. A close is taken every 8
-cycles or faster, so a line's worst 256 closes per view take 2,048 cycles.
+``pairing`` keeps ``QUEUE_DEPTH`` sightings in flops, one clock gate a slot,
+and matches each view B object against them as doc/interface.rst states. The
+store is read as rows of 4 slots, one row a cycle, through 4 lanes that each
+test x overlap, the interval window and the distance to the nominal
+interval, and keep a running best. A second sweep over the rows retires the
+further matches with the interval now known. The fire time comes from a
+multiplier that works over 8 cycles and overlaps the next close. A view B
+close takes 3 cycles with an empty store, 16 when the matches lie in one row
+and 27 in the worst case; a view A close takes one cycle and waits in a
+register while a view B close runs. Ageing uses the lanes in idle cycles.
+We chose 4 lanes because the row multiplexer costs about one cell per stored
+bit whatever the lane count, and 8 lanes came to 11,400 cells at depth 48
+against 7,600 for 4.
 
 ``event_queue`` keeps ``QUEUE_DEPTH`` entries ``{time[23:0], first[5:0],
-last[5:0], valid}``, sorted with the earliest at entry 0. On insert every
-entry compares the new time with its own (sign of the 24-bit difference) and
-looks at its neighbour's result. Then, in the same cycle, it keeps its entry,
-takes its neighbour's, or takes the new event. The queue's registers sit
-behind one clock gate that is enabled on insert, removal and clear.
+last[5:0]}``, sorted with the earliest at entry 0; the valid entries are the
+first ``level`` ones. On insert every entry compares the new time with its
+own (the borrow into bit 23 of their difference, the times being held
+complemented) and looks at its neighbour's result. Then, in the same cycle,
+it keeps its entry, takes its neighbour's, or takes the new event. Each entry
+has its own clock gate, enabled when it changes.
 
-``valve_driver`` keeps a 16-bit on-timer per valve, counting ticks, and
-shifts the 64 states out on 8 lanes in frames of 9 ``valve_clk`` periods. It
-divides ``clk`` by 4 for ``valve_clk``.
+``valve_driver`` keeps for each valve the tick count at which its pulse ends
+(17 bits). A fire writes it to the whole valve range through per-valve clock
+gates, and one valve a cycle is compared with the tick count, so a valve
+turns on with its fire and turns off 1 to 64 core cycles after its
+``PULSE_LEN`` ticks. The 64 states are shifted out on 8 lanes in frames of 9
+``valve_clk`` periods, and ``clk`` is divided by 4 for ``valve_clk``.
 
 ``timebase`` divides ``clk`` by ``PRESCALE + 1`` for the tick, and counts
 ticks in the 24-bit ``TIME``.
@@ -238,8 +250,11 @@ two counts are stored as n - 1 and read by parity:
 line. At the close the full time is rebuilt from the line time t of the
 previous line: ``t - ((t[15:0] - t_first) mod 2^16)``.
 
-Sighting (pairing store, 56 bits): ``{valid, t_first[23:0], x_min[10:0],
-x_max[10:0], rejects[7:0]}``. Queue entry: 37 bits as above.
+Sighting (pairing store, 48 bits and a valid flag): ``{t_first[16:0],
+x_min[10:0], x_max[10:0], rejects[7:0]}``. ``t_first`` is kept modulo 2^17,
+which gives the same results as the 24-bit rule because an object passes a
+view in under 65,536 ticks and ``AGE_LIMIT`` is 16 bits. Queue entry: 36 bits
+as above.
 
 Linking
 -------
@@ -383,13 +398,14 @@ most 20 bits to ``tB``.
 Fire queue timing
 -----------------
 
-The insert compares the new time with all 48 entries at once. Each
-comparator is a 24-bit subtraction whose sign bit, with the neighbour's sign,
-selects one of three sources for the entry's 37 bits. The new event is
-registered at the centre of the queue block and fanned out to 1,776 flops
-through a buffer tree, which takes about 1.5 ns at the slow corner; the
-subtraction takes about 3 ns and the selection 1 ns, inside the 8.51 ns
-period.
+The insert compares the new time with every entry at once. Each comparator
+is the borrow chain of a 24-bit subtraction, which with the neighbour's
+result selects one of three sources for the entry's 36 bits. The new event is
+registered at the centre of the queue block and fanned out to 1,728 flops at
+depth 48 through a buffer tree, about 1.5 ns at the slow corner; the borrow
+chain takes about 3 ns and the selection 1 ns, inside the 8.51 ns period.
+The unit alone met the period with 1.27 ns to spare after its clock tree in a
+trial run at the slow corner.
 
 Clocks, resets and modes
 ------------------------

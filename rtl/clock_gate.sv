@@ -1,4 +1,4 @@
-// Integrated clock gate around the one library cell that the flow knows as the gate.
+// Clock gate wrapper around one integrated clock gating cell of the library.
 module clock_gate (
   input  logic clk,
   input  logic enable,

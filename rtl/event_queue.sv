@@ -48,129 +48,111 @@ module event_queue #(
 
   // Insert position: the new event goes before entry i when entry i is empty or the
   // new time is earlier. An equal time is not earlier, so the new event goes behind.
+  // Only the sign of the difference is needed, so each entry compares the lower 23 bits
+  // (the borrow into bit 23) instead of subtracting.
   logic [DEPTH:0] goes_before;
-  logic [23:0]    new_minus_entry [DEPTH];
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      new_minus_entry[i] = new_time - entry_time[i];
-      goes_before[i] = ~entry_valid[i] | new_minus_entry[i][23];
+      logic borrow;
+      borrow = new_time[22:0] < entry_time[i][22:0];
+      goes_before[i] = ~entry_valid[i] | ((new_time[23] == entry_time[i][23]) ? borrow : ~borrow);
     end
     goes_before[DEPTH] = 1'b1;
   end
 
-  // Head removal
-  logic [23:0] now_minus_head;
+  // HEAD REMOVAL
+  logic head_borrow;
 
-  assign now_minus_head = now - entry_time[0];
-  assign fire_valid = entry_valid[0] & ~now_minus_head[23] & ~clear;
+  always_comb begin
+    logic [22:0] chain;
+    chain[0] = ~now[0] & entry_time[0][0];
+    for (int b = 1; b < 23; b++) begin
+      chain[b] = (now[b] ^ entry_time[0][b]) ? entry_time[0][b] : chain[b-1];
+    end
+    head_borrow = chain[22];
+  end
+
+  assign fire_valid = entry_valid[0] & ~(now[23] ^ entry_time[0][23] ^ head_borrow) & ~clear;
   assign fire_first = entry_first[0];
   assign fire_last = entry_last[0];
 
   // Source of every entry. A removal shifts the queue toward the head and the insert
-  // is then placed in the shifted queue, so entry i chooses among entries i-1, i, i+1
-  // and the new event.
-  logic [DEPTH-1:0] before_self;
-  logic [DEPTH-1:0] before_ahead;
-  logic [DEPTH-1:0] shifted_self;
-  logic [DEPTH-1:0] shifted_ahead;
+  // is then placed in the shifted queue, where the removed head no longer counts. The
+  // insert flags are monotonic along the sorted queue, so on a removal the entries
+  // ahead of the insert position move and the rest hold, and without one the entries
+  // behind it move.
+  logic [DEPTH-1:0] load;
   logic [DEPTH-1:0] take_new;
-  logic [DEPTH-1:0] take_prev;
-  logic [DEPTH-1:0] take_next;
-
-  assign before_self = goes_before[DEPTH-1:0];
-  assign before_ahead = {goes_before[DEPTH-2:0], 1'b0};
-  assign shifted_self = goes_before[DEPTH:1];
-  assign shifted_ahead = {goes_before[DEPTH-1:1], 1'b0};
 
   always_comb begin
-    take_new = '0;
-    take_prev = '0;
-    take_next = '0;
-    if (fire_valid) begin
-      if (new_valid) begin
-        take_new = shifted_self & ~shifted_ahead;
-        take_next = ~shifted_self & ~shifted_ahead;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (fire_valid) begin
+        load[i] = ~new_valid | ((i == 0) ? 1'b1 : ~goes_before[i]);
+        take_new[i] = new_valid & goes_before[i+1];
       end else begin
-        take_next = '1;
+        load[i] = new_valid & goes_before[i];
+        take_new[i] = new_valid & ((i == 0) ? 1'b1 : ~goes_before[(i + DEPTH - 1) % DEPTH]);
       end
-    end else if (new_valid) begin
-      take_new = before_self & ~before_ahead;
-      take_prev = before_ahead;
     end
   end
 
-  // Neighbours, with an empty entry behind the last
-  logic [DEPTH-1:0] prev_valid;
-  logic [23:0]      prev_time [DEPTH];
-  logic [5:0]       prev_first [DEPTH];
-  logic [5:0]       prev_last [DEPTH];
-  logic [DEPTH-1:0] next_valid;
-  logic [23:0]      next_time [DEPTH];
-  logic [5:0]       next_first [DEPTH];
-  logic [5:0]       next_last [DEPTH];
-
-  assign prev_valid = {entry_valid[DEPTH-2:0], 1'b0};
-  assign next_valid = {1'b0, entry_valid[DEPTH-1:1]};
+  // Neighbour: the entry behind on a removal, the entry ahead otherwise
+  logic [23:0]      neighbour_time [DEPTH];
+  logic [5:0]       neighbour_first [DEPTH];
+  logic [5:0]       neighbour_last [DEPTH];
 
   always_comb begin
-    prev_time[0] = entry_time[0];
-    prev_first[0] = entry_first[0];
-    prev_last[0] = entry_last[0];
-    for (int i = 1; i < DEPTH; i++) begin
-      prev_time[i] = entry_time[i-1];
-      prev_first[i] = entry_first[i-1];
-      prev_last[i] = entry_last[i-1];
+    for (int i = 0; i < DEPTH; i++) begin
+      if (fire_valid) begin
+        neighbour_time[i] = entry_time[(i + 1) % DEPTH];
+        neighbour_first[i] = entry_first[(i + 1) % DEPTH];
+        neighbour_last[i] = entry_last[(i + 1) % DEPTH];
+      end else begin
+        neighbour_time[i] = entry_time[(i + DEPTH - 1) % DEPTH];
+        neighbour_first[i] = entry_first[(i + DEPTH - 1) % DEPTH];
+        neighbour_last[i] = entry_last[(i + DEPTH - 1) % DEPTH];
+      end
     end
-    for (int i = 0; i < DEPTH - 1; i++) begin
-      next_time[i] = entry_time[i+1];
-      next_first[i] = entry_first[i+1];
-      next_last[i] = entry_last[i+1];
-    end
-    next_time[DEPTH-1] = entry_time[DEPTH-1];
-    next_first[DEPTH-1] = entry_first[DEPTH-1];
-    next_last[DEPTH-1] = entry_last[DEPTH-1];
   end
 
-  logic queue_clk;
+  // Each entry has its own clock gate, opened only when the entry changes, so the
+  // entries need no hold multiplexers. The time is held complemented, which gives the
+  // comparators both polarities without an inverter for every bit. An entry is valid
+  // when it lies below the level, so the valid flags need no flops of their own.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_gclk;
+    logic [23:0] time_q;
+    logic [5:0]  first_q;
+    logic [5:0]  last_q;
 
-  clock_gate u_queue_gate (
-    .clk         (clk),
-    .enable      (new_valid | fire_valid | clear),
-    .test_enable (test_enable),
-    .gclk        (queue_clk)
-  );
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (load[i]),
+      .test_enable (test_enable),
+      .gclk        (entry_gclk)
+    );
 
-  always_ff @(posedge queue_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        entry_time[i] <= '0;
-        entry_first[i] <= '0;
-        entry_last[i] <= '0;
-      end
-    end else if (clear) begin
-      entry_valid <= '0;
-    end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (take_new[i]) begin
-          entry_valid[i] <= 1'b1;
-          entry_time[i] <= new_time;
-          entry_first[i] <= new_first;
-          entry_last[i] <= new_last;
-        end else if (take_prev[i]) begin
-          entry_valid[i] <= prev_valid[i];
-          entry_time[i] <= prev_time[i];
-          entry_first[i] <= prev_first[i];
-          entry_last[i] <= prev_last[i];
-        end else if (take_next[i]) begin
-          entry_valid[i] <= next_valid[i];
-          entry_time[i] <= next_time[i];
-          entry_first[i] <= next_first[i];
-          entry_last[i] <= next_last[i];
-        end
+    always_ff @(posedge entry_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        time_q <= '0;
+        first_q <= '0;
+        last_q <= '0;
+      end else if (take_new[i]) begin
+        time_q <= ~new_time;
+        first_q <= new_first;
+        last_q <= new_last;
+      end else begin
+        time_q <= ~neighbour_time[i];
+        first_q <= neighbour_first[i];
+        last_q <= neighbour_last[i];
       end
     end
+
+    assign entry_valid[i] = (8'(i) < level);
+    assign entry_time[i] = ~time_q;
+    assign entry_first[i] = first_q;
+    assign entry_last[i] = last_q;
   end
 
   // LEVEL AND OVERFLOW
@@ -179,7 +161,7 @@ module event_queue #(
   logic full;
   logic accepted;
 
-  assign full = entry_valid[DEPTH-1];
+  assign full = (level == 8'(DEPTH));
   assign accepted = new_valid & (fire_valid | ~full);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -190,7 +172,11 @@ module event_queue #(
       level <= '0;
       dropped <= 1'b0;
     end else begin
-      level <= level + 8'(accepted) - 8'(fire_valid);
+      if (accepted && !fire_valid) begin
+        level <= level + 8'd1;
+      end else if (fire_valid && !accepted) begin
+        level <= level - 8'd1;
+      end
       dropped <= new_valid & ~fire_valid & full;
     end
   end

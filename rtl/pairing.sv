@@ -41,553 +41,698 @@ module pairing #(
   output logic        busy
 );
 
-  // The minimum tree has 64 leaves, so DEPTH must not exceed 64.
-  localparam int LEAVES = 64;
-  localparam int GROUPS = LEAVES / 8;
+  // The store is read one row of LANES slots a cycle. Slot j is lane j % LANES of row
+  // j / LANES, so a sweep in row order visits the slots in ascending order.
+  localparam int LANES = 4;
+  localparam int ROWS = (DEPTH + LANES - 1) / LANES;
+  localparam int SLOTS = ROWS * LANES;
+  localparam int ROW_BITS = (ROWS > 1) ? $clog2(ROWS) : 1;
+  localparam int LANE_BITS = $clog2(LANES);
 
-  // Tree node: {valid, key[16:0], slot[5:0]}
-  typedef logic [23:0] node_t;
+  typedef enum logic [1:0] {
+    MODE_NONE,
+    MODE_MATCH,
+    MODE_RETIRE,
+    MODE_AGE
+  } mode_t;
 
-  function automatic node_t best_of(node_t low, node_t high);
-    logic take_high;
-    take_high = high[23] & (~low[23] | (high[22:6] < low[22:6]));
-    return take_high ? high : low;
-  endfunction
+  typedef enum logic [2:0] {
+    CLOSE_IDLE,
+    CLOSE_MATCH,
+    CLOSE_DRAIN,
+    CLOSE_BEST,
+    CLOSE_RETIRE
+  } close_t;
 
   // SIGHTING STORE
-  logic [DEPTH-1:0] sight_valid;
-  logic [23:0]      sight_time [DEPTH];
-  logic [10:0]      sight_x_min [DEPTH];
-  logic [10:0]      sight_x_max [DEPTH];
-  logic [7:0]       sight_rejects [DEPTH];
+  // A slot keeps t_first modulo 2^17. Ageing removes a sighting within AGE_LIMIT ticks
+  // plus a few cycles, and a view B object lasts fewer than 65,536 ticks, so every
+  // interval or age that a lane forms lies within 2^16 of the range it is tested
+  // against, and the upper bits would never change a result.
+  logic [DEPTH-1:0] stored;
+  logic [SLOTS-1:0] sight_valid;
+  logic [16:0]      sight_time [SLOTS];
+  logic [10:0]      sight_x_min [SLOTS];
+  logic [10:0]      sight_x_max [SLOTS];
+  logic [7:0]       sight_rejects [SLOTS];
+  logic [SLOTS-1:0] write_slot;
+  logic [SLOTS-1:0] retire_slot;
+  logic [SLOTS-1:0] age_slot;
+  logic [SLOTS-1:0] matched_slot;
+
+  assign sight_valid = SLOTS'(stored);
 
   // CLOSE ACCEPTANCE
-  // A view B close holds the store from stage 1 until its retirement at the end of
-  // stage 7. The next close is taken in stage 7 at the earliest, so the store never
-  // changes under a close in flight and the per-slot logic needs no pipeline registers.
-  logic [9:1] stage;
-  logic       store_busy;
-  logic       take_a;
-  logic       take_b;
-
-  assign store_busy = |stage[6:1];
-  assign close_a_ready = clear | ~store_busy;
-  assign close_b_ready = clear | (~store_busy & ~close_a_valid);
-  assign take_a = close_a_valid & ~store_busy & ~clear;
-  assign take_b = close_b_valid & ~store_busy & ~close_a_valid & ~clear;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage <= '0;
-    end else if (clear) begin
-      stage <= '0;
-    end else begin
-      stage <= {stage[8:1], take_b};
-    end
-  end
-
-  // View A close register
-  logic        a_pending;
+  // A view A close is taken into a register and written in the next cycle that no view
+  // B close holds the store, so that it is neither seen by the sweep nor dropped by a
+  // store that the retire sweep is about to free. A view B close is taken only with
+  // that register empty.
+  close_t      close_state;
+  mode_t       read_mode;
+  mode_t       s2_mode;
+  logic        take_a;
+  logic        take_b;
+  logic        a_held;
+  logic        a_write;
+  logic        a_leaves;
   logic [10:0] a_x_min;
   logic [10:0] a_x_max;
   logic [7:0]  a_rejects;
-  logic [23:0] a_time;
+  logic [16:0] a_time;
+
+  assign a_leaves = a_held & (close_state == CLOSE_IDLE) & (s2_mode != MODE_RETIRE);
+  assign close_a_ready = clear | ~a_held | a_leaves;
+  assign close_b_ready = clear | ((close_state == CLOSE_IDLE) & ~close_a_valid & ~a_held);
+  assign take_a = close_a_valid & (~a_held | a_leaves) & ~clear;
+  assign take_b = close_b_valid & (close_state == CLOSE_IDLE) & ~close_a_valid & ~a_held & ~clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_pending <= 1'b0;
+      a_held <= 1'b0;
       a_x_min <= '0;
       a_x_max <= '0;
       a_rejects <= '0;
       a_time <= '0;
+    end else if (clear) begin
+      a_held <= 1'b0;
     end else begin
-      a_pending <= take_a;
-      a_x_min <= close_a_x_min;
-      a_x_max <= close_a_x_max;
-      a_rejects <= close_a_rejects;
-      a_time <= close_a_t_first;
+      a_held <= take_a | (a_held & ~a_leaves);
+      if (take_a) begin
+        a_x_min <= close_a_x_min;
+        a_x_max <= close_a_x_max;
+        a_rejects <= close_a_rejects;
+        a_time <= close_a_t_first[16:0];
+      end
     end
   end
 
-  // View B close register, held through stage 7
-  logic [10:0] b_x_min;
-  logic [10:0] b_x_max;
-  logic [7:0]  b_rejects;
+  // View B close context, held until the close reaches its best match. The span of
+  // an object is below 2^16 ticks.
   logic [23:0] b_time;
-  logic [23:0] b_time_last;
+  logic [16:0] b_retire_low;
+  logic [7:0]  b_rejects;
+  logic [5:0]  b_first;
+  logic [5:0]  b_last;
+  logic [15:0] span;
+
+  assign span = close_b_t_last[15:0] - close_b_t_first[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      b_x_min <= '0;
-      b_x_max <= '0;
-      b_rejects <= '0;
       b_time <= '0;
-      b_time_last <= '0;
+      b_retire_low <= '0;
+      b_rejects <= '0;
+      b_first <= '0;
+      b_last <= '0;
     end else if (take_b) begin
-      b_x_min <= close_b_x_min;
-      b_x_max <= close_b_x_max;
-      b_rejects <= close_b_rejects;
       b_time <= close_b_t_first;
-      b_time_last <= close_b_t_last;
+      b_retire_low <= -{1'b0, span};
+      b_rejects <= close_b_rejects;
+      b_first <= close_b_x_min[10:5];
+      b_last <= close_b_x_max[10:5];
     end
   end
 
-  // X BROADCAST
-  // Every slot has two comparators, x_min < x_first and x_max < x_second. Stage 1 tests
-  // the overlap with (x_first, x_second) = (H, L), where H = xb_max + X_TOL + 1 clamped
-  // to 2048 and L = xb_min - X_TOL clamped to 0. Stage 6 swaps the pair and tests the
-  // containment with the same comparators.
+  // LANE SETTINGS
+  // Every lane forms f = base - t_first and tests low <= f <= high as 17-bit signed
+  // numbers. The match uses f = d - NOMINAL - 1, the retire test f = d_j - d_best and
+  // the age test f = TIME - t_first. The x bounds are (H, L) for the overlap test and
+  // (L, H) for the containment test, with H = xb_max + X_TOL + 1 (at most 2048) and
+  // L = xb_min - X_TOL (at least 0).
+  logic [16:0] lane_base;
+  logic [16:0] lane_low;
+  logic [16:0] lane_high;
+  logic [11:0] x_bound_min;
+  logic [11:0] x_bound_max;
+
+  logic [16:0] match_base;
+  logic [16:0] match_low;
+  logic [16:0] match_high;
   logic [11:0] x_sum;
-  logic [11:0] x_first;
-  logic [11:0] x_second;
+  logic [11:0] x_high;
+  logic [11:0] x_low;
 
-  assign x_sum = {1'b0, close_b_x_max} + {1'b0, x_tol};
+  assign match_base = close_b_t_first[16:0] - {1'b0, nominal} - 17'd1;
+  assign match_low = {1'b0, win_min} - {1'b0, nominal} - 17'd1;
+  assign match_high = {1'b0, win_max} - {1'b0, nominal} - 17'd1;
+  assign x_sum = {1'b0, close_b_x_max} + {1'b0, x_tol} + 12'd1;
+  assign x_high = (x_sum > 12'd2048) ? 12'd2048 : x_sum;
+  assign x_low = (close_b_x_min > x_tol) ? {1'b0, close_b_x_min - x_tol} : 12'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      x_first <= '0;
-      x_second <= '0;
-    end else if (take_b) begin
-      x_first <= (x_sum >= 12'd2047) ? 12'd2048 : x_sum + 12'd1;
-      x_second <= (close_b_x_min > x_tol) ? {1'b0, close_b_x_min - x_tol} : 12'd0;
-    end else if (stage[5]) begin
-      x_first <= x_second;
-      x_second <= x_first;
-    end
-  end
+  // Best match so far
+  logic                 best_valid;
+  logic [16:0]          best_key;
+  logic [ROW_BITS-1:0]  best_row;
+  logic [LANE_BITS-1:0] best_lane;
 
-  // Key base for stage 1
-  logic [16:0] key_base;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      key_base <= '0;
-    end else begin
-      key_base <= close_b_t_first[16:0] - {1'b0, nominal} - 17'd1;
-    end
-  end
-
-  // TIME WINDOW BROADCAST
-  // Every slot tests its t_first against the interval [window_low, window_high], taken
-  // modulo 2^24. The same comparators serve the match window in stage 1, the retire
-  // window in stage 6 and the age limit in every other cycle. The wrap flag is
-  // registered with the bounds to keep the comparison off the broadcast path.
-  logic [24:0] match_low;
-  logic [24:0] match_high;
-  logic [24:0] age_low;
-  logic [23:0] retire_low;
-  logic [23:0] retire_high;
-  logic [23:0] window_low;
-  logic [23:0] window_high;
-  logic        window_open;
-  logic        window_wraps;
-  logic        window_age;
-
-  assign match_low = {1'b0, close_b_t_first} - {9'd0, win_max};
-  assign match_high = {1'b0, close_b_t_first} - {9'd0, win_min};
-  assign age_low = {1'b0, now} - {9'd0, age_limit};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_low <= '0;
-      window_high <= '0;
-      window_open <= 1'b0;
-      window_wraps <= 1'b0;
-      window_age <= 1'b0;
-    end else if (take_b) begin
-      window_low <= match_low[23:0];
-      window_high <= match_high[23:0];
-      window_open <= (win_max >= win_min);
-      window_wraps <= match_low[24] & ~match_high[24];
-      window_age <= 1'b0;
-    end else if (stage[5]) begin
-      window_low <= retire_low;
-      window_high <= retire_high;
-      window_open <= 1'b1;
-      window_wraps <= retire_high < retire_low;
-      window_age <= 1'b0;
-    end else begin
-      window_low <= age_low[23:0];
-      window_high <= now;
-      window_open <= 1'b1;
-      window_wraps <= age_low[24];
-      window_age <= 1'b1;
-    end
-  end
-
-  // PER-SLOT COMPARE
-  logic [DEPTH-1:0] in_window;
-  logic [DEPTH-1:0] below_first;
-  logic [DEPTH-1:0] below_second;
-  logic [DEPTH-1:0] match;
-  logic [16:0]      key [DEPTH];
-
-  always_comb begin
-    for (int j = 0; j < DEPTH; j++) begin
-      logic        above_low;
-      logic        below_high;
-      logic [16:0] offset;
-      above_low = sight_time[j] >= window_low;
-      below_high = sight_time[j] <= window_high;
-      in_window[j] = window_open & (window_wraps ? (above_low | below_high) : (above_low & below_high));
-      below_first[j] = {1'b0, sight_x_min[j]} < x_first;
-      below_second[j] = {1'b0, sight_x_max[j]} < x_second;
-      match[j] = sight_valid[j] & in_window[j] & below_first[j] & ~below_second[j];
-      // offset = d - NOMINAL - 1. The key orders by |d - NOMINAL| and puts the larger d
-      // first on a tie, with no absolute value: a one's complement of the offset.
-      offset = key_base - sight_time[j][16:0];
-      key[j] = {offset[15:0] ^ {16{offset[16]}}, ~offset[16]};
-    end
-  end
-
-  // Leaf registers: the matches are kept for the retire test of stage 6
-  logic [DEPTH-1:0] matched_slot;
-  logic [16:0]      leaf_key [DEPTH];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      matched_slot <= '0;
-    end else if (stage[1]) begin
-      matched_slot <= match;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < DEPTH; j++) begin
-        leaf_key[j] <= '0;
-      end
-    end else begin
-      for (int j = 0; j < DEPTH; j++) begin
-        leaf_key[j] <= key[j];
-      end
-    end
-  end
-
-  // MINIMUM TREE
-  // Two levels a cycle in stages 2 to 4, with registers after levels 2, 4 and 6.
-  node_t leaf [LEAVES];
-  node_t level1 [32];
-  node_t level2 [16];
-  node_t level3 [8];
-  node_t level4 [4];
-  node_t level5 [2];
-  node_t best;
-
-  always_comb begin
-    for (int j = 0; j < LEAVES; j++) begin
-      leaf[j] = '0;
-    end
-    for (int j = 0; j < DEPTH; j++) begin
-      leaf[j] = {matched_slot[j], leaf_key[j], 6'(j)};
-    end
-    for (int i = 0; i < 32; i++) begin
-      level1[i] = best_of(leaf[2*i], leaf[2*i+1]);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 16; i++) begin
-        level2[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < 16; i++) begin
-        level2[i] <= best_of(level1[2*i], level1[2*i+1]);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      level3[i] = best_of(level2[2*i], level2[2*i+1]);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        level4[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        level4[i] <= best_of(level3[2*i], level3[2*i+1]);
-      end
-    end
-  end
-
-  always_comb begin
-    level5[0] = best_of(level4[0], level4[1]);
-    level5[1] = best_of(level4[2], level4[3]);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      best <= '0;
-    end else begin
-      best <= best_of(level5[0], level5[1]);
-    end
-  end
-
-  // BEST INTERVAL
-  // From the key: d_best = NOMINAL + 1 + k if the key is odd, NOMINAL - k if even, and
-  // NOMINAL - d_best is the 24-bit flip below, so each retire bound needs one adder.
-  logic [15:0] best_step;
-  logic        best_above;
-  logic [23:0] best_flip;
-  logic [23:0] time_minus_nominal;
-  logic [23:0] last_minus_nominal;
-
-  assign best_step = best[22:7];
-  assign best_above = best[6];
-  assign best_flip = {24{best_above}} ^ {8'd0, best_step};
-  assign retire_low = time_minus_nominal + best_flip;
-  assign retire_high = last_minus_nominal + best_flip;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      time_minus_nominal <= '0;
-      last_minus_nominal <= '0;
-    end else begin
-      time_minus_nominal <= b_time - {8'd0, nominal};
-      last_minus_nominal <= b_time_last - {8'd0, nominal};
-    end
-  end
-
-  logic        best_valid;
-  logic [5:0]  best_slot;
+  // d_best - NOMINAL - 1 from the key, and what follows from it
+  logic [16:0] best_offset;
   logic [15:0] best_interval;
+  logic [16:0] retire_base;
+
+  assign best_offset = best_key[0] ? {1'b0, best_key[16:1]} : {1'b1, ~best_key[16:1]};
+  assign best_interval = nominal + 16'd1 + best_offset[15:0];
+  assign retire_base = lane_base - best_offset;
+
+  // SWEEP CONTROL
+  // A sweep reads the rows of a pending mask in ascending order: every row holding a
+  // sighting for the match and for ageing, every row holding a match for the retire
+  // test. Stage 1 reads the row and runs the lane tests, stage 2 combines the lanes.
+  // Ageing sweeps run back to back while no view B close holds the store.
+  logic [ROW_BITS-1:0] read_row;
+  logic                read_last;
+  logic [ROWS-1:0]     pending;
+  logic [ROWS-1:0]     row_stored;
+  logic [ROWS-1:0]     row_matched;
+  logic                tail_free;
+
+  // Lowest set flag as a one-hot mask, and the row number of a one-hot mask
+  function automatic logic [ROWS-1:0] lowest(input logic [ROWS-1:0] flags);
+    return flags & (~flags + 1'b1);
+  endfunction
+
+  function automatic logic [ROW_BITS-1:0] row_of(input logic [ROWS-1:0] one_hot);
+    row_of = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (one_hot[r]) begin
+        row_of = row_of | ROW_BITS'(r);
+      end
+    end
+  endfunction
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      row_stored[r] = |sight_valid[r*LANES +: LANES];
+      row_matched[r] = |matched_slot[r*LANES +: LANES];
+    end
+  end
+
+  logic [ROWS-1:0] sweep_rows;
+  logic [ROWS-1:0] sweep_first;
+  logic [ROWS-1:0] pending_first;
+
+  assign sweep_rows = (close_state == CLOSE_BEST) ? row_matched : row_stored;
+  assign sweep_first = lowest(sweep_rows);
+  assign pending_first = lowest(pending);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_state <= CLOSE_IDLE;
+      read_row <= '0;
+      read_mode <= MODE_NONE;
+      read_last <= 1'b0;
+      pending <= '0;
+      lane_base <= '0;
+      lane_low <= '0;
+      lane_high <= '0;
+      x_bound_min <= '0;
+      x_bound_max <= '0;
+    end else if (clear) begin
+      close_state <= CLOSE_IDLE;
+      read_mode <= MODE_NONE;
+      read_last <= 1'b0;
+      pending <= '0;
+    end else begin
+      case (close_state)
+        CLOSE_IDLE: begin
+          if (take_b) begin
+            lane_base <= match_base;
+            lane_low <= match_low;
+            lane_high <= match_high;
+            x_bound_min <= x_high;
+            x_bound_max <= x_low;
+            read_row <= row_of(sweep_first);
+            read_last <= (sweep_rows == sweep_first);
+            pending <= sweep_rows & ~sweep_first;
+            if (sweep_rows != '0) begin
+              close_state <= CLOSE_MATCH;
+              read_mode <= MODE_MATCH;
+            end else begin
+              close_state <= CLOSE_DRAIN;
+              read_mode <= MODE_NONE;
+            end
+          end else begin
+            lane_base <= now[16:0];
+            lane_low <= '0;
+            lane_high <= {1'b0, age_limit};
+            read_last <= 1'b0;
+            if (pending != '0) begin
+              read_row <= row_of(pending_first);
+              read_mode <= MODE_AGE;
+              pending <= pending & ~pending_first;
+            end else begin
+              read_row <= row_of(sweep_first);
+              read_mode <= (sweep_rows != '0) ? MODE_AGE : MODE_NONE;
+              pending <= sweep_rows & ~sweep_first;
+            end
+          end
+        end
+        CLOSE_MATCH, CLOSE_RETIRE: begin
+          if (read_last) begin
+            close_state <= (close_state == CLOSE_MATCH) ? CLOSE_DRAIN : CLOSE_IDLE;
+            read_mode <= MODE_NONE;
+            read_last <= 1'b0;
+          end else begin
+            read_row <= row_of(pending_first);
+            read_last <= (pending == pending_first);
+            pending <= pending & ~pending_first;
+          end
+        end
+        CLOSE_DRAIN: begin
+          close_state <= CLOSE_BEST;
+        end
+        CLOSE_BEST: begin
+          if (tail_free) begin
+            if (best_valid) begin
+              close_state <= CLOSE_RETIRE;
+              lane_base <= retire_base;
+              lane_low <= b_retire_low;
+              lane_high <= '0;
+              x_bound_min <= x_bound_max;
+              x_bound_max <= x_bound_min;
+              read_row <= row_of(sweep_first);
+              read_last <= (sweep_rows == sweep_first);
+              pending <= sweep_rows & ~sweep_first;
+              read_mode <= MODE_RETIRE;
+            end else begin
+              close_state <= CLOSE_IDLE;
+            end
+          end
+        end
+        default: begin
+          close_state <= CLOSE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // STAGE 1: ROW READ AND LANE TESTS
+  // Each lane reads its own column of the store.
+  logic [LANES-1:0] row_valid [ROWS];
+  logic [LANES-1:0] row_flags [ROWS];
+  logic [LANES-1:0] read_valid;
+  logic [16:0]      read_time [LANES];
+  logic [10:0]      read_x_min [LANES];
+  logic [10:0]      read_x_max [LANES];
+  logic [7:0]       read_rejects [LANES];
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      row_valid[r] = sight_valid[r*LANES +: LANES];
+      row_flags[r] = matched_slot[r*LANES +: LANES];
+    end
+  end
+
+  assign read_valid = row_valid[read_row];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_column
+    logic [16:0] column_time [ROWS];
+    logic [10:0] column_x_min [ROWS];
+    logic [10:0] column_x_max [ROWS];
+    logic [7:0]  column_rejects [ROWS];
+
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      assign column_time[r] = sight_time[r*LANES + l];
+      assign column_x_min[r] = sight_x_min[r*LANES + l];
+      assign column_x_max[r] = sight_x_max[r*LANES + l];
+      assign column_rejects[r] = sight_rejects[r*LANES + l];
+    end
+
+    assign read_time[l] = column_time[read_row];
+    assign read_x_min[l] = column_x_min[read_row];
+    assign read_x_max[l] = column_x_max[read_row];
+    assign read_rejects[l] = column_rejects[read_row];
+  end
+
+  logic [LANES-1:0] lane_hit;
+  logic [16:0]      lane_data [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [16:0] offset;
+      logic        in_range;
+      logic        below_min;
+      logic        below_max;
+      logic [16:0] key;
+
+      offset = lane_base - read_time[l];
+      in_range = ($signed(offset) >= $signed(lane_low)) & ($signed(offset) <= $signed(lane_high));
+      below_min = {1'b0, read_x_min[l]} < x_bound_min;
+      below_max = {1'b0, read_x_max[l]} < x_bound_max;
+
+      // The offset's one's complement magnitude with its sign below orders by
+      // |d - NOMINAL| and puts the larger d first on a tie.
+      key = {offset[15:0] ^ {16{offset[16]}}, ~offset[16]};
+
+      case (read_mode)
+        MODE_MATCH: lane_hit[l] = read_valid[l] & in_range & below_min & ~below_max;
+        MODE_RETIRE: lane_hit[l] = in_range & ~below_min & below_max;
+        MODE_AGE: lane_hit[l] = read_valid[l] & ~in_range;
+        default: lane_hit[l] = 1'b0;
+      endcase
+      lane_data[l] = (read_mode == MODE_RETIRE) ? {9'd0, read_rejects[l]} : key;
+    end
+  end
+
+  logic [ROW_BITS-1:0] s2_row;
+  logic                s2_last;
+  logic [LANES-1:0]    s2_hit;
+  logic [16:0]         s2_data [LANES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_mode <= MODE_NONE;
+      s2_row <= '0;
+      s2_last <= 1'b0;
+      s2_hit <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        s2_data[l] <= '0;
+      end
+    end else begin
+      s2_mode <= clear ? MODE_NONE : read_mode;
+      s2_row <= read_row;
+      s2_last <= read_last;
+      s2_hit <= lane_hit;
+      for (int l = 0; l < LANES; l++) begin
+        s2_data[l] <= lane_data[l];
+      end
+    end
+  end
+
+  // STAGE 2: MINIMUM OVER THE ROW AND RUNNING BEST
+  // A lower lane wins a tie, and so does an earlier row, which is the lower slot.
+  logic                 row_best_valid;
+  logic [16:0]          row_best_key;
+  logic [LANE_BITS-1:0] row_best_lane;
+
+  always_comb begin
+    logic [LANES-1:0]     node_valid;
+    logic [16:0]          node_key [LANES];
+    logic [LANE_BITS-1:0] node_lane [LANES];
+
+    for (int l = 0; l < LANES; l++) begin
+      node_valid[l] = s2_hit[l];
+      node_key[l] = s2_data[l];
+      node_lane[l] = LANE_BITS'(l);
+    end
+    for (int step = 1; step < LANES; step = step * 2) begin
+      for (int l = 0; l + step < LANES; l = l + 2 * step) begin
+        if (node_valid[l + step] && (!node_valid[l] || node_key[l + step] < node_key[l])) begin
+          node_valid[l] = 1'b1;
+          node_key[l] = node_key[l + step];
+          node_lane[l] = node_lane[l + step];
+        end
+      end
+    end
+    row_best_valid = node_valid[0];
+    row_best_key = node_key[0];
+    row_best_lane = node_lane[0];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
-      best_slot <= '0;
-      best_interval <= '0;
-    end else begin
-      best_valid <= best[23];
-      best_slot <= best[5:0];
-      best_interval <= nominal + 16'd1 + (best_step ^ {16{~best_above}});
+      best_key <= '0;
+      best_row <= '0;
+      best_lane <= '0;
+    end else if (clear || take_b) begin
+      best_valid <= 1'b0;
+    end else if (s2_mode == MODE_MATCH && row_best_valid && (!best_valid || row_best_key < best_key)) begin
+      best_valid <= 1'b1;
+      best_key <= row_best_key;
+      best_row <= s2_row;
+      best_lane <= row_best_lane;
     end
   end
 
-  // RETIREMENT
-  logic [DEPTH-1:0] retire;
+  // Match flags of a row are written when its match result is in stage 2, and all are
+  // cleared when a view B close is taken, because the sweep skips empty rows.
+  for (genvar r = 0; r < ROWS; r++) begin : g_matched
+    logic             matched_gclk;
+    logic [LANES-1:0] flags_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      retire <= '0;
-    end else begin
-      for (int j = 0; j < DEPTH; j++) begin
-        retire[j] <= best_valid & ((best_slot == 6'(j)) | (matched_slot[j] & in_window[j] & ~below_first[j] & below_second[j]));
+    clock_gate u_matched_gate (
+      .clk         (clk),
+      .enable      (take_b | clear | ((s2_mode == MODE_MATCH) & (s2_row == ROW_BITS'(r)))),
+      .test_enable (test_enable),
+      .gclk        (matched_gclk)
+    );
+
+    always_ff @(posedge matched_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        flags_q <= '0;
+      end else begin
+        flags_q <= s2_hit & {LANES{(s2_mode == MODE_MATCH) & ~take_b & ~clear}};
+      end
+    end
+
+    assign matched_slot[r*LANES +: LANES] = flags_q;
+  end
+
+  // Retirement of the row: the best match, and every other match that passed the test
+  logic [LANES-1:0] row_retire;
+  logic [10:0]      row_sum;
+
+  always_comb begin
+    logic [LANES-1:0] flags;
+
+    flags = row_flags[s2_row];
+    row_sum = '0;
+    for (int l = 0; l < LANES; l++) begin
+      row_retire[l] = (s2_mode == MODE_RETIRE) & flags[l]
+                    & (s2_hit[l] | ((s2_row == best_row) & (LANE_BITS'(l) == best_lane)));
+      row_sum = row_sum + (row_retire[l] ? {3'd0, s2_data[l][7:0]} : 11'd0);
+    end
+  end
+
+  // Ageing removes the lowest aged slot of the row, and only while no view B close holds
+  // the store. Other aged slots of the row are found on a later round. The row may have
+  // been read again while the previous removal was in stage 2, so a slot counts only if
+  // it is still stored.
+  logic [LANES-1:0] row_aged;
+  logic             age_any;
+
+  always_comb begin
+    logic [LANES-1:0] still;
+
+    still = row_valid[s2_row];
+    row_aged = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if ((s2_mode == MODE_AGE) && s2_hit[l] && still[l]) begin
+        row_aged = '0;
+        row_aged[l] = 1'b1;
+      end
+    end
+    if (close_state != CLOSE_IDLE || clear) begin
+      row_aged = '0;
+    end
+  end
+
+  assign age_any = |row_aged;
+
+  always_comb begin
+    retire_slot = '0;
+    age_slot = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (s2_row == ROW_BITS'(r)) begin
+        retire_slot[r*LANES +: LANES] = row_retire & {LANES{~clear}};
+        age_slot[r*LANES +: LANES] = row_aged;
       end
     end
   end
 
-  // REJECT SUM
-  // Groups of eight slots are summed in stage 7, the groups and rb in stage 8.
-  logic [10:0] group_next [GROUPS];
-  logic [10:0] group_sum [GROUPS];
-  logic [14:0] total_next;
-  logic [14:0] reject_total;
+  // RESULT
+  // A close leaves its best-match stage for the result stage, which sums the rejects of
+  // the retire sweep, multiplies RATIO by d_best two bits a cycle, turns t_first into
+  // the fire time in place and then reports.
+  typedef enum logic [2:0] {
+    RESULT_FREE,
+    RESULT_SUM,
+    RESULT_DECIDE,
+    RESULT_FIRE,
+    RESULT_UNMATCHED
+  } result_t;
+
+  result_t     result_state;
+  logic [8:0]  result_rejects;
+  logic [23:0] result_time;
+  logic [5:0]  result_first;
+  logic [5:0]  result_last;
+  logic [3:0]  multiply_count;
+  logic [15:0] product_high;
+  logic [15:0] product_low;
+  logic [17:0] product_step;
+  logic [11:0] rejects_next;
+  logic        hand_over;
+  logic        report;
+  logic        report_reject;
+
+  assign hand_over = (close_state == CLOSE_BEST) & tail_free & ~clear;
+  assign product_step = {2'd0, product_high} + (product_low[0] ? {2'd0, ratio} : 18'd0)
+                      + (product_low[1] ? {1'b0, ratio, 1'b0} : 18'd0);
+  assign rejects_next = {3'd0, result_rejects} + {1'b0, row_sum};
 
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_next[g] = '0;
-      for (int j = 8 * g; j < 8 * g + 8; j++) begin
-        if (j < DEPTH) begin
-          group_next[g] = group_next[g] + (retire[j] ? {3'd0, sight_rejects[j]} : 11'd0);
+    report = 1'b0;
+    report_reject = 1'b0;
+    case (result_state)
+      RESULT_UNMATCHED: report = 1'b1;
+      RESULT_DECIDE: report = (result_rejects < threshold);
+      RESULT_FIRE: begin
+        report = 1'b1;
+        report_reject = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign tail_free = (result_state == RESULT_FREE) | report;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_state <= RESULT_FREE;
+      result_rejects <= '0;
+      result_time <= '0;
+      result_first <= '0;
+      result_last <= '0;
+    end else if (clear) begin
+      result_state <= RESULT_FREE;
+    end else if (hand_over) begin
+      result_state <= best_valid ? RESULT_SUM : RESULT_UNMATCHED;
+      result_rejects <= {1'b0, b_rejects};
+      result_time <= b_time;
+      result_first <= b_first;
+      result_last <= b_last;
+    end else begin
+      if (report) begin
+        result_state <= RESULT_FREE;
+      end else if (result_state == RESULT_DECIDE && multiply_count == 4'd0) begin
+        result_state <= RESULT_FIRE;
+        result_time <= result_time + {4'd0, product_high, product_low[15:12]};
+      end
+      if (result_state == RESULT_SUM && s2_mode == MODE_RETIRE) begin
+        // The sum saturates at 511, which is still at or above any threshold.
+        result_rejects <= (rejects_next > 12'd511) ? 9'd511 : rejects_next[8:0];
+        if (s2_last) begin
+          result_state <= RESULT_DECIDE;
         end
       end
     end
   end
 
+  // Shift-add multiplier, started with d_best in the low half
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        group_sum[g] <= '0;
-      end
-    end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        group_sum[g] <= group_next[g];
-      end
-    end
-  end
-
-  // PREDICTION MULTIPLIER
-  logic [23:0] product_low;
-  logic [23:0] product_high;
-  logic [31:0] product;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_low <= '0;
+      multiply_count <= '0;
       product_high <= '0;
-      product <= '0;
-    end else begin
-      product_low <= ratio * best_interval[7:0];
-      product_high <= ratio * best_interval[15:8];
-      product <= {8'd0, product_low} + {product_high, 8'd0};
+      product_low <= '0;
+    end else if (hand_over) begin
+      multiply_count <= 4'd8;
+      product_high <= '0;
+      product_low <= best_interval;
+    end else if (multiply_count != 4'd0) begin
+      multiply_count <= multiply_count - 4'd1;
+      product_high <= product_step[17:2];
+      product_low <= {product_step[1:0], product_low[15:2]};
     end
   end
 
-  // RESULT PIPELINE
-  logic        matched_7;
-  logic        matched_8;
-  logic        matched_9;
-  logic [7:0]  rejects_8;
-  logic [23:0] time_8;
-  logic [5:0]  first_8;
-  logic [5:0]  last_8;
-  logic [5:0]  first_9;
-  logic [5:0]  last_9;
-  logic [23:0] fire_time;
-  logic        reject_9;
+  // The results are valid in the cycle of their report.
+  assign event_valid = report_reject & ~clear;
+  assign event_time = result_time;
+  assign event_first = result_first;
+  assign event_last = result_last;
+  assign unmatched = report & (result_state == RESULT_UNMATCHED) & ~clear;
+  assign paired = report & ((result_state == RESULT_DECIDE) | (result_state == RESULT_FIRE)) & ~clear;
+  assign rejected = report_reject & ~clear;
+
+  // STORE WRITE
+  // The first free slot: the lowest row with a free slot, then its lowest free lane
+  logic             store_full;
+  logic [ROWS-1:0]  row_free;
+  logic [ROWS-1:0]  free_row;
+  logic [LANES-1:0] free_lanes;
+  logic [LANES-1:0] free_lane;
 
   always_comb begin
-    total_next = {7'd0, rejects_8};
-    for (int g = 0; g < GROUPS; g++) begin
-      total_next = total_next + {4'd0, group_sum[g]};
+    for (int r = 0; r < ROWS; r++) begin
+      row_free[r] = ~&row_valid[r];
+    end
+  end
+
+  assign free_row = lowest(row_free);
+  assign free_lanes = ~row_valid[row_of(free_row)];
+  assign free_lane = free_lanes & (~free_lanes + 1'b1);
+  assign store_full = &stored;
+  assign a_write = a_leaves & ~store_full;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      write_slot[r*LANES +: LANES] = free_lane & {LANES{a_write & free_row[r]}};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      matched_7 <= 1'b0;
-      matched_8 <= 1'b0;
-      matched_9 <= 1'b0;
-      rejects_8 <= '0;
-      time_8 <= '0;
-      first_8 <= '0;
-      last_8 <= '0;
-      first_9 <= '0;
-      last_9 <= '0;
-      reject_total <= '0;
-      fire_time <= '0;
-    end else begin
-      matched_7 <= best_valid;
-      matched_8 <= matched_7;
-      matched_9 <= matched_8;
-      rejects_8 <= b_rejects;
-      time_8 <= b_time;
-      first_8 <= b_x_min[10:5];
-      last_8 <= b_x_max[10:5];
-      first_9 <= first_8;
-      last_9 <= last_8;
-      reject_total <= total_next;
-      fire_time <= time_8 + {4'd0, product[31:12]};
-    end
-  end
-
-  assign reject_9 = stage[9] & matched_9 & (reject_total >= {6'd0, threshold}) & ~clear;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      event_valid <= 1'b0;
-      event_time <= '0;
-      event_first <= '0;
-      event_last <= '0;
-      unmatched <= 1'b0;
-      paired <= 1'b0;
-      rejected <= 1'b0;
-    end else begin
-      event_valid <= reject_9;
-      event_time <= fire_time;
-      event_first <= first_9;
-      event_last <= last_9;
-      unmatched <= stage[9] & ~matched_9 & ~clear;
-      paired <= stage[9] & matched_9 & ~clear;
-      rejected <= reject_9;
-    end
-  end
-
-  // STORE WRITE, RETIRE AND AGEING
-  // A slot is aged out only while no view B close holds the store. The age flags are
-  // one cycle old, so they are masked with the current valid bits.
-  logic [DEPTH-1:0] free_slot;
-  logic [DEPTH-1:0] write_slot;
-  logic             store_full;
-  logic             a_write;
-  logic [DEPTH-1:0] aged;
-  logic [DEPTH-1:0] aged_candidates;
-  logic [DEPTH-1:0] age_slot;
-  logic             age_allowed;
-  logic             age_any;
-  logic [DEPTH-1:0] retire_slot;
-
-  assign store_full = &sight_valid;
-  assign a_write = a_pending & ~store_full & ~clear;
-  assign free_slot = ~sight_valid;
-  assign write_slot = (free_slot & (~free_slot + 1'b1)) & {DEPTH{a_write}};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      aged <= '0;
-    end else if (window_age && !clear) begin
-      aged <= sight_valid & ~in_window;
-    end else begin
-      aged <= '0;
-    end
-  end
-
-  assign age_allowed = ~clear & ~|stage[7:1];
-  assign aged_candidates = aged & sight_valid & {DEPTH{age_allowed}};
-  assign age_slot = aged_candidates & (~aged_candidates + 1'b1);
-  assign age_any = |aged_candidates;
-  assign retire_slot = retire & {DEPTH{stage[7]}};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sight_valid <= '0;
+      stored <= '0;
     end else if (clear) begin
-      sight_valid <= '0;
+      stored <= '0;
     end else begin
-      sight_valid <= (sight_valid & ~retire_slot & ~age_slot) | write_slot;
+      stored <= (stored & ~retire_slot[DEPTH-1:0] & ~age_slot[DEPTH-1:0]) | write_slot[DEPTH-1:0];
     end
   end
 
   // Each slot has its own clock gate, opened only by a write into it, so the sighting
   // fields need no hold multiplexers.
-  for (genvar j = 0; j < DEPTH; j++) begin : g_slot
-    logic        slot_clk;
-    logic [23:0] time_q;
-    logic [10:0] x_min_q;
-    logic [10:0] x_max_q;
-    logic [7:0]  rejects_q;
+  for (genvar j = 0; j < SLOTS; j++) begin : g_slot
+    if (j < DEPTH) begin : g_used
+      logic        slot_gclk;
+      logic [16:0] time_q;
+      logic [10:0] x_min_q;
+      logic [10:0] x_max_q;
+      logic [7:0]  rejects_q;
 
-    clock_gate u_slot_gate (
-      .clk         (clk),
-      .enable      (write_slot[j]),
-      .test_enable (test_enable),
-      .gclk        (slot_clk)
-    );
+      clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (write_slot[j]),
+        .test_enable (test_enable),
+        .gclk        (slot_gclk)
+      );
 
-    always_ff @(posedge slot_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        time_q <= '0;
-        x_min_q <= '0;
-        x_max_q <= '0;
-        rejects_q <= '0;
-      end else begin
-        time_q <= a_time;
-        x_min_q <= a_x_min;
-        x_max_q <= a_x_max;
-        rejects_q <= a_rejects;
+      always_ff @(posedge slot_gclk or negedge rst_n) begin
+        if (!rst_n) begin
+          time_q <= '0;
+          x_min_q <= '0;
+          x_max_q <= '0;
+          rejects_q <= '0;
+        end else begin
+          time_q <= a_time;
+          x_min_q <= a_x_min;
+          x_max_q <= a_x_max;
+          rejects_q <= a_rejects;
+        end
       end
-    end
 
-    assign sight_time[j] = time_q;
-    assign sight_x_min[j] = x_min_q;
-    assign sight_x_max[j] = x_max_q;
-    assign sight_rejects[j] = rejects_q;
+      assign sight_time[j] = time_q;
+      assign sight_x_min[j] = x_min_q;
+      assign sight_x_max[j] = x_max_q;
+      assign sight_rejects[j] = rejects_q;
+    end else begin : g_unused
+      assign sight_time[j] = '0;
+      assign sight_x_min[j] = '0;
+      assign sight_x_max[j] = '0;
+      assign sight_rejects[j] = '0;
+    end
   end
 
   // STATUS
-  logic [7:0] stored;
+  logic [LANE_BITS+1:0] removed;
 
   always_comb begin
-    stored = '0;
-    for (int j = 0; j < DEPTH; j++) begin
-      stored = stored + {7'd0, sight_valid[j]};
+    removed = (LANE_BITS + 2)'(age_any);
+    for (int l = 0; l < LANES; l++) begin
+      removed = removed + (LANE_BITS + 2)'(row_retire[l]);
     end
   end
 
@@ -596,13 +741,18 @@ module pairing #(
       level <= '0;
       sight_dropped <= 1'b0;
       sight_aged <= 1'b0;
+    end else if (clear) begin
+      level <= '0;
+      sight_dropped <= 1'b0;
+      sight_aged <= 1'b0;
     end else begin
-      level <= stored;
-      sight_dropped <= a_pending & store_full & ~clear;
+      level <= level + 8'(a_write) - 8'(removed);
+      sight_dropped <= a_leaves & store_full;
       sight_aged <= age_any;
     end
   end
 
-  assign busy = a_pending | (|stage);
+  assign busy = a_held | (close_state != CLOSE_IDLE) | (result_state != RESULT_FREE) | (s2_mode == MODE_MATCH)
+              | (s2_mode == MODE_RETIRE);
 
 endmodule
