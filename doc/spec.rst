@@ -197,6 +197,18 @@ words to the classifiers.
 is the core side of the BIST handshake and the March C- sequencer, in the
 ``clk`` domain.
 
+Size
+----
+
+The queue depth ``QUEUE_DEPTH`` of sorter_core sizes both the sighting store
+and the fire queue. It is 32. The first synthesis of the full RTL gave three
+times the planned 32,000 placed cells, and after the linker, pairing, queue
+and valve driver were rebuilt for area the chip synthesizes to 52,147 cells
+(47,490 without buffers, 9,062 flops) at depth 32 and 58,700 at depth 48.
+With about 410 cells a unit of depth, the lower end of the accepted range
+comes nearest the plan, and the planned size is corrected to about 55,000
+placed cells (runs/synthesis_size.rst).
+
 Memories and field maps
 -----------------------
 

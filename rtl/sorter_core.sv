@@ -1,6 +1,6 @@
 // Core of the sorter: camera front end, two view pipelines, pairing, fire queue, valves and control.
 module sorter_core #(
-  parameter int QUEUE_DEPTH = 48
+  parameter int QUEUE_DEPTH = 32
 ) (
   input  logic        clk,
   input  logic        cam_clk,
