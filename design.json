@@ -51,7 +51,8 @@
       "+test=bist_fault +sram_fault=u_view_b.u_lb1",
       "+test=bist_fault +sram_fault=u_view_b.u_ot",
       "+test=resets",
-      "+test=resets_bist"
+      "+test=resets_bist",
+      "+test=gaps"
     ]
   },
   "spec": "doc/spec.rst",

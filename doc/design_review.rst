@@ -193,3 +193,11 @@ was worked through the same way as the plan.
        planned fix passes previous-line runs during the line, as soon as
        the encoder's position shows that no run can reach them.
      - Open; the dropped runs are counted in ``RUNS_DROPPED``.
+   * - A line of 251 runs, a line with one run whose walk closes 250
+       objects, a 2-pixel empty line and a line of three runs: the last
+       line's runs arrive while the linker still works on the line two
+       before it, and two line buffers hold only one line ahead of the walk.
+     - serious
+     - None yet. The interface states the limit (Camera port); lines of the
+       full length always leave time.
+     - ``gaps`` fails, as a listed miss in signoff/pending.

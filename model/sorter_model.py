@@ -1,7 +1,7 @@
 from dataclasses import dataclass, field
 
 MASK24 = (1 << 24) - 1
-QUEUE_DEPTH = 48
+QUEUE_DEPTH = 32
 MERGE_SLOTS = 16
 MAX_RUNS = 256
 RECORDS = 512
@@ -143,6 +143,7 @@ class Linker:
         self.closed = 0
         self.runs_dropped = 0
         self.merges_dropped = 0
+        self.merges_made = 0
 
     def resolve(self, number):
         return self.merges[number][0] if number in self.merges else number
@@ -208,6 +209,7 @@ class Linker:
         if len(self.merges) >= MERGE_SLOTS:
             self.merges_dropped += 1
             return
+        self.merges_made += 1
         gone, record = self.records.pop(absorbed), self.records[survivor]
         record.unpassed += gone.unpassed
         record.current += gone.current
@@ -261,6 +263,7 @@ class Chip:
         """rst_n: everything but the color tables."""
         self.regs = {name: value for name, (_, value) in WRITABLE.items()}
         self.counters = dict.fromkeys(COUNTERS, 0)
+        self.unknown = set()
         self.pixels = 0
         self.part = 0
         self.linkers = [Linker(), Linker()]
@@ -268,6 +271,7 @@ class Chip:
         self.queue = []
         self.ready = True
         self.walk_number = 0
+        self.closes_until = None
         self.cut_valves(now)
         if not hasattr(self, "intervals"):
             self.intervals = {valve: [] for valve in range(64)}
@@ -281,6 +285,7 @@ class Chip:
             if value & 2:
                 self.counters = dict.fromkeys(COUNTERS, 0)
                 self.pixels = 0
+                self.unknown = set()
             was = self.regs["CONTROL"] & 1
             self.regs["CONTROL"] = value & 1
             if was and not value & 1:
@@ -315,11 +320,12 @@ class Chip:
         if name == "CT_DATA":
             return 0, 0xFFFF
         if name in self.counters:
-            return self.counters[name], 0xFFFF
+            return self.counters[name], 0 if name in self.unknown else 0xFFFF
+        known = 0 if "PIXELS" in self.unknown else 0xFFFF
         if name == "PIXELS_LO":
-            return self.pixels & 0xFFFF, 0xFFFF
+            return self.pixels & 0xFFFF, known
         if name == "PIXELS_HI":
-            return (self.pixels >> 16) & 0xFFFF, 0xFFFF
+            return (self.pixels >> 16) & 0xFFFF, known
         if name == "QUEUE_LEVEL":
             return len(self.queue), 0xFFFF
         if name == "SIGHT_LEVEL":
@@ -336,8 +342,25 @@ class Chip:
         return bool(self.regs["CONTROL"] & 1) and self.ready
 
     def stop_sorting(self, now):
-        if any(self.store) or self.queue:
-            raise CaseError("sorting is stopped with sightings or events pending")
+        """The store and the queue empty without counting, and every valve turns off."""
+        if any(linker.records for linker in self.linkers):
+            raise CaseError(f"sorting stops at {now} with objects open")
+        if self.closes_until is not None and not later(now - 3, self.closes_until):
+            raise CaseError(f"sorting stops at {now} while closes up to {self.closes_until} go on")
+        if self.timed_between(now - 3, now + 3):
+            raise CaseError(f"sorting stops at {now} next to aging or firing")
+        if any(self.store):
+            # Whether a cleared sighting counts as aged is not stated.
+            self.unknown.add("SIGHTINGS_AGED")
+        self.store = [None] * QUEUE_DEPTH
+        self.queue = []
+        self.cut_valves(now)
+
+    def clear_sorting(self, now):
+        """Sorting stops at a time that the case does not fix; the store and the queue empty."""
+        self.store = [None] * QUEUE_DEPTH
+        self.queue = []
+        self.regs["CONTROL"] &= ~1
         self.cut_valves(now)
 
     def bist_done(self):
@@ -454,6 +477,8 @@ class Chip:
         self.walk_number += 1
         self.advance(start - 2)
         self.window = (start - 1, end + 1)
+        if closes[0] or closes[1]:
+            self.closes_until = end + 1
         full_drop = False
         for close in closes[0]:
             free = [slot for slot, sighting in enumerate(self.store) if sighting is None]

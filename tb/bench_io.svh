@@ -72,6 +72,10 @@ task automatic spi_transfer(input logic [7:0] command, input int words, input in
       end
     end
     spi_word_end[word] = $realtime - SPI_HALF_NS;
+    if (command == CONTROL_WRITE && (cut == 0 || word < words - 1)) begin
+      sort_written = spi_out[word][0];
+      sort_change = spi_word_end[word];
+    end
   end
   spi_mosi = 0;
   #(SPI_HALF_NS);
@@ -80,6 +84,16 @@ task automatic spi_transfer(input logic [7:0] command, input int words, input in
   #(3 * SPI_HALF_NS);
   spi_busy = 0;
 endtask
+
+// SORTING STATE
+// SORT_EN as last written, and the 16th rising edge of spi_sclk of that word; rst_n clears it.
+localparam logic [7:0] CONTROL_WRITE = 8'h82;
+bit sort_written = 0;
+realtime sort_change = 0;
+always @(negedge rst_n) begin
+  sort_written = 0;
+  sort_change = $realtime;
+end
 
 task automatic spi_write(input logic [6:0] address, input logic [15:0] data);
   spi_out[0] = data;
@@ -277,6 +291,11 @@ always @(posedge valve_clk) begin
     if (valve_period == 0) frame_time = $realtime - 3.5 * clk_period;
     for (int lane = 0; lane < 8; lane++) frame_state[8 * lane + 7 - valve_period] = valve_data[lane];
     if ($isunknown(valve_data)) fail("valve_data unknown");
+    // Every valve is off while sorting is disabled, from the frame in progress on. The write
+    // takes effect a few cycles after its last spi_sclk edge, and the data one period later.
+    if (!sort_written && $realtime - sort_change > 16 * clk_period && valve_data !== 8'h00)
+      fail($sformatf("valve_data 0x%02h in period %0d, %.0f core cycles after sorting was disabled",
+                     valve_data, valve_period, cycles_between(sort_change, $realtime)));
     valve_period++;
   end
 end

@@ -2,11 +2,12 @@
 localparam int OP_END = 0, OP_WR = 1, OP_RD = 2, OP_WAIT = 3, OP_AT = 4, OP_LINE = 5, OP_FVAL = 6;
 localparam int OP_SYNC = 7, OP_IDLE = 8, OP_VALVES = 9, OP_MARK = 10, OP_RATE = 11, OP_LATENCY = 12;
 localparam int OP_PALETTE = 13, OP_READY = 14, OP_HOOK = 15, OP_CTMID = 16, OP_WRN = 17, OP_TICK = 18;
-localparam int OP_WRCUT = 19, OP_TIMECHK = 20, OP_WAITLO = 21;
+localparam int OP_WRCUT = 19, OP_TIMECHK = 20, OP_WAITLO = 21, OP_WRFRAME = 22;
 
 localparam logic [6:0] A_ID = 7'h00, A_CONFIG = 7'h01, A_CONTROL = 7'h02, A_STATUS = 7'h03;
 localparam logic [6:0] A_PRESCALE = 7'h04, A_TIME_LO = 7'h05, A_TIME_HI = 7'h06, A_CT_ADDR = 7'h07;
-localparam logic [6:0] A_CT_DATA = 7'h08, A_PIXELS_LO = 7'h1E, A_PIXELS_HI = 7'h1F;
+localparam logic [6:0] A_CT_DATA = 7'h08, A_REJECTED = 7'h1B, A_EVENTS_DROPPED = 7'h1C, A_PIXELS_LO = 7'h1E;
+localparam logic [6:0] A_PIXELS_HI = 7'h1F;
 
 localparam int SCRIPT_WORDS = 65536;
 logic [63:0] script [0:SCRIPT_WORDS-1];
@@ -174,7 +175,9 @@ endtask
 task automatic check_valves(input int count);
   int expected [0:63];
   realtime tolerance;
-  tolerance = tick_ns + 90 * clk_period;
+  // A valve follows its fire or its pulse end within 64 core cycles, and a frame shows it up to
+  // 36 cycles later; the expected times are rounded to ticks.
+  tolerance = tick_ns + 104 * clk_period;
   if (pulse_overflow) fail("more valve pulses than the monitor holds");
   for (int valve = 0; valve < 64; valve++) expected[valve] = 0;
   for (int number = 0; number < count; number++) begin
@@ -277,6 +280,15 @@ task automatic run_script(input string name);
           script_pc++;
         end
         spi_transfer({1'b1, word[54:48]}, count);
+      end
+      // The last spi_sclk rise of the write comes one core cycle into period 0 of a valve frame.
+      OP_WRFRAME: begin
+        realtime start;
+        @(posedge valve_latch);
+        start = $realtime + 5 * clk_period - 48 * SPI_HALF_NS;
+        while (start < $realtime + clk_period) start += 36 * clk_period;
+        wait_until(start);
+        spi_write(word[54:48], word[15:0]);
       end
       OP_WRCUT: begin
         spi_out[0] = word[15:0];

@@ -55,9 +55,11 @@ module sorter_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  localparam real CAM_PERIOD_NS = 20.0;
+
   initial begin
     #3.3;
-    forever #10.0 cam_clk = ~cam_clk;
+    forever #(CAM_PERIOD_NS / 2.0) cam_clk = ~cam_clk;
   end
 
   initial begin
@@ -131,8 +133,10 @@ module sorter_tb;
       for (int part = 0; part < 4; part++) spi_out[part] = 16'hFFFF;
       spi_transfer({1'b1, A_CT_DATA}, 4);
     end
+    // The second request waits for the end of the run, and a third one in its handshake is ignored.
     if (second_request) begin
       if (!table_write) poll_bist(11'b001, 40, status, capture, busy_seen);
+      ir_scan(IR_MBIST_RUN, captured, second_update);
       ir_scan(IR_MBIST_RUN, captured, second_update);
       ir_load(IR_MBIST_STATUS);
     end
@@ -197,6 +201,9 @@ module sorter_tb;
   endtask
 
   // HOOKS
+  bit stop_pending = 0;
+  int stop_depth = 0;
+
   task automatic hook(input int number, input logic [31:0] argument);
     logic [15:0] value;
     logic [10:0] status;
@@ -228,8 +235,10 @@ module sorter_tb;
       end
       2: bist_expect_refused(argument[0]);
       3: bist_run(argument[0], argument[1]);
+      // The core cannot acknowledge during reset, so the second MBIST_RUN meets a handshake in progress.
       4: begin
         rst_n = 0;
+        ir_scan(IR_MBIST_RUN, captured, update);
         ir_scan(IR_MBIST_RUN, captured, update);
         #(200.0);
         rst_n = 1;
@@ -319,6 +328,52 @@ module sorter_tb;
           pulse_trst(100.0);
         join
         first_accesses(1);
+      end
+      // COUNT_CLEAR while both views count pixels; afterwards PIXELS holds only the pixels
+      // classified since the clear. Each round moves the clear against the pixel stream.
+      16: begin
+        realtime cleared, sampled;
+        real expected;
+        logic [15:0] low;
+        for (int round = 0; round < int'(argument); round++) begin
+          #(round * 6.1);
+          spi_write(A_CONTROL, 16'h0003);
+          cleared = spi_word_end[0];
+          spi_read(A_PIXELS_LO, low);
+          sampled = spi_sample_time();
+          spi_read(A_PIXELS_HI, value);
+          expected = (sampled - cleared) / CAM_PERIOD_NS;
+          if (!cam_busy) fail("the line ended before the counter clears did");
+          if (value !== 16'h0000 || real'(low) < expected - 8.0 || real'(low) > expected + 8.0)
+            fail($sformatf("PIXELS reads 0x%04h%04h %.0f ns after COUNT_CLEAR, expected about %.0f", value, low,
+                           sampled - cleared, expected));
+        end
+      end
+      // SORT_EN falls while the walk after the line just launched closes objects and inserts their
+      // events into a full queue. The write runs beside the script, which launches that next line;
+      // hook 18 waits for it. Each event made before the stop is queued or dropped, but one on its
+      // way may meet the clear.
+      17: begin
+        stop_depth = int'(argument[7:0]);
+        stop_pending = 1;
+        fork
+          begin
+            wait_until(cam_launch_time + real'(argument[31:8]));
+            spi_write(A_CONTROL, 16'h0000);
+            stop_pending = 0;
+          end
+        join_none
+      end
+      18: begin
+        logic [15:0] made;
+        wait (!stop_pending);
+        spi_read(A_REJECTED, made);
+        spi_read(A_EVENTS_DROPPED, value);
+        $display("[%.1f ns] sorting stopped after %0d events, %0d of them dropped", $realtime, made, value);
+        if (int'(made) <= stop_depth)
+          fail($sformatf("sorting stopped after only %0d events, before the queue was full", made));
+        else if (int'(value) > int'(made) - stop_depth || int'(value) + 1 < int'(made) - stop_depth)
+          fail($sformatf("EVENTS_DROPPED reads %0d after %0d events into a queue of %0d", value, made, stop_depth));
       end
       default: fail($sformatf("unknown hook %0d", number));
     endcase

@@ -14,12 +14,13 @@ HEADER = "// tests/gen_cases.py generated this file\n"
 # SCRIPT OPCODES (tb/sorter_tb.sv reads the same numbers)
 OP_END, OP_WR, OP_RD, OP_WAIT, OP_AT, OP_LINE, OP_FVAL, OP_SYNC = range(8)
 OP_IDLE, OP_VALVES, OP_MARK, OP_RATE, OP_LATENCY, OP_PALETTE, OP_READY, OP_HOOK = range(8, 16)
-OP_CTMID, OP_WRN, OP_TICK, OP_WRCUT, OP_TIMECHK, OP_WAITLO = range(16, 22)
+OP_CTMID, OP_WRN, OP_TICK, OP_WRCUT, OP_TIMECHK, OP_WAITLO, OP_WRFRAME = range(16, 23)
 
 # HOOKS (test-specific steps of the testbench)
 HOOK_TAP_BASICS, HOOK_BIST_REFUSED, HOOK_BIST_RUN, HOOK_BIST_PENDING_RESET, HOOK_BIST_LINE_ACTIVE = 1, 2, 3, 4, 5
 HOOK_RESET_MIDLINE, HOOK_RESET_SPI, HOOK_RESET_FIRST_ACCESS, HOOK_TRST_HANDSHAKE = 10, 11, 12, 13
-HOOK_RESET_HANDSHAKE, HOOK_BOTH_RESETS = 14, 15
+HOOK_RESET_HANDSHAKE, HOOK_BOTH_RESETS, HOOK_COUNT_CLEAR, HOOK_STOP_IN_BURST = 14, 15, 16, 17
+HOOK_STOP_CHECK = 18
 
 # BENCH TIMING (the same numbers as the testbench)
 SPI_BIT_NS = 104
@@ -27,9 +28,14 @@ SPI_FRAME_NS = 260
 CAM_NS = 20
 LAUNCH_NS = 54
 STATUS_POLL_NS = 24 * SPI_BIT_NS + SPI_FRAME_NS
-VALVE_SLACK_CYCLES = 90
+VALVE_SLACK_CYCLES = 104
 FRAME_CYCLES = 36
 FRAME_GAP_NS = 2500 * CAM_NS + 2000
+# core cycles from the launch of a short burst line to the middle of its closes
+BURST_LEAD = 1280
+# ns from the launch of a line to the SPI write that stops sorting amid the events that the walk
+# after that line makes
+STOP_DELAY_NS = 3400
 
 
 class Case:
@@ -132,11 +138,20 @@ class Case:
             self.write_words("CT_DATA", parts)
             keys = keys[count:]
 
-    def random_tables(self, words_per_view=6, fixed=None):
-        """Load random words, word 0 with background at index 0; returns them."""
+    def random_tables(self, words_per_view=3, fixed=None, bits=(0,)):
+        """Load random words, word 0 with background at index 0; returns them.
+
+        A random word comes with its neighbours across the given address bits, so that a table
+        address bit that is stuck makes two loaded words one.
+        """
         words = {}
         for view in (0, 1):
-            addresses = {0} | set(self.random.sample(range(1, 512), words_per_view - 1))
+            first = self.random.choice([a for a in range(1, 512) if all(a != 1 << bit for bit in bits)])
+            addresses = ([0, first] + [first ^ (1 << bit) for bit in bits])[:words_per_view]
+            while len(addresses) < words_per_view:
+                address = self.random.randrange(1, 512)
+                if address not in addresses:
+                    addresses.append(address)
             for address in sorted(addresses):
                 value = self.random.getrandbits(64)
                 if address == 0:
@@ -174,6 +189,10 @@ class Case:
         self.window_end = 0
         self.chip.timed_log = []
 
+    def earliest(self):
+        """The first tick in whose middle the bench can still place a camera edge."""
+        return math.ceil(self.now + max(0.0, LAUNCH_NS + 30 - self.tick_ns / 2) / self.tick_ns)
+
     def wait_tick(self, tick):
         if tick < self.now:
             raise sm.CaseError(f"{self.name}: waits for tick {tick} at {self.now:.1f}")
@@ -197,7 +216,7 @@ class Case:
             self.words += [view << 62 | a << 48 | b << 32 | color for view, a, b, color in segments]
             return None
         tick = self.tick() if at is None else at
-        tick = max(tick, math.ceil(self.cam_free))
+        tick = max(tick, math.ceil(self.cam_free), self.earliest())
         if tick < self.now or tick < self.cam_free:
             raise sm.CaseError(f"{self.name}: line at {tick} while the bench is at {self.now:.1f}")
         self.op(OP_AT, tick)
@@ -247,7 +266,7 @@ class Case:
             if not level:
                 self.fall = (None, None)
             return None
-        tick = max(self.tick() if at is None else at, math.ceil(self.cam_free))
+        tick = max(self.tick() if at is None else at, math.ceil(self.cam_free), self.earliest())
         if level and self.fall is not None:
             tick = max(tick, math.ceil(self.fall[1] + FRAME_GAP_NS / self.tick_ns))
         self.op(OP_AT, tick)
@@ -291,6 +310,32 @@ class Case:
         for spans in self.chip.intervals.values():
             spans.clear()
         return found
+
+    def write_in_frame(self, name, value):
+        """A write whose last spi_sclk edge comes early in a valve frame."""
+        self.op(OP_WRFRAME, sm.REGISTERS[name] << 48 | value & 0xFFFF)
+        self.spend(2 * FRAME_CYCLES * sm.CLK_NS + 24 * SPI_BIT_NS + SPI_FRAME_NS)
+        self.chip.write(name, value, self.tick())
+
+    def clears_during_line(self, rounds):
+        """COUNT_CLEAR several times while the line just launched passes; PIXELS is then unknown."""
+        self.op(OP_HOOK, rounds << 16 | HOOK_COUNT_CLEAR)
+        self.spend(rounds * 3 * (24 * SPI_BIT_NS + SPI_FRAME_NS))
+        self.chip.write("CONTROL", self.chip.regs["CONTROL"] | 2, self.tick())
+        self.chip.unknown.add("PIXELS")
+
+    def stop_in_burst(self, delay_ns):
+        """Sorting stops delay_ns after the launch of the line just sent, while the walk after it
+        makes events; the empty line that starts that walk follows at once."""
+        self.op(OP_HOOK, (delay_ns << 8 | sm.QUEUE_DEPTH) << 16 | HOOK_STOP_IN_BURST)
+        self.line([], 2)
+        self.op(OP_HOOK, HOOK_STOP_CHECK)
+        self.spend(delay_ns + 3 * (24 * SPI_BIT_NS + SPI_FRAME_NS))
+        self.chip.clear_sorting(self.tick())
+        self.chip.unknown |= {"PAIRED", "REJECTED", "EVENTS_DROPPED", "UNMATCHED_B"}
+        self.op(OP_WR, sm.REGISTERS["CONTROL"] << 48 | 1)
+        self.spend(24 * SPI_BIT_NS + SPI_FRAME_NS)
+        self.chip.write("CONTROL", 1, self.tick())
 
     def hook(self, number, argument=0):
         if number in (HOOK_RESET_FIRST_ACCESS, HOOK_BOTH_RESETS):
@@ -397,22 +442,23 @@ def workload():
     case = Case("workload", seed=11)
     reject_words = {}
     for view in (0, 1):
-        for address in range(100, 116):
+        for address in range(100, 104):
             value = 0
             for position in range(32):
                 value |= (2 + case.random.getrandbits(1)) << (2 * position)
             reject_words[(view, address)] = value
-    case.random_tables(6, reject_words)
-    palette = [sm.color_of(case.random.randrange(100 * 32, 116 * 32), case.random.getrandbits(10)) for _ in range(64)]
+    case.random_tables(3, reject_words, bits=(0,))
+    palette = [sm.color_of(case.random.randrange(100 * 32, 104 * 32), case.random.getrandbits(10)) for _ in range(64)]
     case.set_palette(palette)
     standard_setup(case, 31, {"WIN_MIN": 1800, "WIN_MAX": 2000, "NOMINAL": 1920, "RATIO": 0x2000,
                               "THRESHOLD": 1, "PULSE_LEN": 8})
 
-    # fill the queue: 48 grains in 8 lanes, seen again 1,920 ticks later
+    # fill the queue: grains in 8 lanes, seen again 1,920 ticks later
     case.mark(2)
     case.frame(1)
     timeline = Timeline(case, 160, 2048)
-    for row in range(6):
+    rows = sm.QUEUE_DEPTH // 8
+    for row in range(rows):
         for lane in range(8):
             x_start = 128 * lane + 10 + 3 * row
             rejects = 1 + case.random.randrange(12)
@@ -421,7 +467,7 @@ def workload():
     timeline.emit()
     case.frame(0)
     case.idle()
-    case.read("QUEUE_LEVEL", 48)
+    case.read("QUEUE_LEVEL", sm.QUEUE_DEPTH)
     case.read("SIGHT_LEVEL", 0)
 
     # full lines of reject pixels while the queue stays full
@@ -437,12 +483,12 @@ def workload():
     case.idle()
     case.op(OP_RATE, 1)
     case.spend(2 * (24 * SPI_BIT_NS + SPI_FRAME_NS))
-    case.read("QUEUE_LEVEL", 48)
+    case.read("QUEUE_LEVEL", sm.QUEUE_DEPTH)
     case.op(OP_LATENCY)
     case.spend(24 * SPI_BIT_NS + SPI_FRAME_NS)
 
     case.mark(4)
-    finish(case, drain_to=320 * 6 + 320 + 1920 + 3840 + 8 + 40)
+    finish(case, drain_to=320 * rows + 320 + 1920 + 3840 + 8 + 40)
     return case
 
 
@@ -494,6 +540,17 @@ CHAIN = [
     [(0, 5), (20, 29), (40, 49), (60, 69), (120, 149)],
     [(0, 29), (40, 49), (60, 69), (120, 149)],
 ]
+# the ring's head is moved to this slot first, so a full ring spans the wrap of its pointers
+RING_HEAD = 12
+SMALL_U = [[(0, 2), (6, 8)], [(0, 8)]]
+# a tooth comb joined by one run, the join continued for two more lines
+RING_COMB = [
+    [(200 + 2 * i, 200 + 2 * i) for i in range(20)],
+    [(200, 238)],
+    [(200, 238)],
+]
+# one run splits into two of the same object, which the next line passes without extending
+SPLIT = [[(300, 320)], [(300, 306), (314, 320)], [(340, 350)], [(340, 350)]]
 COMB = [
     [(160 + 2 * i, 160 + 2 * i) for i in range(34)],
     [(160, 200)] + [(160 + 2 * i, 160 + 2 * i) for i in range(21, 42)],
@@ -503,7 +560,7 @@ COMB = [
 
 def linker():
     case = Case("linker", seed=22)
-    case.random_tables(6)
+    case.random_tables(bits=(1,))
     standard_setup(case, 31, {"WIN_MIN": 900, "WIN_MAX": 1000, "NOMINAL": 960, "THRESHOLD": 40,
                               "PULSE_LEN": 6, "AGE_LIMIT": 2000})
     period, later_view = 80, 960
@@ -572,8 +629,37 @@ def linker():
     tail = [(view, 2048, 2099, case.color(view, 3)) for view in (0, 1)]
     case.line([(0, 100, 110, case.color(0, 2))] + tail, 4200)
     case.line([], 1200)
+    case.idle()
+
+    # the merge table fills across the wrap of its ring and stays full for a line and a half
+    case.mark(6)
+    for name, value in (("AGE_LIMIT", 400), ("WIN_MIN", 100), ("WIN_MAX", 140), ("NOMINAL", 120)):
+        case.write(name, value)
+    start = math.ceil(case.now / 60) * 60 + 60
+    timeline = Timeline(case, 60, 720)
+    shifts = (RING_HEAD - case.chip.linkers[0].merges_made) % sm.MERGE_SLOTS
+    for view, offset in ((0, 0), (1, 120)):
+        for number in range(shifts):
+            timeline.shape(start + offset, view, shape_rows(case, SMALL_U, 2), 4 + 12 * number)
+        timeline.shape(start + offset + 120, view, shape_rows(case, SPLIT, 12))
+    timeline.shape(start + 120, 0, shape_rows(case, RING_COMB, most=2))
+    timeline.emit()
+
+    # Many view B closes, then short empty lines that arrive while their walk runs. A full-length
+    # empty line follows, so that the next runs come after the walk, and the last line closes at
+    # the frame end.
+    case.mark(7)
+    dense = [(1, 2 * i, 2 * i, case.color(1, 1)) for i in range(250)]
+    case.line(dense + [(1, 502, 510, case.color(1, 2))], 1024)
+    case.line([(1, 504, 508, case.color(1, 3))], 1024)
+    case.line([], 2)
+    case.line([], 2)
+    case.line([], 1024)
+    case.line([(1, 10, 20, case.color(1, 1)), (1, 100, 110, case.color(1, 2)), (1, 500, 506, case.color(1, 1))], 1024)
+    case.line([(1, 12, 22, case.color(1, 3)), (1, 300, 310, case.color(1, 1))], 1024)
+    case.line([(1, 14, 24, case.color(1, 3))], 1024)
     case.frame(0)
-    finish(case)
+    finish(case, start + 700)
     return case
 
 
@@ -585,7 +671,7 @@ def tall(timeline, tick, view, x_start, x_end, lines, rejects):
 
 def pairing():
     case = Case("pairing", seed=33)
-    case.random_tables(6)
+    case.random_tables(bits=(2,))
     standard_setup(case, 23, {"WIN_MIN": 1500, "WIN_MAX": 2500, "NOMINAL": 2000, "THRESHOLD": 8, "PULSE_LEN": 8})
 
     # one lane, an object every 400 ticks; the first two touch in view B
@@ -663,41 +749,110 @@ def pairing():
 
 def queue():
     case = Case("queue", seed=44)
-    case.random_tables(6)
-
-    # TIME[15:0] wraps while an object wider than 16 valves passes; stopping sorting in its pulse
-    # turns every valve off at once
-    case.mark(1)
+    case.random_tables(bits=(3,))
     case.ready()
-    case.op(OP_WAITLO, 0x10000 - 1220)
-    case.write("PRESCALE", 32)
-    for name, value in {"WIN_MIN": 900, "WIN_MAX": 2500, "NOMINAL": 1500, "THRESHOLD": 1, "PULSE_LEN": 200}.items():
+
+    # Removals in consecutive cycles meet a burst of eight inserts, and the queue never overflows.
+    # PRESCALE 0 makes a tick one core cycle, and RATIO 2.0 puts the removals into the burst.
+    case.mark(1)
+    for name, value in {"WIN_MIN": 1000, "WIN_MAX": 5100, "NOMINAL": 3000, "RATIO": 0x2000, "THRESHOLD": 1,
+                        "PULSE_LEN": 160}.items():
         case.write(name, value)
     case.write("CONTROL", 1)
     case.sync()
     case.frame(1)
+    start = case.tick() + 20
+    removal = start + 15000
+    burst = removal - BURST_LEAD
+    due = [(32 * lane + 4, 32 * lane + 12) for lane in range(sm.QUEUE_DEPTH - 8)]
+    inserts = [(32 * lane + 18, 32 * lane + 26) for lane in range(8)]
+    case.line([segment for a, b in due for segment in reject_run(case, 0, a, b, 2)], 2048, at=start)
+    case.line([], 2)
+    case.line([(1, a - 2, b + 2, case.color(1, 1)) for a, b in due], 2048, at=start + 5000)
+    case.line([], 2)
+    case.line([segment for a, b in inserts for segment in reject_run(case, 0, a, b, 1)], 512, at=burst - 1730)
+    case.line([], 2)
+    case.line([(1, a, b, case.color(1, 1)) for a, b in inserts], 512, at=burst)
+    case.line([], 2)
+    case.frame(0)
+    case.idle()
+    case.wait_tick(removal + 2600)
+    case.check()
+    case.valves_check()
+
+    # COUNT_CLEAR during a line of background
+    case.mark(2)
+    case.frame(1)
+    case.line([], 2560)
+    case.clears_during_line(5)
+    case.frame(0)
+    case.idle()
+    case.write("CONTROL", 3)
+    case.check(["PIXELS_LO", "PIXELS_HI", "OBJECTS_A"])
+
+    # Sorting stops while the closes of a line insert events into a full queue: every event made
+    # before the stop is queued or dropped, except at most one that the clear meets on its way.
+    case.mark(3)
+    case.write("RATIO", 0x8000)
+    case.frame(1)
+    grains = [(16 * number + 2, 16 * number + 8) for number in range(sm.QUEUE_DEPTH)]
+    more = [(16 * number + 10, 16 * number + 14) for number in range(8)]
+    case.line([segment for a, b in grains for segment in reject_run(case, 0, a, b, 1)], 1024)
+    case.line([], 2)
+    case.line([(1, a, b, case.color(1, 1)) for a, b in grains], 1024)
+    case.line([], 2)
+    case.line([segment for a, b in more for segment in reject_run(case, 0, a, b, 1)], 640)
+    case.line([], 2)
+    case.line([(1, a, b, case.color(1, 1)) for a, b in more], 256)
+    case.stop_in_burst(STOP_DELAY_NS)
+    case.frame(0)
+    case.idle()
+    case.check(["QUEUE_LEVEL", "SIGHT_LEVEL", "EVENTS_FIRED"])
+    case.write("CONTROL", 3)
+
+    # TIME[15:0] wraps while an object wider than 16 valves passes. Sorting stops in its pulse,
+    # with one event queued and one sighting stored: every valve turns off at once, the event never
+    # fires, and the view B object of the sighting finds the store empty.
+    case.mark(4)
+    case.write("RATIO", 0x1000)
+    case.op(OP_WAITLO, 0x10000 - 1220)
+    case.write("PRESCALE", 32)
+    for name, value in {"WIN_MIN": 900, "WIN_MAX": 2500, "NOMINAL": 1500, "THRESHOLD": 1, "PULSE_LEN": 200}.items():
+        case.write(name, value)
+    case.sync()
+    case.frame(1)
     timeline = Timeline(case, 240, 3328)
-    tall(timeline, 240, 0, 100, 700, 6, 20)
-    tall(timeline, 240 + 1680, 1, 96, 703, 1, 0)
+    tall(timeline, 240, 0, 100, 1455, 6, 20)
+    tall(timeline, 240 + 1680, 1, 96, 1459, 1, 0)
+    timeline.runs(480, 0, [(1500, 1650, 2)])
+    timeline.runs(2160, 1, [(1500, 1650, 0)])
+    timeline.runs(1440, 0, [(1472, 1490, 2)])
     timeline.emit()
     case.frame(0)
     case.idle()
     case.check()
     case.wait_tick(240 + 2 * 1680 + 60)
-    case.write("CONTROL", 0)
+    case.write_in_frame("CONTROL", 0)
+    case.check(["QUEUE_LEVEL", "SIGHT_LEVEL", "STATUS"])
     case.write("CONTROL", 1)
-    case.wait_tick(240 + 2 * 1680 + 300)
+    case.frame(1)
+    case.line([(1, 1470, 1492, case.color(1, 1))], 3328)
+    case.line([], 2)
+    case.frame(0)
+    case.idle()
+    case.wait_tick(2160 + 1680 + 260)
     case.check()
     case.valves_check()
-    case.write("RATIO", 0x3000)
+    case.write("CONTROL", 3)
+    case.write("RATIO", 0x2000)
     case.write("PULSE_LEN", 6)
     case.sync()
 
-    # 48 events, one a valve, in six groups of equal times; then four more into the full queue
-    case.mark(2)
+    # a full queue of events, one a valve, in groups of eight equal times; then four more
+    case.mark(5)
     case.frame(1)
-    timeline = Timeline(case, 240, 3328)
-    lanes = list(range(48))
+    timeline = Timeline(case, 240, 64 * (sm.QUEUE_DEPTH + 4))
+    lanes = list(range(sm.QUEUE_DEPTH))
     case.random.shuffle(lanes)
     for number, lane in enumerate(lanes):
         tall(timeline, 240 + 240 * (number // 8), 0, 32 * lane + 8, 32 * lane + 23, 1, 2)
@@ -705,14 +860,15 @@ def queue():
         # decoys one pixel clear of the sighting on either side must not match
         timeline.runs(2160, 1, [(32 * lane + 3, 32 * lane + 6, 0), (32 * lane + 24, 32 * lane + 26, 0)])
     # earlier than the latest, equal to a middle group, later than all, equal to the latest
-    for lane, t_a, t_b in ((49, 2640, 3600), (51, 2880, 3840), (48, 2640, 4560), (50, 3120, 4560)):
+    extra = sm.QUEUE_DEPTH
+    for lane, t_a, t_b in ((extra + 1, 2640, 3600), (extra + 3, 2880, 3840), (extra, 2640, 4560), (extra + 2, 3120, 4320)):
         tall(timeline, t_a, 0, 32 * lane + 8, 32 * lane + 23, 1, 2)
         tall(timeline, t_b, 1, 32 * lane + 10, 32 * lane + 21, 1, 0)
     timeline.emit()
     case.frame(0)
     case.idle()
     case.check(["QUEUE_LEVEL", "EVENTS_DROPPED", "REJECTED", "EVENTS_FIRED"])
-    case.wait_tick(9100)
+    case.wait_tick(max(event.time for event in case.chip.queue) + 60)
     case.check()
     case.valves_check()
 
@@ -768,7 +924,7 @@ def spi():
 
     # CT_ADDR wraps, keeps its view bit, and restarts the four parts when written
     case.mark(4)
-    words = case.random_tables(5)
+    words = case.random_tables(5, bits=(4, 7, 8))
     for view in (0, 1):
         case.write("CT_ADDR", view << 9 | 511)
         case.write_words("CT_DATA", [0, 0, 0, 0])
@@ -869,7 +1025,7 @@ def bist():
     case.mark(1)
     case.ready()
     case.hook(HOOK_TAP_BASICS)
-    tables = case.random_tables(6)
+    tables = case.random_tables(bits=(5,))
     configure(case)
     grain_traffic(case)
 
@@ -925,6 +1081,8 @@ def bist():
     case.reset()
     case.ready()
     case.load_tables({key: value for key, value in tables.items() if key != (0, lost)})
+    for kind in (1, 2, 3):
+        case.colors[0][kind] = [index for index in case.colors[0][kind] if index >> 5 != lost]
     configure(case)
     grain_traffic(case)
 
@@ -952,7 +1110,7 @@ def bist_fault():
 
 def resets():
     case = Case("resets", seed=88)
-    case.random_tables(6)
+    case.random_tables(bits=(6,))
     configure(case)
 
     # rst_n alone in the middle of a line, with events queued; nothing fires afterwards
@@ -1010,7 +1168,7 @@ def resets_bist():
     case = Case("resets_bist", seed=99)
     case.mark(1)
     case.ready()
-    tables = case.random_tables(6)
+    tables = case.random_tables(2)
 
     # jtag_trst_n at several points after the Update-IR of MBIST_RUN
     for number, offset in enumerate((0, 40, 250)):
@@ -1039,7 +1197,26 @@ def resets_bist():
     return case
 
 
-CASE_LIST = [workload, linker, pairing, queue, spi, bist, bist_fault, resets, resets_bist]
+def gaps():
+    case = Case("gaps", seed=111)
+    case.random_tables(1)
+    standard_setup(case, 31, {"THRESHOLD": 1})
+
+    # The walk of the line after a dense view B line closes 250 objects. A two-pixel empty line
+    # follows, and the runs of the next line arrive while that walk still runs.
+    case.mark(2)
+    case.frame(1)
+    case.line([(1, 2 * i, 2 * i, case.color(1, 1)) for i in range(250)] + [(1, 502, 510, case.color(1, 2))], 1024)
+    case.line([(1, 504, 508, case.color(1, 3))], 1024)
+    case.line([], 2)
+    case.line([(1, 10, 20, case.color(1, 1)), (1, 100, 110, case.color(1, 2)), (1, 300, 310, case.color(1, 1))], 1024)
+    case.line([], 2)
+    case.frame(0)
+    finish(case)
+    return case
+
+
+CASE_LIST = [workload, linker, pairing, queue, spi, bist, bist_fault, resets, resets_bist, gaps]
 
 
 def main():
