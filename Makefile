@@ -19,15 +19,19 @@ CHECK  = $(PYTHON) tests/check_floorplan.py
 
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad place-report \
-        flow-status flow-test
+.PHONY: synth floorplan place cts grt route final gds layout ci-flow check-floorplan \
+        check-floorplan-bad place-report timing-report layout-report flow-status flow-test
 
 # STAGES
-synth floorplan place:
+# Each stage runs again only when the content of its inputs changed, and so
+# does every stage after it.
+synth floorplan place cts grt route final gds:
 	$(STAGE) $@ $(FLOW_ARGS)
 
+layout: gds
+
 flow-status:
-	$(STAGE) --dry-run place $(FLOW_ARGS)
+	$(STAGE) --dry-run gds $(FLOW_ARGS)
 
 # CHECKS
 ci-flow: place
@@ -62,3 +66,109 @@ place-report: place
 	mkdir -p $(RUNS)
 	$(ORFS) RUNS_DIR=$(CURDIR)/$(RUNS) RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl \
 	  RUN_LOG_NAME_STEM=place_report run
+
+# Every mode at each corner in a session of its own, as sign-off times them,
+# for the database of TIMING_STAGE (3_place, 4_cts or 6_final)
+TIMING_STAGE ?= 6_final
+TIMING_MODES  = func bist shift
+timing-report:
+	rm -f $(WORK)/reports/ihp-sg13g2/sorter/$(FLOW_VARIANT)/timing_$(TIMING_STAGE).txt
+	for mode in $(TIMING_MODES); do for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner TIMING_MODE=$$mode TIMING_STAGE=$(TIMING_STAGE) \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_timing.tcl \
+	    RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)_$${mode}_$$corner run > /dev/null || exit 1; \
+	done; done
+	cat $(WORK)/reports/ihp-sg13g2/sorter/$(FLOW_VARIANT)/timing_$(TIMING_STAGE).txt
+
+layout-report: final
+	mkdir -p $(RUNS)
+	$(ORFS) RUNS_DIR=$(CURDIR)/$(RUNS) RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_report.tcl \
+	  RUN_LOG_NAME_STEM=layout_report run
+
+# OWN CHECKS
+SCAN_MAP       = $(RESULTS)/chain_map.tsv
+SCAN_CHECK     = $(PYTHON) tests/check_scan.py
+SCAN_SHIFT     = $(PYTHON) tests/scan_shift/run_shift.py
+SCAN_BAD       = tests/cases/scan_bad
+SCAN_BAD_RULES = "FAIL lengths" "FAIL lockups" "FAIL synchronizer ends" "FAIL synchronizer order" \
+                 "FAIL placement order"
+SCAN_ODB      ?= $(RESULTS)/3_place.odb
+RESET_X        = $(PYTHON) tests/reset_x/run.py
+
+.PHONY: check-scan check-scan-bad scan-shift scan-shift-bad reset-x reset-x-tms reset-x-netlist \
+        reset-x-bad function early own-checks test signoff
+
+check-scan: place
+	$(SCAN_CHECK) --odb $(SCAN_ODB) --map $(SCAN_MAP)
+
+# The bad case breaks one scan rule of each kind, and each must be reported
+check-scan-bad:
+	@mkdir -p $(WORK)
+	@if $(SCAN_CHECK) --def $(SCAN_BAD)/stitched.def --map $(SCAN_BAD)/chain_map.tsv \
+	    > $(WORK)/check_scan_bad.log 2>&1; then \
+	  cat $(WORK)/check_scan_bad.log; \
+	  echo "check_scan.py passed a scan case that breaks the rules"; exit 1; \
+	fi
+	@grep "^FAIL\|^FAILED" $(WORK)/check_scan_bad.log
+	@for rule in $(SCAN_BAD_RULES); do \
+	  grep -q "^$$rule" $(WORK)/check_scan_bad.log || \
+	    { echo "check_scan.py did not report: $$rule"; exit 1; }; \
+	done
+	@echo "check_scan.py rejects the bad scan case on every rule it breaks"
+
+scan-shift: place
+	$(SCAN_SHIFT) --odb $(SCAN_ODB) --map $(SCAN_MAP) --work $(WORK)/scan_shift
+
+# Chain 3 is cut in a copy of the netlist, and only chain 3 may fail
+scan-shift-bad: place
+	@if $(SCAN_SHIFT) --odb $(SCAN_ODB) --map $(SCAN_MAP) --work $(WORK)/scan_shift_bad \
+	    --break 3 > $(WORK)/scan_shift_bad.log 2>&1; then \
+	  cat $(WORK)/scan_shift_bad.log; echo "the scan shift bench passed a cut chain"; exit 1; \
+	fi
+	@grep "^FAIL\|^FAILED\|^broken" $(WORK)/scan_shift_bad.log
+	@grep -q "^FAIL chain 3:" $(WORK)/scan_shift_bad.log && \
+	  test $$(grep -c "^PASS chain" $(WORK)/scan_shift_bad.log) -eq 7 || \
+	  { echo "the scan shift bench did not single out chain 3"; exit 1; }
+	@echo "the scan shift bench fails the cut chain and only that one"
+
+# The TAP reset by jtag_trst_n; the reset by TMS alone is a listed miss (signoff/pending)
+reset-x:
+	$(RESET_X) --tap-reset trst --build build/reset_x/rtl
+
+reset-x-tms:
+	$(RESET_X) --tap-reset tms --build build/reset_x/tms
+
+reset-x-netlist: synth
+	$(RESET_X) --tap-reset trst --netlist $(RESULTS)/1_2_yosys.v --build build/reset_x/netlist
+
+# The bad case has a MISO register without reset, and spi_miso must be reported
+reset-x-bad:
+	@mkdir -p build/reset_x/bad
+	@if $(RESET_X) --replace tests/cases/reset_x_bad/spi_slave.sv --build build/reset_x/bad \
+	    > build/reset_x/bad/run.log 2>&1; then \
+	  cat build/reset_x/bad/run.log; echo "run.py passed a MISO register without reset"; exit 1; \
+	fi
+	@grep "FAIL" build/reset_x/bad/run.log
+	@grep -q "^  spi_miso .* FAIL unknown" build/reset_x/bad/run.log || \
+	  { echo "run.py did not report spi_miso"; exit 1; }
+	@echo "run.py reports the unknown spi_miso of the bad case"
+
+# SIGN-OFF
+# Function on the sources, as every landing runs it
+function:
+	signoff run signoff/sorter.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Constraints and the placed database in every mode and corner, before routing
+early: place
+	signoff run signoff/sorter.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+own-checks: check-floorplan-bad check-scan check-scan-bad scan-shift scan-shift-bad \
+            reset-x reset-x-bad
+
+test: function ci-flow early own-checks
+
+# The whole sign-off from a clean build: layout, then the command and our own scripts
+signoff: layout
+	$(MAKE) own-checks SCAN_ODB=$(RESULTS)/6_final.odb
+	-$(MAKE) reset-x-tms
+	signoff run signoff/sorter.toml --out build/signoff/sorter

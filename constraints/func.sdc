@@ -23,6 +23,11 @@ set_case_analysis 0 [get_ports test_mode]
 # The flow sets SCAN_EN_FREE so that repair also sees the shift paths, which sign-off times in its own mode.
 if {![info exists ::env(SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The tester moves scan_en 8 to 12 ns after a clock edge of its 40 ns shift cycle, which leaves the enable tree
+  # 28 ns. Against clk that window is a max of 8.51 - 28 ns and a min of 8 ns.
+  set_input_delay -clock clk -max -19.49 [get_ports scan_en]
+  set_input_delay -clock clk -min 8.0 [get_ports scan_en]
 }
 
 # CAMERA PORT
@@ -45,6 +50,13 @@ set_output_delay -clock valve_clk -clock_fall -max -15.0 $valve_lanes
 set_output_delay -clock valve_clk -clock_fall -min 0.0 $valve_lanes
 set_output_delay -clock valve_clk -max 2.02 -add_delay $valve_lanes
 set_output_delay -clock valve_clk -min 0.0 -add_delay $valve_lanes
+
+# valve_clk is bit 1 of the 2-bit divider in valve_driver, so it changes at most every second edge of clk. Its pin
+# must follow the edge that launches it before the next change, two core cycles later, which is a max of minus
+# one core cycle against the next edge of clk. The board samples the lanes against valve_clk itself, so its
+# latency is free otherwise.
+set_output_delay -clock clk -max -8.51 [get_ports valve_clk]
+set_output_delay -clock clk -min 0.0 [get_ports valve_clk]
 
 # SPI PORT
 # Asynchronous inputs, each into the first stage of its own sync_bit. spi_miso may follow a fall of spi_sclk by
@@ -79,12 +91,19 @@ set_false_path -hold -from $resets
 # write pointer shows it. One clk period bounds the skew between the pointer bits.
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks clk]
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cam_clk]
-set_false_path -hold -from [get_clocks cam_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cam_clk]
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  # Hold is cut while the clocks are asynchronous. The flow keeps it, because shift mode runs all three clocks
+  # in phase and times these paths for hold.
+  set_false_path -hold -from [get_clocks cam_clk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks cam_clk]
+}
 
 # The BIST request, acknowledge and status valid cross through sync_bit, and the status is held while its valid
 # flag is low.
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks clk]
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks jtag_tck]
-set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks jtag_tck]
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  # Hold is cut here as on the camera crossings, and kept in the flow for shift mode.
+  set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks jtag_tck]
+}

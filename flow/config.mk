@@ -43,6 +43,8 @@ export CORE_TARGET_UTILIZATION ?= 52
 export IO_CORE_GAP             ?= 40
 export PRE_FLOORPLAN_TCL        = $(FLOW_DIR)/floorplan_size.tcl
 export FOOTPRINT_TCL            = $(FLOW_DIR)/pad_ring.tcl
+# Flops take their scan twins before the grid exists, as scan_replace
+# crashes on this kit once the grid is built.
 export POST_FLOORPLAN_TCL       = $(FLOW_DIR)/scan_replace.tcl
 export MAKE_TRACKS              = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL            = $(FLOW_DIR)/fastroute.tcl
@@ -50,7 +52,13 @@ export MIN_ROUTING_LAYER        = Metal2
 export MAX_ROUTING_LAYER        = TopMetal2
 
 # MACROS
+# Gaps in um: camera front end west of the line buffers, channel between the
+# two line buffer columns, back to back line buffers, widest soft-blocked gap
 export MACRO_PLACE_HALO    = 40 40
+export MACRO_WEST_GAP     ?= 160
+export MACRO_COLUMN_GAP   ?= 60
+export MACRO_BACK_GAP     ?= 7.56
+export MACRO_CHANNEL_MAX  ?= 150
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 
@@ -69,9 +77,26 @@ export TNS_END_PERCENT         = 100
 export SETUP_SLACK_MARGIN      = 0.05
 export HOLD_SLACK_MARGIN       = 0.03
 export SKIP_REPORT_METRICS    ?= 0
-export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair.tcl
 
-# CLOCK TREE AND ROUTING
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
-export OR_SEED           = 42
+# Chains are stitched by location once the cells have one. The global
+# placement without pads is skipped here, as the pads are placed, so its hook
+# would see no locations.
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too. The SRAM clock pins leave
+# the net for the tree and are tapped after it from an earlier level, to
+# arrive MACRO_CLOCK_ADVANCE (ns) before the registers around them.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export MACRO_CLOCK_ADVANCE   ?= 0.7
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export PRE_CTS_TCL            = $(FLOW_DIR)/macro_clock_detach.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# ROUTING
+# Plain fill cells only, as the decap cells break M1.b on this kit
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export OR_SEED    = 42

@@ -1,6 +1,12 @@
 include = "signoff/sorter.limits.toml"
 design = "design.json"
 
+# LAYOUT
+[files]
+synth = "build/sorter/results/ihp-sg13g2/sorter/base/1_2_yosys.v"
+odb = "build/sorter/results/ihp-sg13g2/sorter/base/6_final.odb"
+gds = "build/sorter/results/ihp-sg13g2/sorter/base/6_final_sealed.gds"
+
 # CORNERS
 [[corner]]
 name = "slow_1p08V_125C"

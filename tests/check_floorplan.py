@@ -21,7 +21,9 @@ PLAN = {
     "u_view_b/u_ct/u_macro": ("MX", {"west", "south"}),
     "u_view_b/u_ot/u_macro": ("MX", {"east", "south"}),
 }
-UTILIZATION_TOLERANCE = 3.0     # points around the target
+# The core is sized at the target for the synthesized cells with their scan
+# twins, and repair buffers come on top at placement.
+UTILIZATION_BAND = (-2.0, 5.0)  # points around the target
 COLUMN_GAP = (50.0, 70.0)       # um between the line buffer columns
 CHAIN_SPREAD = 0.02
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
@@ -121,9 +123,10 @@ def check_design(block, tech, settings, report, chains):
     core_area = core.dx() * core.dy()
     utilization = 100.0 * (cell_area + macro_area) / core_area
     target = settings["target_utilization"]
-    report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+    low, high = (target + delta for delta in UTILIZATION_BAND)
+    report.check("utilization", low <= utilization <= high,
                  f"{utilization:.1f}% of a {um(core.dx(), dbu):.0f} x {um(core.dy(), dbu):.0f} um "
-                 f"core, target {target:.0f}% +- {UTILIZATION_TOLERANCE:.0f}")
+                 f"core, target {target:.0f}% within {low:.0f} to {high:.0f}")
 
     # Macros
     macros = [inst for inst in insts if inst.getMaster().isBlock()]

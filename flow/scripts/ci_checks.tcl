@@ -30,12 +30,32 @@ foreach message $::unmatched {
 # UNCONSTRAINED ENDPOINTS
 # Recovery and removal are timed, so a reset pin counts as constrained only
 # when its path is. The query is that of check_setup, which only prints.
+# check_setup also lists a register input whose only bound is a set_max_delay
+# from an unclocked port (an asynchronous input into its synchronizer), so
+# such a pin is taken as constrained when its worst path has a finite slack.
 sta::set_recovery_removal_checks_enabled 1
 set missing 0
+set bounded 0
 foreach error [sta::check_timing_cmd 0 0 0 1 1 0 0] {
-  set objects [lrange $error 1 end]
-  incr missing [llength $objects]
-  fail "[lindex $error 0] e.g. [lrange $objects 0 4]"
+  set objects {}
+  foreach object [lrange $error 1 end] {
+    set pin [get_pins -quiet $object]
+    if { $pin == "" } {
+      set pin [get_ports -quiet $object]
+    }
+    if { $pin != "" } {
+      set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+      if { $path != "" && [get_property $path slack] < 1e30 } {
+        incr bounded
+        continue
+      }
+    }
+    lappend objects $object
+  }
+  if { [llength $objects] > 0 } {
+    incr missing [llength $objects]
+    fail "[lindex $error 0] Of them unbounded: [llength $objects], e.g. [lrange $objects 0 4]"
+  }
 }
 
 # MACROS
@@ -115,7 +135,8 @@ foreach net_name {VDD VSS} {
 
 # VERDICT
 set report [open $::env(REPORTS_DIR)/ci_checks.rpt w]
-puts $report "endpoints [sta::endpoint_count], unconstrained or unclocked $missing"
+puts $report "endpoints [sta::endpoint_count], unconstrained or unclocked $missing,\
+  bounded by set_max_delay alone $bounded"
 puts $report "unmatched constraints [llength $::unmatched]"
 puts $report "macros [llength $macros], supply pins open $open_pins"
 foreach message $failures {

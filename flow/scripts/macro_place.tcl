@@ -7,11 +7,9 @@ set core_x1 [expr { double([$core xMax]) / $dbu }]
 set core_y1 [expr { double([$core yMax]) / $dbu }]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 
-# Widths of the west gap (camera front end), of the channel between the two
-# line buffer columns and of the gap between the back to back line buffers
-set west_gap [expr { [env_var_exists_and_non_empty MACRO_WEST_GAP] ? $::env(MACRO_WEST_GAP) : 160.0 }]
-set column_gap [expr { [env_var_exists_and_non_empty MACRO_COLUMN_GAP] ? $::env(MACRO_COLUMN_GAP) : 60.0 }]
-set back_gap [expr { [env_var_exists_and_non_empty MACRO_BACK_GAP] ? $::env(MACRO_BACK_GAP) : 7.56 }]
+set west_gap $::env(MACRO_WEST_GAP)
+set column_gap $::env(MACRO_COLUMN_GAP)
+set back_gap $::env(MACRO_BACK_GAP)
 
 # FLOORPLAN
 # The signal pins of both SRAMs lie on the bottom edge in R0, so R0 faces
@@ -76,8 +74,7 @@ foreach {pattern slot orient} $plan {
 # CHANNEL BLOCKAGES
 # A gap between two facing macros that is narrower than MACRO_CHANNEL_MAX
 # gets a soft blockage, so that global placement leaves it to buffers.
-set channel_max [expr { [env_var_exists_and_non_empty MACRO_CHANNEL_MAX] ? $::env(MACRO_CHANNEL_MAX) : 150.0 }]
-set channel_max [expr { round($channel_max * $dbu) }]
+set channel_max [expr { round($::env(MACRO_CHANNEL_MAX) * $dbu) }]
 set channels 0
 foreach first $placed {
   foreach second $placed {

@@ -21,7 +21,7 @@ set hold_wns [expr { 1e9 * [sta::worst_slack_scene $fast min] }]
 set hold_tns [expr { 1e9 * [sta::total_negative_slack_scene_cmd $fast min] }]
 set violations [sta::endpoint_violation_count max]
 
-# Short excerpt: the figures, then the worst setup path at the slow corner
+# EXCERPT FOR THE RUN RECORD
 set excerpt [open $runs/place_timing.txt w]
 puts $excerpt "Placed design with placement parasitics and ideal clocks"
 puts $excerpt [format "setup at slow: WNS %.3f ns, TNS %.3f ns, %d endpoints failing" \
@@ -29,9 +29,11 @@ puts $excerpt [format "setup at slow: WNS %.3f ns, TNS %.3f ns, %d endpoints fai
 puts $excerpt [format "hold at fast: WNS %.3f ns, TNS %.3f ns" $hold_wns $hold_tns]
 puts $excerpt ""
 close $excerpt
-report_checks -path_delay max -scenes slow -group_path_count 1 -format full_clock_expanded \
+report_checks -path_delay max -scenes slow -group_path_count 3 -sort_by_slack -format end \
   -digits 3 >> $runs/place_timing.txt
-report_checks -path_delay min -scenes fast -group_path_count 1 -format end \
+report_checks -path_delay max -scenes slow -path_group clk -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 3 >> $runs/place_timing.txt
+report_checks -path_delay min -scenes fast -group_path_count 3 -sort_by_slack -format end \
   -digits 3 >> $runs/place_timing.txt
 
 # AREA
@@ -49,36 +51,23 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 set route_log $::env(REPORTS_DIR)/place_global_route.log
 utl::teeFileBegin $route_log
-global_route -allow_congestion -congestion_iterations 30 \
+global_route -allow_congestion -verbose -congestion_iterations 30 \
   -congestion_report_file $::env(REPORTS_DIR)/place_congestion.rpt
 utl::teeFileEnd
 set overflow "unknown"
+set usage "unknown"
 set handle [open $route_log]
 while { [gets $handle line] >= 0 } {
-  if { [regexp {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> total h v] } {
-    set overflow $total
-  }
+  regexp {^Total\s+\d+\s+\d+\s+(\S+)\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> usage overflow
 }
 close $handle
 
-# PICTURES
+# PICTURE
+# Without the GUI neither display controls nor heat maps are available, so
+# the image names its controls through save_image.
 set die_height [expr { double([[$block getDieArea] dy]) / $dbu }]
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Misc/Instances/Names" visible true
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution [expr { $die_height / 1600 }] $runs/placed.png
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -resolution [expr { $die_height / 1600 }] $runs/placed_congestion.png
+save_image -resolution [expr { $die_height / 1600 }] -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $runs/placed.png
 
 set summary [open $::env(REPORTS_DIR)/place_summary.txt w]
 foreach {label value} [list \
@@ -87,6 +76,7 @@ foreach {label value} [list \
     "setup WNS ns" [format %.3f $setup_wns] \
     "setup TNS ns" [format %.3f $setup_tns] \
     "hold WNS ns" [format %.3f $hold_wns] \
+    "global route usage" $usage \
     "global route overflow" $overflow] {
   puts $summary [format "%-24s %s" $label $value]
   puts [format "%-24s %s" $label $value]

@@ -1,7 +1,3 @@
-# Every flop becomes its scan twin here, before the power grid exists, because
-# scan_replace crashes on this kit once the grid is built. SCE is driven by
-# the core side of the scan_en pad and SCD is tied to the flop's own Q until
-# the chains are stitched after placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -55,6 +51,7 @@ foreach inst $flops {
     [$scan_flop findITerm Q] connect $own_q
     dict set nets Q $own_q
   }
+  # SCD holds the flop's own Q until the chains are stitched after placement
   [$scan_flop findITerm SCE] connect $scan_en
   [$scan_flop findITerm SCD] connect [dict get $nets Q]
 

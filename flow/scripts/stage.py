@@ -10,18 +10,28 @@ import time
 
 import yaml
 
-STAGES = ["synth", "floorplan", "place"]
+STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "final", "gds"]
 
 ORFS_TARGETS = {
     "synth": ["clean_synth", "synth"],
     "floorplan": ["do-floorplan"],
     "place": ["do-place"],
+    "cts": ["do-cts"],
+    "grt": ["do-5_1_grt"],
+    "route": ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+    "final": ["do-finish"],
+    "gds": ["do-gds"],
 }
 
 OUTPUTS = {
     "synth": ["1_2_yosys.v", "1_synth.sdc", "1_synth.odb"],
     "floorplan": ["2_floorplan.odb", "2_floorplan.sdc"],
     "place": ["3_place.odb", "3_place.sdc"],
+    "cts": ["4_cts.odb", "4_cts.sdc"],
+    "grt": ["5_1_grt.odb", "5_1_grt.sdc"],
+    "route": ["5_route.odb", "5_route.sdc"],
+    "final": ["6_final.odb", "6_final.def", "6_final.v", "6_final.sdc"],
+    "gds": ["6_final.gds", "6_final_sealed.gds"],
 }
 
 # Results of the stage before that a stage reads. The netlist stands for the
@@ -29,11 +39,31 @@ OUTPUTS = {
 UPSTREAM = {
     "floorplan": ["1_2_yosys.v", "1_synth.sdc"],
     "place": ["2_floorplan.odb", "2_floorplan.sdc"],
+    "cts": ["3_place.odb", "3_place.sdc"],
+    "grt": ["4_cts.odb", "4_cts.sdc"],
+    "route": ["5_1_grt.odb", "5_1_grt.sdc"],
+    "final": ["5_route.odb", "5_route.sdc"],
+    "gds": ["6_final.def"],
 }
+
+# Scripts that a hook sources, or that run after the ORFS targets
+SOURCED = {
+    "cts": ["flow/scripts/macro_clock_tap.tcl", "flow/scripts/valve_lanes.tcl"],
+    "gds": ["flow/scripts/seal_fill.py"],
+}
+
+# Steps of the project after the ORFS targets of a stage
+AFTER = {
+    "gds": [["$PYTHON_EXE", "flow/scripts/seal_fill.py", "--results", "{results}"]],
+}
+
+# Stage of variables.yaml whose variables a stage reads
+VARIABLE_STAGE = {"gds": "final"}
 
 # Variables that variables.yaml does not tie to a stage
 OWN_STAGES = {
     "QUEUE_DEPTH": ["synth"],
+    "SYNTH_SCRIPT": ["synth"],
     "VERILOG_FILES": ["synth"],
     "SDC_FILE": ["synth"],
     "CORE_TARGET_UTILIZATION": ["floorplan"],
@@ -43,6 +73,8 @@ OWN_STAGES = {
     "MACRO_COLUMN_GAP": ["floorplan"],
     "MACRO_BACK_GAP": ["floorplan"],
     "MACRO_CHANNEL_MAX": ["floorplan"],
+    "FLOW_SDC_FILE": ["cts"],
+    "MACRO_CLOCK_ADVANCE": ["cts"],
 }
 
 SYNTH_PLATFORM = [
@@ -54,7 +86,9 @@ SYNTH_PLATFORM = [
 
 # Paths and lists that ORFS derives from the others or from the results
 IGNORED = re.compile(r"^(RESULTS_\w+|\w+_DIR|WORK_HOME|FLOW_VARIANT|DESIGN_CONFIG|"
-                     r"DESIGN_HOME|PLATFORM_HOME|ISSUE_\w+|GDS_\w+_FILE|TCLLIBPATH)$")
+                     r"DESIGN_HOME|PLATFORM_HOME|PROJECT_DIR|ISSUE_\w+|GDS_\w+_FILE|TCLLIBPATH|"
+                     r"YOSYS_DEPENDENCIES|SDC_FILE_CLOCK_PERIOD|\w+_IS_VALID|TIME_\w+|"
+                     r"\w*GDSOAS\w*|WRAP\w*|CDL_FILE)$")
 
 
 def sha(data):
@@ -117,6 +151,7 @@ class Flow:
 
     def inputs(self, stage):
         items = {}
+        known_stage = VARIABLE_STAGE.get(stage, stage)
         for name, value in sorted(self.values.items()):
             if IGNORED.match(name):
                 continue
@@ -125,7 +160,7 @@ class Flow:
                 wanted = (stages and ("synth" in stages or "All stages" in stages)) \
                     or name in SYNTH_PLATFORM
             else:
-                wanted = stages is None or stage in stages or "All stages" in stages
+                wanted = stages is None or known_stage in stages or "All stages" in stages
             if not wanted:
                 continue
             items[f"var {name}"] = sha(value.encode())
@@ -135,6 +170,8 @@ class Flow:
         for name in UPSTREAM.get(stage, []):
             path = os.path.join(self.results, name)
             items[f"result {name}"] = file_digest(path) if os.path.exists(path) else "missing"
+        for name in SOURCED.get(stage, []):
+            items[f"file {name}"] = file_digest(os.path.join(self.project, name))
         return items
 
     # A stage is stale when an output is missing or any input hash differs
@@ -159,6 +196,9 @@ class Flow:
     def run(self, stage, items):
         start = time.time()
         subprocess.run(self.base + ORFS_TARGETS[stage], check=True, env=self.env)
+        for command in AFTER.get(stage, []):
+            words = [os.path.expandvars(word).format(results=self.results) for word in command]
+            subprocess.run(words, check=True, env=self.env, cwd=self.project)
         elapsed = time.time() - start
         os.makedirs(self.stamps, exist_ok=True)
         with open(self.stamp_path(stage), "w") as handle:

@@ -1,7 +1,6 @@
-# The core is elaborated again with QUEUE_DEPTH from the flow when it is set.
-# The value goes in by a defparam from a second top, because the slang
-# frontend overrides parameters of the top module only.
 if { [env_var_exists_and_non_empty QUEUE_DEPTH] } {
+  # The slang frontend overrides parameters of the top module only, so the
+  # core gets QUEUE_DEPTH by a defparam from a second top.
   set override $::env(OBJECTS_DIR)/queue_depth.sv
   set handle [open $override w]
   puts $handle "module sorter_queue_depth;"

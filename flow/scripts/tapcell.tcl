@@ -1,3 +1,3 @@
-# The kit needs no taps; rows are only cut under each macro and its halo
+# Rows are cut under each macro and its halo, and the kit needs no taps
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
