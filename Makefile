@@ -95,7 +95,7 @@ SCAN_BAD_RULES = "FAIL lengths" "FAIL lockups" "FAIL synchronizer ends" "FAIL sy
 SCAN_ODB      ?= $(RESULTS)/3_place.odb
 RESET_X        = $(PYTHON) tests/reset_x/run.py
 
-.PHONY: check-scan check-scan-bad scan-shift scan-shift-bad reset-x reset-x-tms reset-x-netlist \
+.PHONY: check-macro-inputs check-macro-inputs-bad check-scan check-scan-bad scan-shift scan-shift-bad reset-x reset-x-tms reset-x-netlist \
         reset-x-bad function early own-checks test signoff
 
 check-scan: place
@@ -131,6 +131,21 @@ scan-shift-bad: place
 	  { echo "the scan shift bench did not single out chain 3"; exit 1; }
 	@echo "the scan shift bench fails the cut chain and only that one"
 
+check-macro-inputs: place
+	$(PYTHON) tests/check_macro_inputs.py --odb $(SCAN_ODB)
+
+# A copy of the placed database with a reset on one color table address register must fail
+check-macro-inputs-bad: place
+	@mkdir -p $(WORK)
+	openroad -python -no_splash -exit tests/cases/macro_inputs_bad/plant_reset.py $(RESULTS)/3_place.odb \
+	  $(WORK)/macro_inputs_bad.odb > $(WORK)/macro_inputs_bad.log 2>&1
+	@if $(PYTHON) tests/check_macro_inputs.py --odb $(WORK)/macro_inputs_bad.odb >> $(WORK)/macro_inputs_bad.log 2>&1; then \
+	  cat $(WORK)/macro_inputs_bad.log; echo "check_macro_inputs.py passed a reset on a macro input register"; exit 1; \
+	fi
+	@grep -q "A_ADDR\[0\]: register .* has a connected reset" $(WORK)/macro_inputs_bad.log || \
+	  { cat $(WORK)/macro_inputs_bad.log; echo "check_macro_inputs.py did not name the planted register"; exit 1; }
+	@echo "check_macro_inputs.py rejects the planted reset"
+
 # The TAP reset by jtag_trst_n; the reset by TMS alone is a listed miss (signoff/pending)
 reset-x:
 	$(RESET_X) --tap-reset trst --build build/reset_x/rtl
@@ -163,7 +178,7 @@ early: place
 	signoff run signoff/sorter.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 own-checks: check-floorplan-bad check-scan check-scan-bad scan-shift scan-shift-bad \
-            reset-x reset-x-bad
+            check-macro-inputs check-macro-inputs-bad reset-x reset-x-bad
 
 test: function ci-flow early own-checks
 
