@@ -79,6 +79,11 @@ timing-report:
 	    RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)_$${mode}_$$corner run > /dev/null || exit 1; \
 	done; done
 	cat $(WORK)/reports/ihp-sg13g2/sorter/$(FLOW_VARIANT)/timing_$(TIMING_STAGE).txt
+	if [ "$(TIMING_STAGE)" = 6_final ]; then \
+	  cd $(WORK)/reports/ihp-sg13g2/sorter/$(FLOW_VARIANT) && \
+	  cat timing_6_final.txt timing_6_final_func_slow.rpt timing_6_final_func_fast.rpt \
+	    > $(CURDIR)/$(RUNS)/final_timing.txt; \
+	fi
 
 layout-report: final
 	mkdir -p $(RUNS)

@@ -1,0 +1,141 @@
+Flow runs
+=========
+
+The sorter chip is placed and routed flat by ORFS on IHP SG13G2, from
+flow/config.mk with the hooks in flow/scripts, and streamed to a GDS with the
+kit's seal ring and fill. Each stage is a target of the top Makefile and
+runs again only when the hash of its inputs changed (flow/scripts/stage.py),
+together with every stage after it. Runs from 04:31 on used 8 threads, the
+earlier ones 4.
+
+=========== ================================================================
+target      what it does
+=========== ================================================================
+synth       Yosys with the slang frontend, hierarchical, ABC_AREA = 1
+floorplan   core sized from the netlist, pads, scan swap, macros, grid
+place       global placement, scan stitching, repair_design, detailed
+            placement, two rounds of setup repair
+cts         tree without the SRAM clock pins, SRAM taps, valve lanes, SDC
+            read again, setup and hold repair
+grt         global route, repair with its parasitics, antenna repair
+route       detailed route, antenna repair, fill cells without decap
+final       extraction and the ORFS final report, 6_final.odb
+gds         6_final.gds, then seal ring and fill (6_final_sealed.gds)
+layout      the same as gds
+=========== ================================================================
+
+``make timing-report TIMING_STAGE=4_cts`` times every mode at each corner in
+a session of its own, as sign-off does (3_place, 4_cts, 5_1_grt with
+placement parasitics, 6_final with the extracted SPEF). ``make
+layout-report`` writes the figures of the routed design and runs/routed.png.
+``make ci-flow`` runs the flow checks on the placed design.
+
+Outline
+-------
+
+The floorplan step sizes the core from the synthesized netlist. ABC buffers
+are left out and every flop is counted at the area of its scan twin, because
+both changes are made in that step. The core holds these cells and the eight
+SRAMs (883,809 um2) at 52% and is made square, but never narrower than the two
+512x64 SRAMs side by side with their halos and a 100 um channel (1,749 um).
+The die adds 360 um on each side: the seal ring offset (70 um), the bond pads
+(70 um), the pads (180 um) and a gap of 40 um for the core ring. It must also
+hold 20 pads of 80 um and two corners of 180 um a side, which needs 2,240 um.
+
+=========================== ============= ============= =============
+figure                      run of 01:26  run of 02:10  run of 04:31
+=========================== ============= ============= =============
+cells at the floorplan      99,721        88,862        46,144
+flops (all scan)            14,224        12,250        8,803
+cell area at the floorplan  1,635,614 um2 1,427,517 um2 883,996 um2
+core                        2,201 x 2,204 2,109 x 2,109 1,844 x 1,845
+die                         2,922 x 2,924 2,829 x 2,830 2,565 x 2,565
+=========================== ============= ============= =============
+
+Results
+-------
+
+Setup is taken at the slow corner and hold at the fast one, in func mode,
+one corner a session (``make timing-report``). The runs before 04:31 were
+timed in the flow's own session, with ideal clocks. Overflow comes from the
+global route, DRC from the detailed router, and cells are the placed
+standard cells without fill.
+
+===== ====== ========= ======= ====== ========== ========= ======== ========= ===== =========
+run   commit stage     cells   util.  WNS        TNS       hold     overflow  DRC   cell area
+===== ====== ========= ======= ====== ========== ========= ======== ========= ===== =========
+01:26        placed    120,273 55.1%  -16.372 ns -43,787   -0.261   0                1.79 mm2
+02:10        placed    105,505 54.7%  -14.673 ns -27,053   -0.258   0                1.55 mm2
+04:31        placed    58,035  54.7%  -0.009 ns  -0.009    (ideal)  0                0.98 mm2
+04:31        cts       62,870  59.3%  -0.193 ns  -0.574    +0.031                    1.13 mm2
+04:31        grt       63,014  59.4%  +0.007 ns  0         +0.032   0 (16.5%)        1.14 mm2
+===== ====== ========= ======= ====== ========== ========= ======== ========= ===== =========
+
+Utilization counts cells and macros over the core. The grt row is timed with
+placement parasitics on the database after global routing and its repair.
+The picture of the routed design is runs/routed.png, and its worst paths are
+in runs/final_timing.txt.
+
+Stage times
+-----------
+
+=============== ======= ==========================================
+stage           minutes note
+=============== ======= ==========================================
+synth           1.2
+floorplan       0.7
+place           8.3     global 0.9, repair_design 1.5, setup repair 3.4
+cts             7.3     tree 0.2, SRAM taps and valve lanes 3.5, repair 1.6
+grt             6.9     pin access 1.8, route 0.2, repair 2.5
+=============== ======= ==========================================
+
+Records
+-------
+
+- ci_flow_endpoints.rst: the 12,304 unconstrained endpoints of ci-flow.
+- place_repair.rst: setup repair at placement, two rounds.
+- macro_clock.rst: the SRAM clocks taken from an earlier level of the tree.
+- valve_lanes.rst: hold of the valve lanes with both corners loaded.
+- shift_hold.rst: hold on the crossings in shift mode.
+
+Problems seen
+-------------
+
+- The SRAM Liberty views give max_capacitance in farads with a pF unit, so
+  repair_design stopped with "RSZ-0169 Max cap for driver ... A_DOUT[9] ...
+  is unreasonably small 0.000pF". The flow reads run-time copies under
+  build/sorter/views with 0.064 pF. Sign-off reads the kit's views and may
+  need the pins under [[timing.macro_pin]].
+- Yosys's own frontend rejects ``return`` in a function (run_linker.sv line
+  98, "syntax error, unexpected TOK_ID"), so synthesis uses the slang frontend.
+- place_macro moves a macro to align its pins with the tracks ("MPL-0002
+  Could not align all pins"), which pushed an east macro 0.1 um out of the
+  core. Macros are placed with -exact.
+- define_pdn_grid -instances took tie cells named after the macros ("PDN-1050
+  Ignoring non-fixed instance ... u_macro_785"), so the SRAM grid is defined
+  by -cells.
+- Heat maps and display controls are not available without the GUI
+  ("GUI-0066 Heat map has not been populated"), so the pictures show cells,
+  macros and signal wires only.
+- The global placement without pads is skipped, because the pads are placed
+  ("All pins are placed. Skipping global placement without IOs"), so a hook
+  after it sees no cell locations. Scan stitching runs after the global
+  placement with pads (POST_GLOBAL_PLACE_TCL).
+- Sessions with both corners give ``valve_clk`` the slow corner's latency at
+  the fast one. The flow's own logs therefore show the valve lanes at about
+  -4.3 ns of hold and -2.3 ns of setup after the tree, which one corner a
+  session does not show (valve_lanes.rst).
+- insert_buffer puts a new cell in the module of the net's driver and names
+  it under that path, so a hook that finds its cells by name must allow the
+  path. The first tree run of 04:10 lost 33 of its 37 lane delay cells to
+  repair that way.
+
+Open items
+----------
+
+- The static IR drop of the grid has not been computed.
+- The pad order along each side follows the index from west to east and from
+  south to north. flow/pads.tsv does not say which way it counts.
+- The event queue has no fence yet.
+- ``make test`` of .ci/run does not call the flow yet. ``make flow-test``
+  runs check-floorplan-bad and ci-flow.

@@ -11,46 +11,56 @@ TAP.
 
 ![placed chip](runs/placed.png)
 
-The picture is the placed trial layout (runs/README.rst). It is not yet
-routed, and the design is **not signed off**.
+The picture is the placed layout of the CI flow (runs/README.rst). The
+design is **not signed off**.
 
 ## Targets and results
 
+Figures come from the runs named, at the commit given; runs/README.rst keeps
+the run table.
+
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| pixel rate, both views | >= 50 Mpixel/s | 50.000 | bench `workload` (signoff --only bench) | 0a64735 |
-| pixel latency, FIFO to run encoder | <= 7 cycles | 4 | bench, every run that moves pixels | 0a64735 |
-| BIST run, MBIST_RUN to done | < 50,000 cycles | 5,952 (bench upper bound) | bench `bist` | 0a64735 |
-| testbench runs | all pass | 11 of 11 | signoff --only lock,design,bench | 0a64735 |
-| coverage | 90% lines and branches | pass | signoff --only coverage | 0a64735 |
-| mutants | 26 of 30, 14 of 20 | pass, 6 survivors | signoff --only mutants | 0a64735 |
-| planned size | about 32,000 placed cells | open: see below | runs/README.rst | |
-| core clock, slow corner with OCV | 8.51 ns | open: placed timing | runs/README.rst | |
-| core utilization | 52% | open | runs/README.rst | |
+| pixel rate, both views | >= 50 Mpixel/s | 50.000 | bench `workload` (`make function`) | a324fac |
+| pixel latency, FIFO to run encoder | <= 7 cycles | 4 | bench, every run that moves pixels | a324fac |
+| BIST run, MBIST_RUN to done | < 50,000 cycles | 6,069 (upper bound, TAP polling) | bench `bist` | a324fac |
+| testbench runs | all pass | 11 of 12; `gaps` fails (listed) | `make function` | a324fac |
+| coverage, lines and branches | 90% | 98.90%, 97.54% without `gaps`; open in CI | scratch configuration without `gaps` | a324fac |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 without `gaps`; open in CI | scratch configuration without `gaps` | a324fac |
+| planned size | about 32,000 placed cells | 58,035 placed at depth 32 (corrected plan: about 55,000) | `make ci-flow`, runs/synthesis_size.rst | bade78c |
+| core clock 8.51 ns, slow corner, OCV, func | WNS >= 0 | -0.009 ns placed, +0.007 ns after global route | runs/README.rst (04:31) | bade78c |
+| hold, slow and fast corners | >= 0 | +0.031 ns after the clock tree | runs/README.rst (04:31) | bade78c |
+| SRAM clock advance | about 0.7 ns | 0.66 to 0.86 ns at the slow corner | runs/macro_clock.rst | bade78c |
+| core utilization | 52% | 54.7% placed, 59.4% after the clock tree | `make ci-flow` | bade78c |
+| scan | 8 chains within 2% | 1,100 to 1,101 flops, 10 lockups; shift passes on every chain | `make check-scan scan-shift` | bade78c |
+| four-state reset | no control output unknown | pass with `jtag_trst_n`; `jtag_tdo` unknown with a TMS reset (listed) | `make reset-x reset-x-tms` | bade78c |
 | static IR drop | < 2% at 1.25 x peak | not run | | |
-| scan | 8 chains within 2% | 1,530 to 1,532 flops on a trial placement | tests/check_scan.py | |
-| sign-off in three modes | SIGNOFF PASS | not run | | |
+| routing, GDS, DRC, LVS | clean | not complete | | |
+| sign-off in three modes | SIGNOFF PASS | not run; the design is not signed off | | |
 
 ## What is closed and what is open
 
-Closed at the commit named in the table: the specification (doc/spec.rst),
-the interface (doc/interface.rst), the review table (doc/design_review.rst),
-the full-size RTL, the reference model, the testbench with its 11 runs,
-coverage and mutants.
+Closed: the specification (doc/spec.rst), the interface (doc/interface.rst),
+the review table (doc/design_review.rst), the constraints note
+(doc/constraints.rst), the full-size RTL, the reference model, the testbench,
+the SDC of the three modes, the flow through placement with scan stitching,
+timing repair and the SRAM clock advance, and our own checks, each shown
+failing on a bad input. CI (`.ci/run`) runs `make test` in about 21 minutes.
 
 Open:
 
-- The size. The first synthesis gave 93,500 cells, three times the plan. The
-  linker, pairing, queue and valve driver were rebuilt for area, and the
-  design now synthesizes to about 52,000 cells at a queue depth of 48. The
-  depth is still to be set from that count, and the planned size corrected.
-- Timing at placement, the clock trees, routing, the GDS with seal ring and
-  fill, and the sign-off run in all three modes.
+- The `gaps` run fails: a line whose runs arrive while the linker still works
+  on the line two before it loses those runs. Coverage and mutants cannot run
+  in CI while it fails, so all three stand in signoff/pending.
 - A burst of object closes in both views at a line end, followed by a dense
-  line, can drop runs of that line (doc/design_review.rst).
+  line, can drop runs of that line, because a view B close now takes up to
+  27 cycles (doc/design_review.rst).
+- The size is about 1.8 times the requirement's 32,000 placed cells at the
+  lowest accepted queue depth. The locked limit (64,000 planned cells) is met.
+- Routing, the GDS with seal ring and fill, `make signoff` and the sign-off
+  run in all three modes. RTL freeze is not declared.
 - The four-state reset check leaves `jtag_tdo` unknown when the TAP is reset
-  by TMS alone, because the TAP state stays unknown in three-valued
-  simulation. With `jtag_trst_n` every control output is known.
+  by TMS alone, because its state stays unknown in three-valued simulation.
 
 ## Building and testing
 
