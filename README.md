@@ -27,6 +27,7 @@ the run table.
 | testbench runs | all pass | 11 of 12; `gaps` fails (listed) | `make function` | a324fac |
 | coverage, lines and branches | 90% | 98.90%, 97.54% without `gaps`; open in CI | scratch configuration without `gaps` | a324fac |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 without `gaps`; open in CI | scratch configuration without `gaps` | a324fac |
+| synthesized cells, size check | at most 1.5 x 64,000 | 52,097, pass | `signoff run --only size` | 54b6ebb |
 | planned size | about 32,000 placed cells | 58,035 placed at depth 32 (corrected plan: about 55,000) | `make ci-flow`, runs/synthesis_size.rst | bade78c |
 | core clock 8.51 ns, slow corner, OCV, func | WNS >= 0 | -0.009 ns placed, +0.007 ns after global route | runs/README.rst (04:31) | bade78c |
 | hold, slow and fast corners | >= 0 | +0.031 ns after the clock tree | runs/README.rst (04:31) | bade78c |
