@@ -81,8 +81,8 @@ timing-report:
 	cat $(WORK)/reports/ihp-sg13g2/sorter/$(FLOW_VARIANT)/timing_$(TIMING_STAGE).txt
 	if [ "$(TIMING_STAGE)" = 6_final ]; then \
 	  cd $(WORK)/reports/ihp-sg13g2/sorter/$(FLOW_VARIANT) && \
-	  cat timing_6_final.txt timing_6_final_func_slow.rpt timing_6_final_func_fast.rpt \
-	    > $(CURDIR)/$(RUNS)/final_timing.txt; \
+	  $(PYTHON) $(CURDIR)/flow/scripts/timing_excerpt.py timing_6_final.txt \
+	    timing_6_final_func_slow.rpt timing_6_final_func_fast.rpt $(CURDIR)/$(RUNS)/final_timing.txt; \
 	fi
 
 layout-report: final

@@ -43,11 +43,22 @@ this database (global route only: no overflow, TopMetal1 usage 6.5%), and
 was not taken into the flow, because it has not been through a detailed
 route yet.
 
-Antenna repair then ran its rounds, each a detailed route of its own:
+Antenna repair then ran its rounds after the route, each a detailed route
+of its own, until check_antennas found nothing:
 
 =========== ============== ======== ===================
 round       antenna nets   diodes   iterations to zero
 =========== ============== ======== ===================
-1           78             221      27
-2           16             37       (running)
+route                               33
+1           78             221      36
+2           16             37       33
+3           3              10       25
+4           1              1        8
 =========== ============== ======== ===================
+
+The step took 125 minutes at 8 threads and ended with no router marker and
+no antenna violation (ANT-0002 and ANT-0001 at 0). The four antenna rounds
+took 102 of its 135 iterations, each round starting again from a first pass
+over the whole die. The global route had left 0 antenna violations after
+its own repair (24 diodes), so the detailed route's wires are what broke the
+rule.

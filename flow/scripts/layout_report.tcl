@@ -42,15 +42,15 @@ set core [$block getCoreArea]
 set core_area [expr { double([$core dx]) * [$core dy] / ($dbu * $dbu) }]
 
 # WIRES AND ANTENNAS
-set wire 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
+# The router's own last figure, from the log of the detailed route
+set wire "unknown"
+set route_log $::env(LOG_DIR)/5_2_route.log
+if { [file exists $route_log] } {
+  set handle [open $route_log]
+  foreach line [split [read $handle] "\n"] {
+    regexp {^Total wire length = (\d+) um} $line -> wire
   }
-  set wire_data [$net getWire]
-  if { $wire_data != "NULL" } {
-    incr wire [$wire_data getLength]
-  }
+  close $handle
 }
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/layout_antennas.rpt]
 
@@ -70,7 +70,7 @@ foreach {label value} [list \
     "fill cells" $fill \
     "cell area um2" [format %.0f $cell_area] \
     "utilization (cells and macros)" [format "%.1f%%" [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]] \
-    "signal wire um" [format %.0f [expr { double($wire) / $dbu }]] \
+    "signal wire um" $wire \
     "router markers" $drc_markers \
     "antenna nets" $antenna_nets] {
   puts $summary [format "%-32s %s" $label $value]

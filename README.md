@@ -9,10 +9,10 @@ queue. The chip is one flat block, `sorter_chip`, with an 80-pad ring, eight
 SRAM macros, a 117.5 MHz core clock, full scan and memory BIST behind a JTAG
 TAP.
 
-![placed chip](runs/placed.png)
+![routed chip](runs/routed.png)
 
-The picture is the placed layout of the CI flow (runs/README.rst). The
-design is **not signed off**.
+The picture is the routed layout of the flow run of 04:31 (runs/README.rst,
+runs/detailed_route.rst). The design is **not signed off**.
 
 ## Targets and results
 
@@ -35,8 +35,11 @@ the run table.
 | core utilization | 52% | 54.7% placed, 59.4% after the clock tree | `make ci-flow` | bade78c |
 | scan | 8 chains within 2% | 1,100 to 1,101 flops, 10 lockups; shift passes on every chain | `make check-scan scan-shift` | bade78c |
 | four-state reset | no control output unknown | pass with `jtag_trst_n`; `jtag_tdo` unknown with a TMS reset (listed) | `make reset-x reset-x-tms` | bade78c |
+| routed timing, extracted, func | setup and hold >= 0 | setup -0.340 ns (9 endpoints), hold -0.066 ns slow, -0.048 ns fast | runs/final_timing.txt (flow STA, one corner a session) | bade78c |
+| routed timing, shift | setup and hold >= 0 | setup +5.769 ns, hold -0.066 ns | runs/final_timing.txt | bade78c |
+| detailed route | no marker, no antenna | 0 markers, 0 antenna violations after 4 antenna rounds | runs/detailed_route.rst | bade78c |
 | static IR drop | < 2% at 1.25 x peak | not run | | |
-| routing, GDS, DRC, LVS | clean | not complete | | |
+| GDS, DRC, LVS | clean | GDS with seal ring and fill written by the flow; DRC and LVS not run | | |
 | sign-off in three modes | SIGNOFF PASS | not run; the design is not signed off | | |
 
 ## What is closed and what is open
@@ -58,8 +61,10 @@ Open:
   27 cycles (doc/design_review.rst).
 - The size is about 1.8 times the requirement's 32,000 placed cells at the
   lowest accepted queue depth. The locked limit (64,000 planned cells) is met.
-- Routing, the GDS with seal ring and fill, `make signoff` and the sign-off
-  run in all three modes. RTL freeze is not declared.
+- Routed timing misses by 0.34 ns of setup (the color table write data in
+  regs) and 0.07 ns of hold, to be fixed by an ECO on the routed database;
+  the sign-off run itself (`make signoff`), DRC, LVS and IR drop have not
+  been run. RTL freeze is not declared.
 - The four-state reset check leaves `jtag_tdo` unknown when the TAP is reset
   by TMS alone, because its state stays unknown in three-valued simulation.
 
