@@ -299,6 +299,9 @@ Insert and removal at the queue in one cycle    Both; removal first.
 Insert of an event equal in time to a queued    Placed behind the queued one.
 one
 Insert into a full queue                        The latest of all is dropped.
+Insert in a cycle in which sorting is off, so   The event is lost with the
+that the queue is cleared                       queue and not counted in
+                                                ``EVENTS_DROPPED``.
 Event for a valve that is already on            The valve's count restarts.
 Counter increment and counter clear in one      The clear wins.
 cycle

@@ -557,7 +557,16 @@ from west to east:
 Every macro stays in R0 or MX, because its signal pins are on Metal2 along
 one long edge. Macro halos are 40 um, and the channels between macros carry
 soft placement blockages. The outline is fixed at RTL freeze from the
-measured cell area at 52% utilization.
+measured cell area at 52% utilization:
+
+======= ==================================================
+outline um
+======= ==================================================
+die     0 x 0 to 2,565 x 2,565
+core    360.0 x 359.1 to 2,204.16 x 2,203.74 (1,844.16 x 1,844.64)
+======= ==================================================
+
+tests/check_floorplan.py fails any other outline.
 
 Power grid
 ----------

@@ -25,6 +25,10 @@ PLAN = {
 # twins, and repair buffers come on top at placement.
 UTILIZATION_BAND = (-2.0, 5.0)  # points around the target
 COLUMN_GAP = (50.0, 70.0)       # um between the line buffer columns
+
+# Outline fixed at RTL freeze, in um
+FROZEN_DIE = (0.0, 0.0, 2565.0, 2565.0)
+FROZEN_CORE = (360.0, 359.1, 2204.16, 2203.74)
 CHAIN_SPREAD = 0.02
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 
@@ -108,6 +112,12 @@ def check_design(block, tech, settings, report, chains):
     core_box = (core.xMin(), core.yMin(), core.xMax(), core.yMax())
     die = block.getDieArea()
     insts = list(block.getInsts())
+
+    # Outline
+    die_um = tuple(round(um(value, dbu), 3) for value in (die.xMin(), die.yMin(), die.xMax(), die.yMax()))
+    core_um = tuple(round(um(value, dbu), 3) for value in core_box)
+    report.check("outline", die_um == FROZEN_DIE and core_um == FROZEN_CORE,
+                 f"die {die_um}, core {core_um}; frozen die {FROZEN_DIE}, core {FROZEN_CORE}")
 
     # Utilization
     cell_area = 0
