@@ -3,6 +3,8 @@ FLOW_VARIANT ?= base
 NUM_CORES    ?= 4
 WORK         := build/sorter
 RESULTS      := $(WORK)/results/ihp-sg13g2/sorter/$(FLOW_VARIANT)
+# The timing ECO on the routed database and all after it
+FINAL_RESULTS := $(WORK)/results/ihp-sg13g2/sorter/$(FLOW_VARIANT)_eco
 RUNS         := runs
 
 # Overrides of ?= settings in flow/config.mk, such as PLACE_DENSITY_LB_ADDON=0.25
@@ -25,7 +27,7 @@ export TMPDIR := /tmp
 # STAGES
 # Each stage runs again only when the content of its inputs changed, and so
 # does every stage after it.
-synth floorplan place cts grt route final gds:
+synth floorplan place cts grt route eco final gds:
 	$(STAGE) $@ $(FLOW_ARGS)
 
 layout: gds
@@ -46,7 +48,7 @@ flow-test: check-floorplan-bad ci-flow
 # The bad case breaks one rule of each kind, and each must be reported
 BAD_CASE   = tests/cases/floorplan_bad
 BAD_RULES  = "FAIL orientation" "FAIL halo cells" "FAIL pad u_pad_clk" "FAIL routing layers" \
-             "FAIL scan replacement" "FAIL utilization" "FAIL no overlap"
+             "FAIL scan replacement" "FAIL utilization" "FAIL no overlap" "FAIL outline"
 check-floorplan-bad:
 	@mkdir -p $(WORK)
 	@if $(CHECK) --def $(BAD_CASE)/floorplan.def --settings $(BAD_CASE)/settings.json \
@@ -187,8 +189,84 @@ own-checks: check-floorplan-bad check-scan check-scan-bad scan-shift scan-shift-
 
 test: function ci-flow early own-checks
 
-# The whole sign-off from a clean build: layout, then the command and our own scripts
+# The whole sign-off from a clean build: layout, then our own scripts and the command.
+# Our scripts run on the final database and netlist; the floorplan check holds
+# the placed database to the 52% target. The TAP reset by TMS alone is a listed miss.
+FINAL_CHECKS = check-floorplan own-checks bist-netlist bist-netlist-bad pin-list pin-list-bad \
+               ir-drop ir-drop-bad
 signoff: layout
-	$(MAKE) own-checks SCAN_ODB=$(RESULTS)/6_final.odb
-	-$(MAKE) reset-x-tms
-	signoff run signoff/sorter.toml --out build/signoff/sorter
+	status=0; \
+	for check in $(FINAL_CHECKS); do \
+	  $(MAKE) $$check SCAN_ODB=$(FINAL_ODB) || { echo "make signoff: $$check FAILED"; status=1; }; \
+	done; \
+	$(MAKE) reset-x-tms || echo "make signoff: reset-x-tms FAILED (listed in signoff/pending)"; \
+	signoff run signoff/sorter.toml --out build/signoff/sorter || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# From the final database and the sealed GDS of a finished layout (make layout).
+# Each corner's timing model is written in a session of its own, because with
+# several corners loaded the fast model was written with the slow delays.
+VIEW_RESULTS ?= $(FINAL_RESULTS)
+VIEW_DIR     ?= build/views
+VIEW_GDS     ?= 6_final_sealed.gds
+VIEW_SRAM    ?= $(WORK)/views
+VIEW_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_RUN      = env VIEW_RESULTS=$(VIEW_RESULTS) VIEW_DIR=$(VIEW_DIR) VIEW_GDS=$(VIEW_GDS) \
+                VIEW_SRAM=$(VIEW_SRAM) openroad -no_splash -exit -threads $(NUM_CORES) flow/scripts/views.tcl
+
+.PHONY: views
+
+views:
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)/logs
+	for step in layout $(VIEW_CORNERS); do \
+	  echo "views: $$step"; \
+	  VIEW_STEP=$$step $(VIEW_RUN) > $(VIEW_DIR)/logs/$$step.log 2>&1 || \
+	    { tail -20 $(VIEW_DIR)/logs/$$step.log; echo "views: $$step failed"; exit 1; }; \
+	done
+	VIEW_STEP=list $(VIEW_RUN)
+
+# FINAL LAYOUT CHECKS
+# The memory BIST through the TAP on the routed netlist, and the pin list of
+# the final database against the pads table and the interface.
+FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+FINAL_ODB     ?= $(FINAL_RESULTS)/6_final.odb
+BIST_NETLIST   = $(PYTHON) tests/bist_netlist/run.py
+BIST_BAD_MACRO = u_view_b.u_lb1
+PIN_LIST       = $(PYTHON) tests/pin_list.py
+
+.PHONY: bist-netlist bist-netlist-bad pin-list pin-list-bad
+
+bist-netlist:
+	$(BIST_NETLIST) --netlist $(FINAL_NETLIST) --build build/bist_netlist/good
+
+# A stuck bit in one macro model must fail that macro and pass the other seven
+bist-netlist-bad:
+	@mkdir -p build/bist_netlist/bad
+	@if $(BIST_NETLIST) --netlist $(FINAL_NETLIST) --build build/bist_netlist/bad \
+	    --fault $(BIST_BAD_MACRO) > build/bist_netlist/bad/run.log 2>&1; then \
+	  cat build/bist_netlist/bad/run.log; echo "the netlist BIST passed a stuck bit"; exit 1; \
+	fi
+	@grep "^sram model\|^BIST cycles\|^FAIL\|^FAILED" build/bist_netlist/bad/run.log
+	@grep -q "^FAIL macro $(BIST_BAD_MACRO), " build/bist_netlist/bad/run.log && \
+	  test $$(grep -c "^PASS macro" build/bist_netlist/bad/run.log) -eq 7 || \
+	  { cat build/bist_netlist/bad/run.log; echo "the netlist BIST did not single out $(BIST_BAD_MACRO)"; exit 1; }
+	@echo "the netlist BIST fails $(BIST_BAD_MACRO) and only that macro"
+
+pin-list:
+	$(PIN_LIST) --odb $(FINAL_ODB) --out build/pin_list
+
+# The bad pads table swaps spi_miso and jtag_tdo, and both pads must be reported
+pin-list-bad:
+	@mkdir -p build/pin_list/bad
+	@if $(PIN_LIST) --odb $(FINAL_ODB) --pads tests/cases/pin_list_bad/pads.tsv \
+	    --out build/pin_list/bad > build/pin_list/bad/run.log 2>&1; then \
+	  cat build/pin_list/bad/run.log; echo "pin_list.py passed a pads table with two signals swapped"; exit 1; \
+	fi
+	@grep "^FAIL\|^FAILED" build/pin_list/bad/run.log
+	@for pad in u_pad_spi_miso u_pad_jtag_tdo; do \
+	  grep -q "^FAIL pads.tsv $$pad: signal" build/pin_list/bad/run.log || \
+	    { echo "pin_list.py did not report $$pad"; exit 1; }; \
+	done
+	@echo "pin_list.py reports both swapped pads"

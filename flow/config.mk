@@ -100,3 +100,11 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # Plain fill cells only, as the decap cells break M1.b on this kit
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export OR_SEED    = 42
+
+# TIMING ECO
+# Repair on the routed database with sign-off's parasitics (flow/scripts/eco_timing.tcl)
+export ECO_SETUP_MARGIN ?= 0.1
+export ECO_HOLD_MARGIN  ?= 0.04
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_supply.tcl

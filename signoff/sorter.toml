@@ -2,10 +2,14 @@ include = "signoff/sorter.limits.toml"
 design = "design.json"
 
 # LAYOUT
+# The final layout is the timing ECO's variant of the flow
+[vars]
+variant = "base_eco"
+
 [files]
 synth = "build/sorter/results/ihp-sg13g2/sorter/base/1_2_yosys.v"
-odb = "build/sorter/results/ihp-sg13g2/sorter/base/6_final.odb"
-gds = "build/sorter/results/ihp-sg13g2/sorter/base/6_final_sealed.gds"
+odb = "build/sorter/results/ihp-sg13g2/sorter/$variant/6_final.odb"
+gds = "build/sorter/results/ihp-sg13g2/sorter/$variant/6_final_sealed.gds"
 
 # CORNERS
 [[corner]]
@@ -68,6 +72,10 @@ output_ns = [0.0, 6.0]
 name = "*"
 driver = "sg13g2_IOPadOut16mA"
 load_ff = 10000
+
+[[timing.offset]]
+name = ["u_core/u_capture/first_half*"]
+reason = "the first half of each camera pixel is captured on the falling edge of cam_clk, and the input pad passes a falling edge about 0.75 ns later than a rising one at the slow corner (0.94 against 0.20 ns), so these registers are clocked apart from the rising-edge port registers by the pad itself; their window against the pin is held by the both_edges input budget of cam_d"
 
 [[timing.macro_pin]]
 name = ["u_pad_valve_*/pad", "u_pad_spi_miso/pad", "u_pad_jtag_tdo/pad"]

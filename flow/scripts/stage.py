@@ -10,7 +10,11 @@ import time
 
 import yaml
 
-STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "final", "gds"]
+STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "eco", "final", "gds"]
+
+# The timing ECO on the routed database writes a variant of its own, which
+# the final report and the GDS then take up.
+ECO_STAGES = ["eco", "final", "gds"]
 
 ORFS_TARGETS = {
     "synth": ["clean_synth", "synth"],
@@ -19,7 +23,8 @@ ORFS_TARGETS = {
     "cts": ["do-cts"],
     "grt": ["do-5_1_grt"],
     "route": ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
-    "final": ["do-finish"],
+    "eco": ["run", "RUN_SCRIPT={project}/flow/scripts/eco_timing.tcl", "RUN_LOG_NAME_STEM=eco"],
+    "final": ["do-6_final.sdc", "do-6_report"],
     "gds": ["do-gds"],
 }
 
@@ -30,7 +35,8 @@ OUTPUTS = {
     "cts": ["4_cts.odb", "4_cts.sdc"],
     "grt": ["5_1_grt.odb", "5_1_grt.sdc"],
     "route": ["5_route.odb", "5_route.sdc"],
-    "final": ["6_final.odb", "6_final.def", "6_final.v", "6_final.sdc"],
+    "eco": ["6_1_fill.odb", "6_1_fill.sdc", "5_route.sdc"],
+    "final": ["6_final.odb", "6_final.def", "6_final.v", "6_final.sdc", "6_final.spef"],
     "gds": ["6_final.gds", "6_final_sealed.gds"],
 }
 
@@ -42,13 +48,15 @@ UPSTREAM = {
     "cts": ["3_place.odb", "3_place.sdc"],
     "grt": ["4_cts.odb", "4_cts.sdc"],
     "route": ["5_1_grt.odb", "5_1_grt.sdc"],
-    "final": ["5_route.odb", "5_route.sdc"],
+    "eco": ["5_route.odb", "5_route.sdc"],
+    "final": ["6_1_fill.odb", "6_1_fill.sdc"],
     "gds": ["6_final.def"],
 }
 
 # Scripts that a hook sources, or that run after the ORFS targets
 SOURCED = {
     "cts": ["flow/scripts/macro_clock_tap.tcl", "flow/scripts/valve_lanes.tcl"],
+    "eco": ["flow/scripts/eco_timing.tcl", "flow/scripts/eco_extract.tcl", "flow/scripts/final_supply.tcl"],
     "gds": ["flow/scripts/seal_fill.py"],
 }
 
@@ -58,7 +66,7 @@ AFTER = {
 }
 
 # Stage of variables.yaml whose variables a stage reads
-VARIABLE_STAGE = {"gds": "final"}
+VARIABLE_STAGE = {"gds": "final", "eco": "route"}
 
 # Variables that variables.yaml does not tie to a stage
 OWN_STAGES = {
@@ -75,6 +83,8 @@ OWN_STAGES = {
     "MACRO_CHANNEL_MAX": ["floorplan"],
     "FLOW_SDC_FILE": ["cts"],
     "MACRO_CLOCK_ADVANCE": ["cts"],
+    "ECO_SETUP_MARGIN": ["eco"],
+    "ECO_HOLD_MARGIN": ["eco"],
 }
 
 SYNTH_PLATFORM = [
@@ -115,19 +125,31 @@ class Flow:
         for assignment in args.set:
             name, _, value = assignment.partition("=")
             self.env[name] = value
-        self.base = [
-            "make", "--no-print-directory", "-C", self.flow_home,
-            f"DESIGN_CONFIG={self.project}/flow/config.mk",
-            f"WORK_HOME={self.work}",
-            f"FLOW_VARIANT={self.variant}",
-            f"NUM_CORES={self.cores}",
-        ]
+        self.eco_variant = f"{self.variant}_eco"
+        self.base = self.command(self.variant)
         self.results = os.path.join(self.work, "results", "ihp-sg13g2", "sorter", self.variant)
+        self.eco_results = os.path.join(self.work, "results", "ihp-sg13g2", "sorter", self.eco_variant)
         self.objects = os.path.join(self.work, "objects", "ihp-sg13g2", "sorter", self.variant)
         self.stamps = os.path.join(self.work, "stamps", self.variant)
         with open(os.path.join(self.flow_home, "scripts", "variables.yaml")) as handle:
             self.known = yaml.safe_load(handle)
         self.values = self.read_variables()
+
+    def command(self, variant):
+        return [
+            "make", "--no-print-directory", "-C", self.flow_home,
+            f"DESIGN_CONFIG={self.project}/flow/config.mk",
+            f"WORK_HOME={self.work}",
+            f"FLOW_VARIANT={variant}",
+            f"NUM_CORES={self.cores}",
+        ]
+
+    # Results that a stage writes, and those of the stage before that it reads
+    def results_of(self, stage):
+        return self.eco_results if stage in ECO_STAGES else self.results
+
+    def upstream_of(self, stage):
+        return self.results if stage == "eco" else self.results_of(stage)
 
     def read_variables(self):
         env = dict(self.env, PRESERVE_PATHS="1")
@@ -168,7 +190,7 @@ class Flow:
                 if os.path.isfile(token):
                     items[f"file {token}"] = file_digest(token)
         for name in UPSTREAM.get(stage, []):
-            path = os.path.join(self.results, name)
+            path = os.path.join(self.upstream_of(stage), name)
             items[f"result {name}"] = file_digest(path) if os.path.exists(path) else "missing"
         for name in SOURCED.get(stage, []):
             items[f"file {name}"] = file_digest(os.path.join(self.project, name))
@@ -181,7 +203,7 @@ class Flow:
 
     def stale(self, stage, items):
         missing = [name for name in OUTPUTS[stage]
-                   if not os.path.exists(os.path.join(self.results, name))]
+                   if not os.path.exists(os.path.join(self.results_of(stage), name))]
         if missing:
             return [f"no {name}" for name in missing]
         try:
@@ -195,9 +217,12 @@ class Flow:
 
     def run(self, stage, items):
         start = time.time()
-        subprocess.run(self.base + ORFS_TARGETS[stage], check=True, env=self.env)
+        variant = self.eco_variant if stage in ("final", "gds") else self.variant
+        targets = [target.format(project=self.project) for target in ORFS_TARGETS[stage]]
+        env = dict(self.env, ECO_RESULTS_DIR=self.eco_results)
+        subprocess.run(self.command(variant) + targets, check=True, env=env)
         for command in AFTER.get(stage, []):
-            words = [os.path.expandvars(word).format(results=self.results) for word in command]
+            words = [os.path.expandvars(word).format(results=self.results_of(stage)) for word in command]
             subprocess.run(words, check=True, env=self.env, cwd=self.project)
         elapsed = time.time() - start
         os.makedirs(self.stamps, exist_ok=True)

@@ -1,0 +1,150 @@
+Hand-off views
+==============
+
+The hand-off views describe the routed chip ``sorter_chip`` for whoever
+places the die in a package or a larger assembly. We build them from the
+flow's final database and its sealed GDS, so every view describes that one
+layout. The design is not signed off (README.md), and the views are those of
+a routed layout with known timing misses, not of a released chip.
+
+Building
+--------
+
+After ``make layout``, ``make views`` writes the views into build/views/.
+The folder is cleared first, so it never holds views of two layouts. Each
+step runs in an OpenROAD session of its own with its log in
+build/views/logs/, and the last step prints the files with their sizes. A
+missing input, a tool error or a GDS older than the database stops the target
+with a non-zero exit. The target does not run the flow itself, so a results
+folder of another run can be given.
+
+==================== ====================== ==========================================
+variable             default                what it names
+==================== ====================== ==========================================
+``VIEW_RESULTS``     ``$(RESULTS)``         folder of 6_final.odb and 6_final.spef
+``VIEW_GDS``         6_final_sealed.gds     sealed GDS in that folder
+``VIEW_SRAM``        build/sorter/views     SRAM Liberty views
+``VIEW_DIR``         build/views            output folder
+==================== ====================== ==========================================
+
+``VIEW_SRAM`` points to the SRAM Liberty copies that the flow writes on every
+run, with ``max_capacitance`` in the library's unit (flow/scripts/sram_views.py).
+The platform's lib folder in ``$FLOW_HOME`` can be given instead, as its
+views differ only in that limit.
+
+Views
+-----
+
+=================================== ============================================ ====================================
+file                                contents                                     built by
+=================================== ============================================ ====================================
+sorter_chip.gds                     layout with seal ring and fill               copy of the flow's sealed GDS
+sorter_chip.lef                     abstract with outline, pins and obstructions ``write_abstract_lef``
+sorter_chip.v                       netlist without supply pins                  ``write_verilog``
+sorter_chip_pg.v                    netlist with supply pins                     ``write_verilog -include_pwr_gnd``
+sorter_chip.spef                    parasitics of the routed layout              copy of 6_final.spef
+sorter_chip_slow_1p08V_125C.lib     timing model, slow corner                    ``write_timing_model``
+sorter_chip_typ_1p20V_25C.lib       timing model, typical corner                 ``write_timing_model``
+sorter_chip_fast_1p32V_m40C.lib     timing model, fast corner                    ``write_timing_model``
+constraints/func.sdc                func mode                                    copy
+constraints/bist.sdc                bist mode                                    copy
+constraints/shift.sdc               shift mode                                   copy
+=================================== ============================================ ====================================
+
+The generated LEF, netlists and models start with a comment that names the
+OpenROAD command and version that wrote them.
+
+Layout and abstract
+~~~~~~~~~~~~~~~~~~~
+
+The GDS and the abstract are both 2,565 um square. The abstract is a
+``CLASS BLOCK`` written with ``-bloat_occupied_layers``, so every metal layer
+from Metal1 to TopMetal2 is blocked over the whole die except a 70 um margin
+at its edge. Every signal pin is the 70 um bond pad of its pad cell on
+TopMetal2.
+
+=========== ================================================================
+pin         shapes
+=========== ================================================================
+signals     bond pad of the pad cell
+``VDD``     bond pads of the 5 core supply pads, core ring and grid stripes
+``VSS``     bond pads of the 5 core ground pads, core ring and grid stripes
+``IOVDD``   bond pads of the 16 IO supply pads
+``IOVSS``   bond pads of the 16 IO ground pads
+=========== ================================================================
+
+Netlists
+~~~~~~~~
+
+Both netlists leave out the cells without a function: fill cells, pad
+fillers, corner cells and bond pads. They keep the antenna diodes, because
+the SPEF holds their pins, and a netlist without them read with the SPEF
+misses their load (0.02 ns of setup at the slow corner). The netlist with
+supply pins adds ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` as inout ports of
+``sorter_chip`` and connects them to every cell, macro and pad. Neither is
+meant for LVS, as the physical cells are missing.
+
+Timing models
+~~~~~~~~~~~~~
+
+Every corner is modeled in an OpenROAD session of its own. With several
+corners loaded in one session the fast model was written with the slow
+delays. Each session reads the final database, the corner's Liberty,
+constraints/func.sdc with propagated clocks, and the SPEF. The clock
+insertion delays are in the model as clock tree path arcs.
+
+================= ====================== ======================= ==================
+corner            kit cells              IO pads                 SRAM macros
+================= ====================== ======================= ==================
+slow_1p08V_125C   slow_1p08V_125C        slow_1p08V_3p0V_125C    slow_1p08V_125C
+typ_1p20V_25C     typ_1p20V_25C          typ_1p2V_3p3V_25C       typ_1p20V_25C
+fast_1p32V_m40C   fast_1p32V_m40C        fast_1p32V_3p6V_m40C    fast_1p32V_m55C
+================= ====================== ======================= ==================
+
+The cell and pad Liberty is the kit's own in ``$PDK_ROOT``, as sign-off
+reads it. Each session reports the worst slack before it writes the model.
+For the final database written at 07:30 the figures below were found, and the
+netlist, the SPEF and func.sdc read alone in OpenSTA give the same slow
+figures.
+
+================= ============= ============
+corner            setup (ns)    hold (ns)
+================= ============= ============
+slow_1p08V_125C   -0.504        -0.089
+typ_1p20V_25C     +1.029        -0.044
+fast_1p32V_m40C   +1.356        -0.080
+================= ============= ============
+
+Limits
+------
+
+- The models are of the func mode only. bist.sdc only reads func.sdc, so
+  they hold for the BIST mode as well. The shift mode has no model, and
+  ``test_mode`` and ``scan_en`` carry no arcs, as func.sdc holds them at 0.
+- A boundary model hides the misses inside the chip. The setup miss into
+  the color table write data in regs and the hold misses at the SRAM data
+  inputs do not show in it.
+- ``valve_clk`` is a generated clock on an output port. Its arcs in the
+  model are related to the pin itself, and a Liberty reader drops them
+  (OpenSTA warning 1212), so the model has no delay from ``clk`` to
+  ``valve_clk``. The valve lanes are modeled against ``clk``. The valve port
+  must be timed against ``valve_clk`` with the netlist, the SPEF and
+  func.sdc.
+- The supply ports are plain input pins without arcs in the models, not
+  ``pg_pin`` groups.
+- The inputs bounded by ``set_max_delay`` (``spi_sclk``, ``spi_cs_n``,
+  ``spi_mosi``, ``rst_n``, ``jtag_trst_n``) have setup checks only, as their
+  hold is cut.
+- The parasitics are the flow's single extraction with the platform's RCX
+  rules. The same SPEF is read at every corner, so wire resistance and
+  capacitance do not follow the corner.
+- The SRAM macros have no Liberty view at -40 C and are modeled at -55 C in
+  the fast corner.
+- The flow's own timing reads the older cell Liberty of the platform in
+  ``$FLOW_HOME``, and the two revisions differ. On the same database the
+  flow reports -0.340 ns of setup and -0.066 ns of hold at the slow corner
+  (runs/final_timing.txt), the kit's Liberty -0.504 ns and -0.089 ns.
+- DRC and LVS have not been run on the GDS.
+- bist.sdc reads constraints/func.sdc by a path relative to the working
+  directory, so the SDC must be read from build/views or from the project's
+  root. ``SCAN_EN_FREE`` must not be set in the environment, as in sign-off.

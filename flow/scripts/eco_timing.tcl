@@ -1,0 +1,205 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# LIBRARIES
+# The typical corner joins the flow's two, for the clock slew limit.
+set eco_corners {slow fast typ}
+define_corners {*}$eco_corners
+foreach corner $eco_corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+set eco_dir $::env(ECO_RESULTS_DIR)
+set eco_scripts [file dirname [file normalize [info script]]]
+file mkdir $eco_dir
+read_db $::env(RESULTS_DIR)/5_route.odb
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# CONSTRAINTS
+# The flow's SDC with scan_en free, so that shift paths get hold repair too.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# With both corners loaded, valve_clk gets the slow corner's latency at the
+# fast one, so its lanes show misses that one corner at a time does not. The
+# lanes were balanced by valve_lanes.tcl and are kept from repair here.
+set_false_path -to [get_ports {valve_*}]
+
+# EXTRACTION
+# Sign-off reads the slow corner with 12% more capacitance and the fast one
+# with 12% less, so the extracted SPEF is read with those units per corner.
+proc eco_extract { odb name } {
+  set nominal $::env(ECO_RESULTS_DIR)/$name.spef
+  exec env ECO_EXTRACT_ODB=$odb ECO_EXTRACT_SPEF=$nominal $::env(OPENROAD_EXE) -exit -no_init \
+    -no_splash -threads $::env(NUM_CORES) $::eco_scripts/eco_extract.tcl \
+    > $::env(ECO_RESULTS_DIR)/$name.log 2>@1
+  foreach {corner scale} {slow 1.12 fast 0.88 typ 1} {
+    set scaled $::env(ECO_RESULTS_DIR)/${name}_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $nominal > $scaled
+    read_spef -corner $corner $scaled
+  }
+}
+eco_extract $::env(RESULTS_DIR)/5_route.odb eco_before
+
+proc eco_report { label } {
+  foreach corner $::eco_corners {
+    set scene [sta::find_scene $corner]
+    puts [format "ECO %-7s %-5s setup WNS %7.3f TNS %8.3f, hold WNS %7.3f TNS %7.3f" $label $corner \
+      [expr { 1e9 * [sta::worst_slack_scene $scene max] }] \
+      [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene max] }] \
+      [expr { 1e9 * [sta::worst_slack_scene $scene min] }] \
+      [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene min] }]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+eco_report before
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+
+if { [info exists ::env(ECO_REPORT_ONLY)] } {
+  report_checks -to [get_pins {u_core/u_pairing/b_rejects[7]$_DFFE_PN0P_/D}] -path_delay max -format full_clock_expanded -fields {cap slew fanout} -digits 3
+  exit
+}
+
+# CELLS BEFORE REPAIR
+# Every cell that was there keeps its place, so only new and resized cells
+# move in legalization.
+set block [ord::get_db_block]
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# CLOCK PIN SLEW
+# A few leaf nets of the tree reach registers far from their buffer, and the
+# slew at those pins exceeds the 150 ps allowed at the typical corner. Their
+# far pins get a buffer of their own next to them.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set typ_scene [list [sta::find_scene typ]]
+set slow_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  if { [[sta::sta_to_db_inst [$pin instance]] isBlock] } {
+    continue
+  }
+  set slew 0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [expr { max($slew, [$vertex slew_scenes_string $edge $typ_scene max 0 4]) }]
+    }
+  }
+  if { $slew > 0.14 } {
+    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set clock_buffers 0
+dict for {net_name pins} $slow_pins {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+    set x [expr { $x + [lindex $location 0] }]
+    set y [expr { $y + [lindex $location 1] }]
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set count [llength $pins]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins \
+    -location [list [expr { $x / $count / $units }] [expr { $y / $count / $units }]] \
+    -buffer_name eco_clock_slew_$clock_buffers -net_name eco_clock_slew_net_$clock_buffers
+  puts "ECO clock buffer on $net_name for [llength $pins] pins"
+  incr clock_buffers
+}
+
+# REPAIR
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] \
+         && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] \
+         && [$inst getPlacementStatus] != "NONE" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" && ![$inst isBlock] && ![$inst isPad] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# WIRES OF CHANGED NETS
+# A net loses its wires when a cell on it is new, resized or moved.
+set changed_nets [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] master location
+    if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] } {
+      continue
+    }
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+
+# The router reads some wires at SRAM and pad pins back as diagonal
+# (DRT-1010) and stops, so every net on a macro or pad is routed again too.
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set on_macro 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] || [$master isPad] } {
+      set on_macro 1
+    }
+  }
+  set unrouted [expr { [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 }]
+  if { $on_macro || $unrouted } {
+    dict set changed_nets [$net getName] $net
+  }
+}
+foreach net [dict values $changed_nets] {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO changed cells $changed_cells, nets to route [dict size $changed_nets]"
+global_route -end_incremental
+
+# DETAILED ROUTE
+set route_args [list -or_seed $::env(OR_SEED) -verbose 1 \
+                  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
+detailed_route {*}$route_args
+set rounds 0
+while { [check_antennas] && $rounds < 3 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+source $::eco_scripts/final_supply.tcl
+
+# RESULT
+write_db $eco_dir/6_1_fill.odb
+eco_extract $eco_dir/6_1_fill.odb eco_after
+eco_report after
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_dir/5_route.sdc
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_dir/6_1_fill.sdc
