@@ -270,3 +270,28 @@ pin-list-bad:
 	    { echo "pin_list.py did not report $$pad"; exit 1; }; \
 	done
 	@echo "pin_list.py reports both swapped pads"
+
+# STATIC IR DROP
+# Both core rails of the final database at 1.25 times the simulated activity of
+# three cases. The activity is simulated once for each netlist and kept in
+# build/ir_drop/activity for both targets.
+IR_DROP = $(PYTHON) tests/ir_drop/run.py --odb $(FINAL_ODB) --netlist $(FINAL_NETLIST) \
+          --spef $(FINAL_RESULTS)/6_final.spef --vars $(WORK)/objects/ihp-sg13g2/sorter/$(FLOW_VARIANT)/vars.sh
+
+.PHONY: ir-drop ir-drop-bad
+
+ir-drop:
+	$(IR_DROP) --build build/ir_drop/good
+
+# Eight times the activity must fail on the drop itself, with no other failure
+ir-drop-bad:
+	@mkdir -p build/ir_drop
+	@if $(IR_DROP) --build build/ir_drop/bad --settings tests/cases/ir_drop_bad/settings.json \
+	    > build/ir_drop/bad.log 2>&1; then \
+	  cat build/ir_drop/bad.log; echo "run.py passed eight times the activity"; exit 1; \
+	fi
+	@grep "^FAIL\|^IR FAIL\|^IR PASS" build/ir_drop/bad.log
+	@if grep -q "^FAIL" build/ir_drop/bad.log || ! grep -q "^IR FAIL worst drop" build/ir_drop/bad.log; then \
+	  cat build/ir_drop/bad.log; echo "run.py did not fail on the drop"; exit 1; \
+	fi
+	@echo "run.py fails the IR drop of eight times the activity"

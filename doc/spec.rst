@@ -577,3 +577,19 @@ core, with Metal1 rails under the cells, and Metal5 straps cross the Metal4
 supply pins of every SRAM. The static IR drop must stay under 2% per rail at
 1.25 times the worse of the functional peak and scan shift, so the sign-off
 run holds the functional peak to 1.6%.
+
+Our check ``make ir-drop`` (tests/ir_drop/run.py) adds the densest object
+pattern as a third case. The routed netlist is simulated with the inputs of a
+testbench run over one line period (82 us) after the first line of
+``workload`` phase 3 and of a case of one-pixel objects in both views
+(tests/ir_drop/dense_case.py), and over 1,000 scan shift cycles of 40 ns with
+random chain data. Every simulated toggle rate and every SDC clock frequency
+is multiplied by 1.25 before OpenSTA computes the instance power at the
+typical corner (1.20 V, 25 C) with the final SPEF. The clock network takes its
+rate from the SDC, so gated clock branches count as always running. The grid
+analysis of OpenROAD then solves VDD and VSS with the sources at the bond pad
+pins of the five VDD and five VSS pads, because the grid stripes are pins of
+both nets and its default would make every stripe a source. Not covered are
+dynamic drop, glitch power (the simulation has no delays), the bond wires and
+package, and bursts shorter than the window. The power of the pad cells is
+counted on the core rails.
