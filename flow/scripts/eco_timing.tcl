@@ -13,8 +13,24 @@ set eco_dir $::env(ECO_RESULTS_DIR)
 set eco_scripts [file dirname [file normalize [info script]]]
 file mkdir $eco_dir
 read_db $::env(RESULTS_DIR)/5_route.odb
+remove_fillers
 
+# Wire estimates for the nets that the repair makes, with the same
+# capacitance scaling per corner as the extracted parasitics below.
 source $::env(PLATFORM_DIR)/setRC.tcl
+set eco_layers {
+  Metal1 8.54576E-03 1e-10
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+}
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach {layer resistance capacitance} $eco_layers {
+    set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+      -capacitance [expr { $capacitance * $scale }]
+  }
+}
 
 # CONSTRAINTS
 # The flow's SDC with scan_en free, so that shift paths get hold repair too.
@@ -41,6 +57,11 @@ proc eco_extract { odb name } {
     read_spef -corner $corner $scaled
   }
 }
+# The resizer estimates from global routes the nets that it changes or makes,
+# and every other net keeps its extracted parasitics.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+estimate_parasitics -global_routing
 eco_extract $::env(RESULTS_DIR)/5_route.odb eco_before
 
 proc eco_report { label } {
@@ -67,7 +88,6 @@ if { [info exists ::env(ECO_REPORT_ONLY)] } {
 # Every cell that was there keeps its place, so only new and resized cells
 # move in legalization.
 set block [ord::get_db_block]
-remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -77,8 +97,9 @@ foreach inst [$block getInsts] {
 # A few leaf nets of the tree reach registers far from their buffer, and the
 # slew at those pins exceeds the 150 ps allowed at the typical corner. Their
 # far pins get a buffer of their own next to them.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+# insert_buffer legalizes each new cell, and the legalizer's grid must be
+# built first.
+check_placement
 set typ_scene [list [sta::find_scene typ]]
 set slow_pins [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -113,8 +134,82 @@ dict for {net_name pins} $slow_pins {
   incr clock_buffers
 }
 
+# ELECTRICAL LIMITS
+# repair_design splits the wide nets of the queue's timestamp bus into
+# chains of weak buffers, which cost a nanosecond after routing, so the few
+# slew and capacitance misses get a stronger driver instead. A macro output,
+# or a cell that comes in no larger size, gets a buffer next to its pin.
+proc eco_stronger { inst } {
+  set master [get_property $inst ref_name]
+  if { ![regexp {^(.*)_([0-9]+)$} $master -> family size] } {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells */${family}_*] {
+    set name [get_name $cell]
+    if { [regexp "^${family}_(\[0-9\]+)\$" $name -> other] && $other > $size \
+           && ($best == "" || $other < [lindex $best 0]) } {
+      set best [list $other $name]
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc eco_limit_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] } {
+      lappend pins $pin_name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set eco_limit_buffers 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set misses [eco_limit_misses]
+  puts "ECO limit round $round: [llength $misses] pins over"
+  if { $misses == {} } {
+    break
+  }
+  set drivers [dict create]
+  foreach pin_name $misses {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
+  dict for {name driver} $drivers {
+    set inst [get_cells -of_objects $driver]
+    set db_inst [sta::sta_to_db_inst $inst]
+    if { [$db_inst isPad] } {
+      continue
+    }
+    set bigger ""
+    if { ![$db_inst isBlock] } {
+      set bigger [eco_stronger $inst]
+    }
+    if { $bigger != "" } {
+      puts "ECO resize [get_full_name $inst] [get_property $inst ref_name] -> $bigger"
+      replace_cell $inst $bigger
+      continue
+    }
+    set net [get_nets -of_objects $driver]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set pin_box [[sta::sta_to_db_pin $driver] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+      -location [list [expr { [$pin_box xCenter] / $units }] [expr { [$pin_box yCenter] / $units }]] \
+      -buffer_name eco_limit_$eco_limit_buffers -net_name eco_limit_net_$eco_limit_buffers
+    puts "ECO buffer on $name ([get_property $inst ref_name])"
+    incr eco_limit_buffers
+  }
+}
+
 # REPAIR
-repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
