@@ -14,23 +14,33 @@ KIT_SCRIPTS = os.path.join(KIT, "libs.tech", "klayout", "tech", "scripts")
 ACTIV, ACTIV_FILL, ACTIV_NOFILL = (1, 0), (1, 22), (1, 23)
 POLY, POLY_FILL, POLY_NOFILL = (5, 0), (5, 22), (5, 23)
 EDGE_SEAL = (39, 0)
+TRANS, NO_METAL_FILL = (26, 0), (160, 0)
+FRONT_END = [(1, 0), (5, 0), (6, 0), (7, 0), (7, 21), (14, 0), (28, 0)]
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
           "TopMetal1": 126, "TopMetal2": 134}
 DRAWN, PIN_OLD, PIN = 0, 16, 2
 
 # Front-end fill outside every placed instance, in um. The keep-out covers
 # the fill rules' spacings to wells, gates, contacts and devices (AFil.c to
-# AFil.i, GFil.d to GFil.f), which all lie inside the instances.
+# AFil.i, GFil.d to GFil.f), which all lie inside the instances. A tile holds
+# an Activ and a GatPoly square, each under the 5 um width limit, 0.6 um
+# apart and 0.8 um from the next row (GFil.c). What the tiles leave is filled
+# with smaller Activ squares.
 KEEP_OUT = 1.5
-TILE = (10.0, 5.0)
-ACTIV_BOX = (0.8, 0.8, 4.2, 4.2)
-POLY_BOX = (5.3, 1.8, 9.7, 3.2)
-ACTIV_ONLY_TILE = (5.0, 5.0)
-ACTIV_ONLY_BOX = (0.8, 0.8, 4.2, 4.2)
+TILE = (10.4, 5.4)
+ACTIV_BOX = (0.3, 0.4, 4.9, 5.0)
+POLY_BOX = (5.5, 0.4, 10.1, 5.0)
+SMALL_TILE = (2.5, 2.5)
+SMALL_BOX = (0.25, 0.25, 2.25, 2.25)
 
-# Global density floors of the kit's density deck, with a margin
-ACTIV_MIN = 0.36
-POLY_MIN = 0.16
+# Metal fill on top of the kit's, in the gaps that its 5 um grid leaves
+# between wires. Squares of 2 um, then 1 um, 0.42 um from metal and fill
+# (MxFil.b, MxFil.c) and 1 um from TRANS (MxFil.d).
+TOP_UP_METALS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+TOP_UP_SQUARES = [2.0, 1.0]
+METAL_SPACE = 0.42
+TRANS_SPACE = 1.0
+METAL_FILL, METAL_NOFILL, METAL_SLIT = 22, 23, 24
 
 
 def die_size(def_path):
@@ -73,7 +83,7 @@ def fill_cell(layout, name, tile, shapes):
     return cell, box(layout, (0.0, 0.0) + tile)
 
 
-def front_end_fill(layout, top, report):
+def inner_frame(layout, top):
     seal = region(layout, top, EDGE_SEAL).merged()
     hulls = kdb.Region()
     for polygon in seal.each():
@@ -81,58 +91,78 @@ def front_end_fill(layout, top, report):
     frame = (hulls - seal).merged()
     if frame.is_empty():
         sys.exit("seal_fill: no seal ring to fill inside")
-    chip_area = frame.area()
+    return frame
+
+
+def front_end_fill(layout, top, report):
+    frame = inner_frame(layout, top)
+
+    # The density deck divides by the whole die
+    die_area = top.bbox().area()
 
     keep_out = kdb.Region()
     for instance in top.each_inst():
         name = layout.cell(instance.cell_index).name
-        if name.endswith("FILL_CELL") or name.startswith("sealring"):
+        if name.endswith("FILL_CELL"):
+            continue
+        if name.startswith("sealring"):
+            for layer in FRONT_END:
+                keep_out += region(layout, layout.cell(instance.cell_index), layer).transformed(
+                    instance.cplx_trans)
             continue
         keep_out.insert(instance.bbox())
     keep_out.merge()
     keep_out.size(round(KEEP_OUT / layout.dbu))
     keep_out += region(layout, top, ACTIV_NOFILL) + region(layout, top, POLY_NOFILL)
     free = frame - keep_out
-    free_area = free.area()
 
-    activ = (region(layout, top, ACTIV) & frame).area()
-    poly = (region(layout, top, POLY) & frame).area()
-    report.append(f"chip area inside the seal ring {chip_area * layout.dbu ** 2:.0f} um2, "
-                  f"free of instances {free_area * layout.dbu ** 2:.0f} um2")
-    report.append(f"before fill: Activ {activ / chip_area:.1%}, GatPoly {poly / chip_area:.1%}")
-
-    # Tiles with both layers where GatPoly falls short, tiles of Activ alone
-    # in the rest of the free area.
-    tile_area = TILE[0] * TILE[1]
-    activ_part = (ACTIV_BOX[2] - ACTIV_BOX[0]) * (ACTIV_BOX[3] - ACTIV_BOX[1]) / tile_area
-    poly_part = (POLY_BOX[2] - POLY_BOX[0]) * (POLY_BOX[3] - POLY_BOX[1]) / tile_area
-    poly_need = max(0.0, POLY_MIN * chip_area - poly)
-    mixed_share = min(1.0, poly_need / (poly_part * free_area * 0.9)) if free_area else 0.0
+    activ = region(layout, top, ACTIV).area()
+    poly = region(layout, top, POLY).area()
+    report.append(f"die {die_area * layout.dbu ** 2:.0f} um2, "
+                  f"free of instances inside the seal ring {free.area() * layout.dbu ** 2:.0f} um2")
+    report.append(f"before fill: Activ {activ / die_area:.1%}, GatPoly {poly / die_area:.1%}")
 
     mixed, mixed_box = fill_cell(layout, "sorter_fe_fill", TILE,
                                  [(ACTIV_FILL, ACTIV_BOX), (POLY_FILL, POLY_BOX)])
-    alone, alone_box = fill_cell(layout, "sorter_activ_fill", ACTIV_ONLY_TILE,
-                                 [(ACTIV_FILL, ACTIV_ONLY_BOX)])
+    small, small_box = fill_cell(layout, "sorter_activ_fill", SMALL_TILE,
+                                 [(ACTIV_FILL, SMALL_BOX)])
     bbox = frame.bbox()
-    split = bbox.left + round(bbox.width() * mixed_share)
-    mixed_free = free & kdb.Region(kdb.Box(bbox.left, bbox.bottom, split, bbox.top))
-    alone_free = free - mixed_free
     origin = kdb.Point(bbox.left, bbox.bottom)
-    if not mixed_free.is_empty():
-        top.fill_region(mixed_free, mixed.cell_index(), mixed_box, origin)
-    if not alone_free.is_empty():
-        top.fill_region(alone_free, alone.cell_index(), alone_box, origin)
+    left = kdb.Region()
+    top.fill_region(free, mixed.cell_index(), mixed_box, origin, left, kdb.Vector(), None)
+    if not left.is_empty():
+        top.fill_region(left, small.cell_index(), small_box, origin, None, kdb.Vector(), None)
 
     activ_fill = region(layout, top, ACTIV_FILL).area()
     poly_fill = region(layout, top, POLY_FILL).area()
-    report.append(f"mixed tiles on {mixed_share:.0%} of the width (Activ {activ_part:.0%}, "
-                  f"GatPoly {poly_part:.0%} of a tile)")
-    report.append(f"after fill: Activ {(activ + activ_fill) / chip_area:.1%}, "
-                  f"GatPoly {(poly + poly_fill) / chip_area:.1%}")
+    report.append(f"after fill: Activ {(activ + activ_fill) / die_area:.1%}, "
+                  f"GatPoly {(poly + poly_fill) / die_area:.1%}")
+
+
+def metal_top_up(layout, top, report):
+    frame = inner_frame(layout, top)
+    origin = kdb.Point(frame.bbox().left, frame.bbox().bottom)
+    trans = region(layout, top, TRANS).sized(round(TRANS_SPACE / layout.dbu))
+    no_fill = trans + region(layout, top, NO_METAL_FILL)
+    space = round(METAL_SPACE / layout.dbu)
+    for name in TOP_UP_METALS:
+        number = METALS[name]
+        blocked = no_fill + region(layout, top, (number, METAL_NOFILL)) + \
+            region(layout, top, (number, METAL_SLIT))
+        before = region(layout, top, (number, METAL_FILL)).area()
+        for side in TOP_UP_SQUARES:
+            metal = region(layout, top, (number, DRAWN)) + region(layout, top, (number, METAL_FILL))
+            free = frame - blocked - metal.sized(space)
+            pitch = side + METAL_SPACE
+            cell, footprint = fill_cell(layout, f"sorter_{name.lower()}_fill_{side:g}", (pitch, pitch),
+                                        [((number, METAL_FILL), (0.0, 0.0, side, side))])
+            top.fill_region(free, cell.cell_index(), footprint, origin, None, kdb.Vector(), None)
+        added = region(layout, top, (number, METAL_FILL)).area() - before
+        report.append(f"{name} top-up fill {added / top.bbox().area():.1%} of the die")
 
 
 def metal_density(layout, top, report):
-    frame_area = kdb.Region(top.bbox()).area()
+    frame_area = top.bbox().area()
     for name, number in METALS.items():
         drawn = region(layout, top, (number, DRAWN)) + region(layout, top, (number, 22))
         report.append(f"{name} with fill {drawn.merged().area() / frame_area:.1%} of the die")
@@ -173,6 +203,7 @@ def main():
         sys.exit(f"seal_fill: {len(tops)} top cells in {metal}")
     top = tops[0]
     front_end_fill(layout, top, report)
+    metal_top_up(layout, top, report)
 
     # The flow streams pin shapes to datatype 16, the kit's decks read pins on 2
     copied = 0
