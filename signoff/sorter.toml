@@ -11,6 +11,12 @@ synth = "build/sorter/results/ihp-sg13g2/sorter/base/1_2_yosys.v"
 odb = "build/sorter/results/ihp-sg13g2/sorter/$variant/6_final.odb"
 gds = "build/sorter/results/ihp-sg13g2/sorter/$variant/6_final_sealed.gds"
 
+# The timing ECO starts from the routed database and may only resize,
+# buffer and reroute
+[frozen]
+start = "build/sorter/results/ihp-sg13g2/sorter/base/5_route.odb"
+keep = ["logic", "pins", "outline"]
+
 # CORNERS
 [[corner]]
 name = "slow_1p08V_125C"
