@@ -132,6 +132,11 @@ to = ["u_core/u_tap/status_shadow"]
 reason = "the BIST status changes only while its valid flag is low, and the TAP loads it only while the synchronized flag is high"
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "lockup latches of the scan chains, one where a chain passes from one clock domain or edge to another; they are transparent while the clock that launches into them is low and only carry shift data"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
