@@ -192,6 +192,8 @@ test: function ci-flow early own-checks
 # The whole sign-off from a clean build: layout, then our own scripts and the command.
 # Our scripts run on the final database and netlist; the floorplan check holds
 # the placed database to the 52% target. The TAP reset by TMS alone is a listed miss.
+# SIGNOFF_ARGS passes options such as --record or -j 8 on to the command.
+SIGNOFF_ARGS ?=
 FINAL_CHECKS = check-floorplan own-checks bist-netlist bist-netlist-bad pin-list pin-list-bad \
                ir-drop ir-drop-bad
 signoff: layout
@@ -200,7 +202,7 @@ signoff: layout
 	  $(MAKE) $$check SCAN_ODB=$(FINAL_ODB) || { echo "make signoff: $$check FAILED"; status=1; }; \
 	done; \
 	$(MAKE) reset-x-tms || echo "make signoff: reset-x-tms FAILED (listed in signoff/pending)"; \
-	signoff run signoff/sorter.toml --out build/signoff/sorter || status=1; \
+	signoff run signoff/sorter.toml $(SIGNOFF_ARGS) --out build/signoff/sorter || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
