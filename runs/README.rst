@@ -19,8 +19,12 @@ cts         tree without the SRAM clock pins, SRAM taps, valve lanes, SDC
             read again, setup and hold repair
 grt         global route, repair with its parasitics, antenna repair
 route       detailed route, antenna repair, fill cells without decap
+eco         timing ECO on the routed database at three corners with
+            sign-off's capacitance scaling, incremental route, antenna
+            rounds (results in the ``base_eco`` variant)
 final       extraction and the ORFS final report, 6_final.odb
-gds         6_final.gds, then seal ring and fill (6_final_sealed.gds)
+gds         6_final.gds, then seal ring, kit metal fill, own front-end and
+            metal top-up fill (6_final_sealed.gds)
 layout      the same as gds
 =========== ================================================================
 
@@ -69,12 +73,35 @@ run   commit stage     cells   util.  WNS        TNS       hold     overflow  DR
 04:31        placed    58,035  54.7%  -0.009 ns  -0.009    (ideal)  0                0.98 mm2
 04:31        cts       62,870  59.3%  -0.193 ns  -0.574    +0.031                    1.13 mm2
 04:31        grt       63,014  59.4%  +0.007 ns  0         +0.032   0 (16.5%)        1.14 mm2
+04:31        final     63,283  59.4%  -0.340 ns  -2.097    -0.048   0         0     1.14 mm2
+16:09 74cd670 eco       63,379  59.4%  +0.072 ns  0         +0.017   0         0     1.14 mm2
 ===== ====== ========= ======= ====== ========== ========= ======== ========= ===== =========
 
 Utilization counts cells and macros over the core. The grt row is timed with
-placement parasitics on the database after global routing and its repair.
-The picture of the routed design is runs/routed.png, and its worst paths are
-in runs/final_timing.txt.
+placement parasitics on the database after global routing and its repair,
+and the final row with the flow's extraction (6_final.spef). At the slow
+corner the final hold is -0.066 ns (22 SRAM data inputs). The picture of the
+routed design is runs/routed.png, and its worst paths are in
+runs/final_timing.txt. The eco row is timed at the slow corner with both
+scaled SPEF files of the ECO (runs/eco_timing.rst), and its commit is the
+ECO stage less its last change, a buffer at a driver that comes in no larger
+size. runs/routed.png now shows the ECO'd layout.
+
+Sign-off's own extraction reads the routed design slower. ``signoff run
+signoff/sorter.toml --only routing,antenna,placement,macros,grid,slack,clocks,electrical``
+on the run of 04:31 (before the supply fix of final_signoff.rst):
+
+=========================== ===================================================
+check                       result
+=========================== ===================================================
+placement, macros, antenna  pass
+routing                     pass, 0 router markers, 3,773,053 um of wire
+grid                        fail, 88 supply pins of dont_touch cells, fixed since
+slack, setup                -0.948 ns at slow in func and bist, 159 endpoints
+slack, hold                 -0.048 ns at slow, -0.049 ns at fast, 14 and 5
+electrical                  21 slew and 19 capacitance misses at slow
+clocks                      latency 2.38 ns at slow, skew 1.06 ns, slew 195 ps
+=========================== ===================================================
 
 Stage times
 -----------
@@ -87,6 +114,10 @@ floorplan       0.7
 place           8.3     global 0.9, repair_design 1.5, setup repair 3.4
 cts             7.3     tree 0.2, SRAM taps and valve lanes 3.5, repair 1.6
 grt             6.9     pin access 1.8, route 0.2, repair 2.5
+route           125.2   route 33 iterations, four antenna rounds 102
+eco             70.0    repair, incremental route, two antenna rounds
+final           4.2     extraction and report
+gds             20.8    stream 0.5, seal ring 0.1, metal fill 4.3, own fill 16
 =============== ======= ==========================================
 
 Records
@@ -97,6 +128,10 @@ Records
 - macro_clock.rst: the SRAM clocks taken from an earlier level of the tree.
 - valve_lanes.rst: hold of the valve lanes with both corners loaded.
 - shift_hold.rst: hold on the crossings in shift mode.
+- detailed_route.rst: the hot window over the line buffers, antenna rounds.
+- final_signoff.rst: what sign-off finds on the routed design, and the GDS.
+- eco_timing.rst: the timing ECO on the routed database, two runs.
+- signoff_full.rst: the whole sign-off on the ECO'd layout.
 
 Problems seen
 -------------

@@ -11,62 +11,109 @@ TAP.
 
 ![routed chip](runs/routed.png)
 
-The picture is the routed layout of the flow run of 04:31 (runs/README.rst,
-runs/detailed_route.rst). The design is **not signed off**.
+The picture is the routed layout after the timing ECO of 16:09
+(runs/eco_timing.rst). The design is **not signed off**: the sign-off run of
+16:42 on that layout fails on the listed `gaps` bench run, six slew and two
+capacitance misses, one TopMetal1 spacing, the metal fill density and ten
+scan lockup latches that were listed as allowed only after that run
+(runs/signoff_full.rst, signoff/pending).
 
 ## Targets and results
 
 Figures come from the runs named, at the commit given; runs/README.rst keeps
-the run table.
+the run table. "ECO layout" is the layout of 16:09, made with the ECO stage
+of commit 74cd670 less its last change (a buffer at a driver that comes in
+no larger size), and sign-off read it at commit 62130db.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | pixel rate, both views | >= 50 Mpixel/s | 50.000 | bench `workload` (`make function`) | a324fac |
 | pixel latency, FIFO to run encoder | <= 7 cycles | 4 | bench, every run that moves pixels | a324fac |
 | BIST run, MBIST_RUN to done | < 50,000 cycles | 6,069 (upper bound, TAP polling) | bench `bist` | a324fac |
-| testbench runs | all pass | 11 of 12; `gaps` fails (listed) | `make function` | a324fac |
+| testbench runs | all pass | 11 of 12; `gaps` fails (listed) | sign-off of 16:42, `bench` | 62130db |
 | coverage, lines and branches | 90% | 98.90%, 97.54% without `gaps`; open in CI | scratch configuration without `gaps` | a324fac |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 without `gaps`; open in CI | scratch configuration without `gaps` | a324fac |
-| synthesized cells, size check | at most 1.5 x 64,000 | 52,097, pass | `signoff run --only size` | 54b6ebb |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 without `gaps`; open in CI | scratch configuration without `gaps` | 336b562 |
+| synthesized cells, size check | at most 1.5 x 64,000 | 52,097, pass | sign-off of 16:42, `size` | 62130db |
 | planned size | about 32,000 placed cells | 58,035 placed at depth 32 (corrected plan: about 55,000) | `make ci-flow`, runs/synthesis_size.rst | bade78c |
-| core clock 8.51 ns, slow corner, OCV, func | WNS >= 0 | -0.009 ns placed, +0.007 ns after global route | runs/README.rst (04:31) | bade78c |
-| hold, slow and fast corners | >= 0 | +0.031 ns after the clock tree | runs/README.rst (04:31) | bade78c |
-| SRAM clock advance | about 0.7 ns | 0.66 to 0.86 ns at the slow corner | runs/macro_clock.rst | bade78c |
-| core utilization | 52% | 54.7% placed, 59.4% after the clock tree | `make ci-flow` | bade78c |
-| scan | 8 chains within 2% | 1,100 to 1,101 flops, 10 lockups; shift passes on every chain | `make check-scan scan-shift` | bade78c |
+| core utilization | 52% | 54.7% placed, 59.4% routed (cells and macros) | `make ci-flow`, ECO layout | 74cd670 |
+| scan | 8 chains within 2% | 1,100 to 1,101 flops, 10 lockups; shift passes on every chain | `make check-scan scan-shift` on the ECO layout | a796450 |
 | four-state reset | no control output unknown | pass with `jtag_trst_n`; `jtag_tdo` unknown with a TMS reset (listed) | `make reset-x reset-x-tms` | bade78c |
-| routed timing, extracted, func | setup and hold >= 0 | setup -0.340 ns (9 endpoints), hold -0.066 ns slow, -0.048 ns fast | runs/final_timing.txt (flow STA, one corner a session) | bade78c |
-| routed timing, shift | setup and hold >= 0 | setup +5.769 ns, hold -0.066 ns | runs/final_timing.txt | bade78c |
-| detailed route | no marker, no antenna | 0 markers, 0 antenna violations after 4 antenna rounds | runs/detailed_route.rst | bade78c |
-| static IR drop | < 2% at 1.25 x peak | not run | | |
-| GDS, DRC, LVS | clean | GDS with seal ring and fill written by the flow; DRC and LVS not run | | |
-| sign-off in three modes | SIGNOFF PASS | not run; the design is not signed off | | |
+| setup and hold, three modes, three corners | >= 0 | pass, 57 of 57 items; flow session: setup +0.072 ns, hold +0.017 ns at slow | sign-off of 16:42, `slack`; runs/eco_timing.rst | 62130db |
+| clocks (latency, skew, slew) | the locked limits | pass, 33 of 33 items | sign-off of 16:42, `clocks` | 62130db |
+| electrical | Liberty and SDC limits | 6 slew pins (2.69 ns against 2.51) and 2 capacitance pins at slow | sign-off of 16:42, `electrical` | 62130db |
+| netlist against synthesis and RTL | proved equal | pass (`equiv` 6 of 6, `rtl` 6 of 6) | sign-off of 16:42 | 62130db |
+| netlist simulation | bench passes | 22 of 24; `gaps` fails on both netlists (listed) | sign-off of 16:42, `gatesim` | 62130db |
+| BIST on the final netlist | every macro passes | 8 of 8 in 5,682 cycles; the stuck bit of one macro is found | `make bist-netlist bist-netlist-bad` on the ECO layout | a796450 |
+| static IR drop, sign-off | < 1.6% at the workload | pass | sign-off of 16:42, `ir` | 62130db |
+| static IR drop, own | < 2% at 1.25 x the worst case | 1.25% (15.0 mV, VDD, dense objects) | `make ir-drop` on the ECO layout | a796450 |
+| routing | no marker | 1 TopMetal1 spacing between two color table data nets | sign-off of 16:42, `routing` | 62130db |
+| antenna | no violation | pass | sign-off of 16:42, `antenna` | 62130db |
+| LVS | clean | pass, 23 of 23 | sign-off of 16:42, `lvs` | 62130db |
+| DRC | clean | 3 rules: Metal2 and Metal3 fill density in 800 um windows (21% and 24.5% against 25%), the TopMetal1 space above | sign-off of 16:42, `drc` | 62130db |
+| sign-off in three modes | SIGNOFF PASS | SIGNOFF FAIL | sign-off of 16:42 | 62130db |
+
+## RTL freeze
+
+The RTL is frozen at commit 6d5eb4e, its last change. The measured area at 52% utilization
+gives this outline, which tests/check_floorplan.py holds the placed design
+to:
+
+| outline | lower left (um) | upper right (um) |
+|---|---|---|
+| die | 0, 0 | 2,565, 2,565 |
+| core | 360.0, 359.1 | 2,204.16, 2,203.74 |
+
+A later RTL change needs a reason from a report, a review or a failing test.
+The failing `gaps` run is such a reason, but its fix (a third line store or
+a circular run store behind the linker) changes the architecture, so it
+waits for a decision on the plan.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/spec.rst), the interface (doc/interface.rst),
 the review table (doc/design_review.rst), the constraints note
 (doc/constraints.rst), the full-size RTL, the reference model, the testbench,
-the SDC of the three modes, the flow through placement with scan stitching,
-timing repair and the SRAM clock advance, and our own checks, each shown
-failing on a bad input. CI (`.ci/run`) runs `make test` in about 21 minutes.
+the SDC of the three modes, the whole flow to a sealed and filled GDS with
+scan stitching, clock trees with the SRAM clock advance, a scripted timing
+ECO on the routed database, and our own checks, each shown failing on a bad
+input. In the sign-off of 16:42 timing, clocks, constraints, crossings,
+equivalence with synthesis and RTL, power, IR drop, grid, antenna, LVS and
+the ECO's frozen logic, pins and outline pass. CI (`.ci/run`) runs
+`make test`.
 
-Open:
+Open (each stands in signoff/pending with its figure):
 
 - The `gaps` run fails: a line whose runs arrive while the linker still works
   on the line two before it loses those runs. Coverage and mutants cannot run
-  in CI while it fails, so all three stand in signoff/pending.
+  in sign-off while it fails, and `gatesim` fails it on both netlists.
+  Mutant 101 (the BIST's seen-low flag never reset) survives with `gaps`
+  left out, because no pin shows the difference: a request is latched about
+  two cycles after reset, and the decision waits for READY, which rises
+  after the 512-cycle initialization.
 - A burst of object closes in both views at a line end, followed by a dense
   line, can drop runs of that line, because a view B close now takes up to
   27 cycles (doc/design_review.rst).
 - The size is about 1.8 times the requirement's 32,000 placed cells at the
   lowest accepted queue depth. The locked limit (64,000 planned cells) is met.
-- Routed timing misses by 0.34 ns of setup (the color table write data in
-  regs) and 0.07 ns of hold, to be fixed by an ECO on the routed database;
-  the sign-off run itself (`make signoff`), DRC, LVS and IR drop have not
-  been run. RTL freeze is not declared.
+- Six pins of two nets (a sg13g2_xor2_1 in the view B linker and a
+  sg13g2_nand3_1) are over the slew limit at slow, and a linker register
+  and one SRAM output over the capacitance limit. The ECO stage now buffers
+  such drivers. It has not been run on this layout since.
+- One TopMetal1 spacing between `u_core/u_view_a/u_ct/din_q[41]` and
+  `din_q[43]` at (923.2, 1393.1) um, which the router's own check passed.
+- DRC fails on the fill density of Metal2 (9 windows, 21% the worst) and
+  Metal3 (3 windows, 24.5%) against 25% per 800 um window. The route keeps
+  Metal2 at about 17% over the standard cells, and a fill square needs
+  1.84 um between wires and via pads, so the fix is a route with more
+  Metal2 and Metal3, not more fill. The global density of every layer passes.
 - The four-state reset check leaves `jtag_tdo` unknown when the TAP is reset
   by TMS alone, because its state stays unknown in three-valued simulation.
+- The SDC sets no clock-path slew limit, so the own check of clock tree slew
+  at every pin does not apply. Sign-off's `clocks` check judges clock slew
+  against the locked limit.
+- The timing model of the hand-off views (`make views`) has no arc for
+  `valve_clk`, a generated clock on an output port.
+- `make signoff` has not yet run end to end on a clean checkout in one go.
 
 ## Building and testing
 
@@ -81,17 +128,29 @@ Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place` | flow stages; each reruns only when its inputs' content changed |
+| `make synth`, `floorplan`, `place`, ..., `gds` | flow stages; each reruns only when its inputs' content changed |
 | `make ci-flow` | the flow through global placement with its checks |
 | `make test` | sign-off of function (lock, design, bench, mutants), the flow to placement, the early sign-off and our own checks |
-| `make layout` | the flow through GDS |
-| `make signoff` | every level from a clean checkout, then `signoff run signoff/sorter.toml` and our own scripts |
+| `make layout` | the flow through the sealed and filled GDS, with the timing ECO (`make eco`, `make final`) |
+| `make signoff` | the layout, our own scripts on the final database and netlist, then `signoff run signoff/sorter.toml` |
+| `make views` | the hand-off views of the final layout (doc/handoff.rst) |
+
+The stage times are in runs/README.rst. At 8 threads (`make signoff
+NUM_CORES=8`) the detailed route alone takes about two hours and the ECO
+about one.
 
 Only `signoff`'s SIGNOFF PASS counts as signed off. Our own scripts cover
-what it does not measure: the scan structure (tests/check_scan.py), the scan
-shift simulation through every chain (tests/scan_shift), the four-state
-reset simulation (tests/reset_x) and the floorplan rules
-(tests/check_floorplan.py).
+what it does not measure, and each has a `-bad` target that shows it failing:
+
+| script | what it checks |
+|---|---|
+| tests/check_floorplan.py | utilization, outline, macros, halos, pads, routing layers, scan replacement |
+| tests/check_scan.py | 8 chains within 2%, lockups, synchronizer ends, placement order |
+| tests/scan_shift | shift through every chain on the netlist |
+| tests/reset_x | no control output unknown after reset, four-state |
+| tests/bist_netlist | the memory BIST through the TAP on the final netlist |
+| tests/ir_drop | static IR drop at 1.25 times the worst activity (doc/spec.rst, power grid) |
+| tests/pin_list.py | the pads of the final database against the pin list |
 
 ## Layout of the repository
 
