@@ -21,7 +21,7 @@ folder of another run can be given.
 ==================== ====================== ==========================================
 variable             default                what it names
 ==================== ====================== ==========================================
-``VIEW_RESULTS``     ``$(RESULTS)``         folder of 6_final.odb and 6_final.spef
+``VIEW_RESULTS``     ``$(FINAL_RESULTS)``   folder of the timing ECO's results
 ``VIEW_GDS``         6_final_sealed.gds     sealed GDS in that folder
 ``VIEW_SRAM``        build/sorter/views     SRAM Liberty views
 ``VIEW_DIR``         build/views            output folder
@@ -90,29 +90,31 @@ Timing models
 Every corner is modeled in an OpenROAD session of its own. With several
 corners loaded in one session the fast model was written with the slow
 delays. Each session reads the final database, the corner's Liberty,
-constraints/func.sdc with propagated clocks, and the SPEF. The clock
-insertion delays are in the model as clock tree path arcs.
+constraints/func.sdc with propagated clocks, and the ECO's SPEF of that
+corner (eco_after_slow.spef, _typ and _fast), whose capacitance is scaled by
+1.12 at slow and 0.88 at fast, as sign-off reads it. The clock insertion
+delays are in the model as clock tree path arcs.
 
 ================= ====================== ======================= ==================
-corner            kit cells              IO pads                 SRAM macros
+corner            cells                  IO pads                 SRAM macros
 ================= ====================== ======================= ==================
 slow_1p08V_125C   slow_1p08V_125C        slow_1p08V_3p0V_125C    slow_1p08V_125C
 typ_1p20V_25C     typ_1p20V_25C          typ_1p2V_3p3V_25C       typ_1p20V_25C
 fast_1p32V_m40C   fast_1p32V_m40C        fast_1p32V_3p6V_m40C    fast_1p32V_m55C
 ================= ====================== ======================= ==================
 
-The cell and pad Liberty is the kit's own in ``$PDK_ROOT``, as sign-off
-reads it. Each session reports the worst slack before it writes the model.
-For the final database written at 07:30 the figures below were found, and the
-netlist, the SPEF and func.sdc read alone in OpenSTA give the same slow
-figures.
+The cell Liberty is the platform's in ``$FLOW_HOME``, which the flow and
+sign-off both read, and the pad Liberty is the kit's. Each session reports
+the worst slack before it writes the model. For the ECO layout of 16:09
+(runs/eco_timing.rst) ``make views`` found these figures, the same as the
+ECO session and sign-off's ``slack`` check.
 
 ================= ============= ============
 corner            setup (ns)    hold (ns)
 ================= ============= ============
-slow_1p08V_125C   -0.504        -0.089
-typ_1p20V_25C     +1.029        -0.044
-fast_1p32V_m40C   +1.356        -0.080
+slow_1p08V_125C   +0.072        +0.017
+typ_1p20V_25C     +1.034        +0.027
+fast_1p32V_m40C   +1.365        +0.024
 ================= ============= ============
 
 Limits
@@ -121,9 +123,8 @@ Limits
 - The models are of the func mode only. bist.sdc only reads func.sdc, so
   they hold for the BIST mode as well. The shift mode has no model, and
   ``test_mode`` and ``scan_en`` carry no arcs, as func.sdc holds them at 0.
-- A boundary model hides the misses inside the chip. The setup miss into
-  the color table write data in regs and the hold misses at the SRAM data
-  inputs do not show in it.
+- A boundary model hides what happens inside the chip, such as the slew
+  misses listed in signoff/pending.
 - ``valve_clk`` is a generated clock on an output port. Its arcs in the
   model are related to the pin itself, and a Liberty reader drops them
   (OpenSTA warning 1212), so the model has no delay from ``clk`` to
@@ -135,16 +136,15 @@ Limits
 - The inputs bounded by ``set_max_delay`` (``spi_sclk``, ``spi_cs_n``,
   ``spi_mosi``, ``rst_n``, ``jtag_trst_n``) have setup checks only, as their
   hold is cut.
-- The parasitics are the flow's single extraction with the platform's RCX
-  rules. The same SPEF is read at every corner, so wire resistance and
-  capacitance do not follow the corner.
+- The parasitics are the flow's extraction with the platform's RCX rules,
+  which hold nominal values only. The corner SPEF files scale capacitance
+  alone, so wire resistance does not follow the corner.
 - The SRAM macros have no Liberty view at -40 C and are modeled at -55 C in
   the fast corner.
-- The flow's own timing reads the older cell Liberty of the platform in
-  ``$FLOW_HOME``, and the two revisions differ. On the same database the
-  flow reports -0.340 ns of setup and -0.066 ns of hold at the slow corner
-  (runs/final_timing.txt), the kit's Liberty -0.504 ns and -0.089 ns.
-- DRC and LVS have not been run on the GDS.
+- sorter_chip.spef is the nominal extraction (6_final.spef of the final
+  stage), not one of the scaled corner files.
+- The GDS is the one that sign-off's DRC and LVS read in
+  runs/signoff_full.rst, with its listed DRC misses.
 - bist.sdc reads constraints/func.sdc by a path relative to the working
   directory, so the SDC must be read from build/views or from the project's
   root. ``SCAN_EN_FREE`` must not be set in the environment, as in sign-off.
