@@ -93,8 +93,9 @@ First review
      - minor
      - The workload fills the queue, then classifies every pixel as reject;
        our own script measures scan shift and the densest object pattern.
-     - ``workload`` run, the sign-off power and IR figures, our own IR
-       script.
+     - ``workload`` run, the sign-off ``power`` and ``ir`` checks, and
+       ``make ir-drop`` (1.25% on VDD in the dense-object case,
+       runs/signoff_full.rst).
 
 Second review
 -------------
