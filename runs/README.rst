@@ -75,6 +75,7 @@ run   commit stage     cells   util.  WNS        TNS       hold     overflow  DR
 04:31        grt       63,014  59.4%  +0.007 ns  0         +0.032   0 (16.5%)        1.14 mm2
 04:31        final     63,283  59.4%  -0.340 ns  -2.097    -0.048   0         0     1.14 mm2
 16:09 74cd670 eco       63,379  59.4%  +0.072 ns  0         +0.017   0         0     1.14 mm2
+18:17 08b97c9 eco       63,392  59.4%  +0.073 ns  0         +0.017   0         0     1.14 mm2
 ===== ====== ========= ======= ====== ========== ========= ======== ========= ===== =========
 
 Utilization counts cells and macros over the core. The grt row is timed with
@@ -85,7 +86,8 @@ routed design is runs/routed.png, and its worst paths are in
 runs/final_timing.txt. The eco row is timed at the slow corner with both
 scaled SPEF files of the ECO (runs/eco_timing.rst), and its commit is the
 ECO stage less its last change, a buffer at a driver that comes in no larger
-size. runs/routed.png now shows the ECO'd layout.
+size. The row of 18:17 is the clean run (clean_signoff.rst) with the whole
+stage, and runs/routed.png shows its layout.
 
 Sign-off's own extraction reads the routed design slower. ``signoff run
 signoff/sorter.toml --only routing,antenna,placement,macros,grid,slack,clocks,electrical``
@@ -132,6 +134,7 @@ Records
 - final_signoff.rst: what sign-off finds on the routed design, and the GDS.
 - eco_timing.rst: the timing ECO on the routed database, two runs.
 - signoff_full.rst: the whole sign-off on the ECO'd layout.
+- clean_signoff.rst: ``make signoff`` from an empty build folder.
 
 Problems seen
 -------------
