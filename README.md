@@ -11,46 +11,44 @@ TAP.
 
 ![routed chip](runs/routed.png)
 
-The picture is the routed layout after the timing ECO of 16:09
-(runs/eco_timing.rst). The design is **not signed off**: the sign-off run of
-16:42 on that layout fails on the listed `gaps` bench run, six slew and two
-capacitance misses, one TopMetal1 spacing, the metal fill density and ten
-scan lockup latches that were listed as allowed only after that run
-(runs/signoff_full.rst, signoff/pending).
+The picture is the routed layout after the timing ECO, from the clean run:
+`make signoff NUM_CORES=8` from an empty build folder at commit 08b97c9
+(runs/clean_signoff.rst). The design is **not signed off**: that run fails
+on the listed `gaps` bench run (and so coverage, mutants and the netlist
+simulation of `gaps`), on two SRAM outputs over their capacitance limit and
+on the Metal2 and Metal3 fill density (signoff/pending).
 
 ## Targets and results
 
 Figures come from the runs named, at the commit given; runs/README.rst keeps
-the run table. "ECO layout" is the layout of 16:09, made with the ECO stage
-of commit 74cd670 less its last change (a buffer at a driver that comes in
-no larger size), and sign-off read it at commit 62130db.
+the run table. "Clean run" is the run of runs/clean_signoff.rst at commit
+08b97c9, whose ECO stage is that of commit 74cd670.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| pixel rate, both views | >= 50 Mpixel/s | 50.000 | bench `workload` (`make function`) | a324fac |
-| pixel latency, FIFO to run encoder | <= 7 cycles | 4 | bench, every run that moves pixels | a324fac |
-| BIST run, MBIST_RUN to done | < 50,000 cycles | 6,069 (upper bound, TAP polling) | bench `bist` | a324fac |
-| testbench runs | all pass | 11 of 12; `gaps` fails (listed) | sign-off of 16:42, `bench` | 62130db |
-| coverage, lines and branches | 90% | 98.90%, 97.54% without `gaps`; open in CI | scratch configuration without `gaps` | a324fac |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 without `gaps`; open in CI | scratch configuration without `gaps` | 336b562 |
-| synthesized cells, size check | at most 1.5 x 64,000 | 52,097, pass | sign-off of 16:42, `size` | 62130db |
+| pixel rate, both views | >= 50 Mpixel/s | 50.000 | clean run, bench `workload` | 08b97c9 |
+| pixel latency, FIFO to run encoder | <= 7 cycles | 4 | clean run, bench | 08b97c9 |
+| BIST run, MBIST_RUN to done | < 50,000 cycles | 6,069 (upper bound, TAP polling) | clean run, bench `bist` | 08b97c9 |
+| testbench runs | all pass | 11 of 12; `gaps` fails (listed) | clean run, `bench` | 08b97c9 |
+| coverage, lines and branches | 90% | 98.90%, 97.54% without `gaps`; cannot run with it, so not in CI | scratch configuration without `gaps` | a324fac |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 without `gaps`; cannot run with it, so not in CI | scratch configuration without `gaps` | 336b562 |
+| synthesized cells, size check | at most 1.5 x 64,000 | 52,097, pass | clean run, `size` | 08b97c9 |
 | planned size | about 32,000 placed cells | 58,035 placed at depth 32 (corrected plan: about 55,000) | `make ci-flow`, runs/synthesis_size.rst | bade78c |
-| core utilization | 52% | 54.7% placed, 59.4% routed (cells and macros) | `make ci-flow`, ECO layout | 74cd670 |
-| scan | 8 chains within 2% | 1,100 to 1,101 flops, 10 lockups; shift passes on every chain | `make check-scan scan-shift` on the ECO layout | a796450 |
-| four-state reset | no control output unknown | pass with `jtag_trst_n`; `jtag_tdo` unknown with a TMS reset (listed) | `make reset-x reset-x-tms` | bade78c |
-| setup and hold, three modes, three corners | >= 0 | pass, 57 of 57 items; flow session: setup +0.072 ns, hold +0.017 ns at slow | sign-off of 16:42, `slack`; runs/eco_timing.rst | 62130db |
-| clocks (latency, skew, slew) | the locked limits | pass, 33 of 33 items | sign-off of 16:42, `clocks` | 62130db |
-| electrical | Liberty and SDC limits | 6 slew pins (2.69 ns against 2.51) and 2 capacitance pins at slow | sign-off of 16:42, `electrical` | 62130db |
-| netlist against synthesis and RTL | proved equal | pass (`equiv` 6 of 6, `rtl` 6 of 6) | sign-off of 16:42 | 62130db |
-| netlist simulation | bench passes | 22 of 24; `gaps` fails on both netlists (listed) | sign-off of 16:42, `gatesim` | 62130db |
-| BIST on the final netlist | every macro passes | 8 of 8 in 5,682 cycles; the stuck bit of one macro is found | `make bist-netlist bist-netlist-bad` on the ECO layout | a796450 |
-| static IR drop, sign-off | < 1.6% at the workload | pass | sign-off of 16:42, `ir` | 62130db |
-| static IR drop, own | < 2% at 1.25 x the worst case | 1.25% (15.0 mV, VDD, dense objects) | `make ir-drop` on the ECO layout | a796450 |
-| routing | no marker | 1 TopMetal1 spacing between two color table data nets | sign-off of 16:42, `routing` | 62130db |
-| antenna | no violation | pass | sign-off of 16:42, `antenna` | 62130db |
-| LVS | clean | pass, 23 of 23 | sign-off of 16:42, `lvs` | 62130db |
-| DRC | clean | 3 rules: Metal2 and Metal3 fill density in 800 um windows (21% and 24.5% against 25%), the TopMetal1 space above | sign-off of 16:42, `drc` | 62130db |
-| sign-off in three modes | SIGNOFF PASS | SIGNOFF FAIL | sign-off of 16:42 | 62130db |
+| core utilization | 52% | 54.7% placed, 59.4% routed (cells and macros) | clean run, check-floorplan and layout report | 08b97c9 |
+| scan | 8 chains within 2% | 1,100 to 1,101 flops (0.09%), 10 lockups; shift passes on every chain | clean run, `check-scan scan-shift` | 08b97c9 |
+| four-state reset | no control output unknown | pass with `jtag_trst_n`; `jtag_tdo` unknown with a TMS reset (listed) | clean run, `reset-x reset-x-tms` | 08b97c9 |
+| setup and hold, three modes, three corners | >= 0 | pass, 57 of 57 items; ECO session: setup +0.073 ns, hold +0.017 ns at slow | clean run, `slack` | 08b97c9 |
+| clocks (latency, skew, slew) | the locked limits | pass, 33 of 33 | clean run, `clocks` | 08b97c9 |
+| electrical | Liberty and SDC limits | 2 SRAM outputs at 67.9 and 65.4 fF against 64 fF at slow; slew passes | clean run, `electrical` | 08b97c9 |
+| netlist against synthesis and RTL | proved equal | pass (`equiv` 6 of 6, `rtl` 6 of 6) | clean run | 08b97c9 |
+| netlist simulation | bench passes | 22 of 24; `gaps` fails on both netlists (listed) | clean run, `gatesim` | 08b97c9 |
+| BIST on the final netlist | every macro passes | 8 of 8 in 5,682 cycles; the stuck bit of one macro is found | clean run, `bist-netlist bist-netlist-bad` | 08b97c9 |
+| static IR drop, sign-off | < 1.6% at the workload | pass | clean run, `ir` | 08b97c9 |
+| static IR drop, own | < 2% at 1.25 x the worst case | 1.25% (15.0 mV, VDD, dense objects) | clean run, `ir-drop` | 08b97c9 |
+| routing and antenna | no marker, no violation | pass, pass | clean run | 08b97c9 |
+| LVS | clean | pass, 23 of 23 | clean run, `lvs` | 08b97c9 |
+| DRC | clean | 2 rules: Metal2 and Metal3 fill density in 800 um windows (21% and 24.5% against 25%) | clean run, `drc` | 08b97c9 |
+| sign-off in three modes | SIGNOFF PASS | SIGNOFF FAIL | clean run | 08b97c9 |
 
 ## RTL freeze
 
@@ -76,10 +74,11 @@ the review table (doc/design_review.rst), the constraints note
 the SDC of the three modes, the whole flow to a sealed and filled GDS with
 scan stitching, clock trees with the SRAM clock advance, a scripted timing
 ECO on the routed database, and our own checks, each shown failing on a bad
-input. In the sign-off of 16:42 timing, clocks, constraints, crossings,
-equivalence with synthesis and RTL, power, IR drop, grid, antenna, LVS and
-the ECO's frozen logic, pins and outline pass. CI (`.ci/run`) runs
-`make test`.
+input. In the clean run, timing in every mode and corner, clocks,
+constraints, crossings, structure, equivalence with synthesis and RTL,
+power, IR drop, grid, routing, antenna, placement, macros and the ECO's
+frozen logic, pins and outline pass. CI (`.ci/run`) runs `make test`.
+`make signoff` has run end to end from an empty build folder.
 
 Open (each stands in signoff/pending with its figure):
 
@@ -95,12 +94,9 @@ Open (each stands in signoff/pending with its figure):
   27 cycles (doc/design_review.rst).
 - The size is about 1.8 times the requirement's 32,000 placed cells at the
   lowest accepted queue depth. The locked limit (64,000 planned cells) is met.
-- Six pins of two nets (a sg13g2_xor2_1 in the view B linker and a
-  sg13g2_nand3_1) are over the slew limit at slow, and a linker register
-  and one SRAM output over the capacitance limit. The ECO stage now buffers
-  such drivers. It has not been run on this layout since.
-- One TopMetal1 spacing between `u_core/u_view_a/u_ct/din_q[41]` and
-  `din_q[43]` at (923.2, 1393.1) um, which the router's own check passed.
+- Two outputs of the view B object table SRAM (A_DOUT[9] and A_DOUT[13])
+  drive 67.9 and 65.4 fF against 64 fF at slow. They were under the limit
+  when the ECO checked them and over it after the ECO's route.
 - DRC fails on the fill density of Metal2 (9 windows, 21% the worst) and
   Metal3 (3 windows, 24.5%) against 25% per 800 um window. The route keeps
   Metal2 at about 17% over the standard cells, and a fill square needs
@@ -108,12 +104,18 @@ Open (each stands in signoff/pending with its figure):
   Metal2 and Metal3, not more fill. The global density of every layer passes.
 - The four-state reset check leaves `jtag_tdo` unknown when the TAP is reset
   by TMS alone, because its state stays unknown in three-valued simulation.
+- The hand-off views (`make views`, doc/handoff.rst) were written from the
+  working build's earlier ECO layout (runs/signoff_full.rst), not from the
+  clean run.
 - The SDC sets no clock-path slew limit, so the own check of clock tree slew
   at every pin does not apply. Sign-off's `clocks` check judges clock slew
   against the locked limit.
 - The timing model of the hand-off views (`make views`) has no arc for
   `valve_clk`, a generated clock on an output port.
-- `make signoff` has not yet run end to end on a clean checkout in one go.
+- The clean run built synth to route at commit 1b6c82f and the rest at
+  08b97c9, with no input of the first stages changed between them; it found
+  no lock folder beside the clone, so `lock` was not compared there (it
+  passes in CI and in the working build).
 
 ## Building and testing
 
