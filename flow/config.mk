@@ -105,6 +105,8 @@ export OR_SEED    = 42
 # Repair on the routed database with sign-off's parasitics (flow/scripts/eco_timing.tcl)
 export ECO_SETUP_MARGIN ?= 0.1
 export ECO_HOLD_MARGIN  ?= 0.04
+# 80% of the 64 fF that an SRAM output may drive at the slow corner
+export ECO_MACRO_LOAD_FF ?= 51
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_supply.tcl

@@ -168,10 +168,43 @@ proc eco_limit_misses {} {
   return [lsort -unique $pins]
 }
 
+# Every net on a macro is routed again below, and the new route of an SRAM
+# output can come out several femtofarads longer (67.9 fF against 64 fF in
+# the first ECO). An SRAM output that already carries more than
+# ECO_MACRO_LOAD_FF of routed load therefore gets its buffer now.
+proc eco_heavy_macro_outputs {} {
+  set pins {}
+  foreach inst [get_cells -hierarchical *] {
+    if { ![[sta::sta_to_db_inst $inst] isBlock] } {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net == "" } {
+        continue
+      }
+      sta::redirect_string_begin
+      report_net -corner slow -digits 4 [get_full_name $net]
+      set text [sta::redirect_string_end]
+      if { ![regexp {Total capacitance: \S+-(\S+)} $text -> load] } {
+        error "ECO: no load read for [get_full_name $net]"
+      }
+      if { $load * 1000 > $::env(ECO_MACRO_LOAD_FF) } {
+        puts "ECO macro output [get_full_name $pin] [format %.1f [expr { $load * 1000 }]] fF"
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return $pins
+}
+
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set eco_limit_buffers 0
 for { set round 0 } { $round < 3 } { incr round } {
   set misses [eco_limit_misses]
+  if { $round == 0 } {
+    set misses [lsort -unique [concat $misses [eco_heavy_macro_outputs]]]
+  }
   puts "ECO limit round $round: [llength $misses] pins over"
   if { $misses == {} } {
     break

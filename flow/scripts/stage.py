@@ -85,6 +85,7 @@ OWN_STAGES = {
     "MACRO_CLOCK_ADVANCE": ["cts"],
     "ECO_SETUP_MARGIN": ["eco"],
     "ECO_HOLD_MARGIN": ["eco"],
+    "ECO_MACRO_LOAD_FF": ["eco"],
 }
 
 SYNTH_PLATFORM = [
