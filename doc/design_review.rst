@@ -199,6 +199,8 @@ was worked through the same way as the plan.
        line's runs arrive while the linker still works on the line two
        before it, and two line buffers hold only one line ahead of the walk.
      - serious
-     - None yet. The interface states the limit (Camera port); lines of the
-       full length always leave time.
-     - ``gaps`` fails, as a listed miss in signoff/pending.
+     - An empty line that ends during the walk of the line before it takes
+       no buffer, and the next line is written into the buffer that it was
+       given (specification, Read-ahead bound). A short line with runs in
+       that place still loses them, as the interface states (Camera port).
+     - ``gaps``, compared with the model, no run dropped.

@@ -9,14 +9,12 @@ module run_encoder (
   input  logic [1:0]  in_class,
   input  logic [23:0] line_time,
   output logic        run_valid,
-  output logic        run_buffer,
   output logic [7:0]  run_index,
   output logic [10:0] run_x_start,
   output logic [10:0] run_x_end,
   output logic [7:0]  run_rejects,
   output logic [23:0] run_time,
   output logic        desc_valid,
-  output logic        desc_buffer,
   output logic [8:0]  desc_count,
   output logic        run_dropped,
   output logic        busy
@@ -31,7 +29,6 @@ module run_encoder (
 
   logic        in_run;
   logic        in_line;
-  logic        buffer;
   logic [8:0]  count;
   logic [10:0] x_start;
   logic [10:0] x_last;
@@ -51,7 +48,6 @@ module run_encoder (
     if (!rst_n) begin
       in_run   <= 1'b0;
       in_line  <= 1'b0;
-      buffer   <= 1'b0;
       count    <= 9'd0;
       x_start  <= 11'd0;
       x_last   <= 11'd0;
@@ -81,7 +77,6 @@ module run_encoder (
         in_run  <= 1'b0;
         in_line <= 1'b0;
         count   <= 9'd0;
-        buffer  <= !buffer;
       end
     end
   end
@@ -100,9 +95,7 @@ module run_encoder (
   end
 
   always_ff @(posedge clk) begin
-    run_buffer  <= buffer;
     run_index   <= count[7:0];
-    desc_buffer <= buffer;
     desc_count  <= count + {8'd0, run_end && run_keep};
   end
 

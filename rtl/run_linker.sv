@@ -5,14 +5,12 @@ module run_linker (
   input  logic        hold,
 
   input  logic        run_valid,
-  input  logic        run_buffer,
   input  logic [7:0]  run_index,
   input  logic [10:0] run_x_start,
   input  logic [10:0] run_x_end,
   input  logic [7:0]  run_rejects,
   input  logic [23:0] run_time,
   input  logic        desc_valid,
-  input  logic        desc_buffer,
   input  logic [8:0]  desc_count,
   input  logic        enc_dropped,
 
@@ -109,6 +107,10 @@ module run_linker (
   // of any later line are dropped, so such a line is empty and only its
   // parity matters: extra counts those lines, and two empty lines after an
   // empty line change nothing, so a third one cancels the second.
+  // An empty next line that ends during the walk takes no buffer. It is held
+  // as a gap, the line after it is written into its buffer as the next line,
+  // and the gap's own walk, which only passes the walked line's runs, keeps
+  // the buffer parity for the line after it.
 
   logic [1:0]  ahead;
   logic [1:0]  extra;
@@ -122,8 +124,12 @@ module run_linker (
   logic [8:0]  next_written;
   logic        advance;
   logic        arrive;
+  logic        gap;
+  logic        gap_walk;
+  logic        gap_start;
 
   assign arrive    = desc_valid;
+  assign gap_start = arrive && desc_count == 9'd0 && ahead == 2'd1 && !advance && !gap && !gap_walk;
   assign open_time = ahead == 2'd0 ? run_time[15:0] : walk_time[15:0];
 
   // WALK COUNTERS
@@ -159,10 +165,10 @@ module run_linker (
   run_t        enc_run;
   logic [8:0]  intake_count;
 
-  assign held_dist = held_par ^ walk_par;
+  assign held_dist = (held_par ^ walk_par) || gap_walk;
   assign enc_dist  = held_dist;
   assign enc_index = enc_dist ? next_written : cur_written;
-  assign held_pop  = held && (!held_dist || enc_index < p_issued || enc_index >= prev_count);
+  assign held_pop  = held && (!held_dist || gap_walk || enc_index < p_issued || enc_index >= prev_count);
   assign held_push = run_valid && ahead != 2'd2 && (!held || held_pop);
   assign run_lost  = run_valid && !held_push;
 
@@ -186,15 +192,15 @@ module run_linker (
       end else if (held_pop) begin
         held <= 1'b0;
       end
-      if (desc_valid) begin
+      if (desc_valid && !gap_start) begin
         intake_par <= !intake_par;
       end
 
       if (run_valid) begin
-        assert (run_buffer == intake_par && {1'b0, run_index} >= intake_count);
+        assert ({1'b0, run_index} >= intake_count);
       end
       if (desc_valid) begin
-        assert (desc_buffer == intake_par && desc_count >= intake_count + {8'd0, held_push});
+        assert (desc_count >= intake_count + {8'd0, held_push});
       end
     end
   end
@@ -216,6 +222,8 @@ module run_linker (
     if (!rst_n) begin
       ahead        <= 2'd0;
       extra        <= 2'd0;
+      gap          <= 1'b0;
+      gap_walk     <= 1'b0;
       walk_par     <= 1'b0;
       prev_count   <= 9'd0;
       prev_time    <= 24'd0;
@@ -229,8 +237,27 @@ module run_linker (
         next_written <= enc_index + 9'd1;
       end
 
-      if (advance) begin
+      if (gap_start) begin
+        gap <= 1'b1;
+      end
+
+      if (advance && gap) begin
         walk_par     <= !walk_par;
+        prev_count   <= cur_written;
+        prev_time    <= walk_time;
+        cur_written  <= 9'd0;
+        gap          <= 1'b0;
+        gap_walk     <= 1'b1;
+        if (arrive) begin
+          if (ahead == 2'd2) begin
+            extra <= (extra == 2'd2) ? 2'd1 : extra + 2'd1;
+          end else begin
+            ahead <= ahead + 2'd1;
+          end
+        end
+      end else if (advance) begin
+        walk_par     <= gap_walk ? walk_par : !walk_par;
+        gap_walk     <= 1'b0;
         prev_count   <= cur_written;
         prev_time    <= walk_time;
         cur_written  <= (enc_write && enc_dist) ? enc_index + 9'd1 : next_written;
@@ -244,7 +271,7 @@ module run_linker (
         end else if (!arrive) begin
           ahead <= 2'd0;
         end
-      end else if (arrive) begin
+      end else if (arrive && !gap_start) begin
         if (ahead == 2'd2) begin
           extra <= (extra == 2'd2) ? 2'd1 : extra + 2'd1;
         end else begin

@@ -48,14 +48,12 @@ module view_pipe (
 
   // ENCODER TO LINKER
   logic        run_valid;
-  logic        run_buffer;
   logic [7:0]  run_index;
   logic [10:0] run_x_start;
   logic [10:0] run_x_end;
   logic [7:0]  run_rejects;
   logic [23:0] run_time;
   logic        desc_valid;
-  logic        desc_buffer;
   logic [8:0]  desc_count;
   logic        encoder_dropped;
   logic        encoder_busy;
@@ -122,14 +120,12 @@ module view_pipe (
     .in_class    (class_value),
     .line_time   (line_time),
     .run_valid   (run_valid),
-    .run_buffer  (run_buffer),
     .run_index   (run_index),
     .run_x_start (run_x_start),
     .run_x_end   (run_x_end),
     .run_rejects (run_rejects),
     .run_time    (run_time),
     .desc_valid  (desc_valid),
-    .desc_buffer (desc_buffer),
     .desc_count  (desc_count),
     .run_dropped (encoder_dropped),
     .busy        (encoder_busy)
@@ -140,14 +136,12 @@ module view_pipe (
     .rst_n         (rst_n),
     .hold          (hold),
     .run_valid     (run_valid),
-    .run_buffer    (run_buffer),
     .run_index     (run_index),
     .run_x_start   (run_x_start),
     .run_x_end     (run_x_end),
     .run_rejects   (run_rejects),
     .run_time      (run_time),
     .desc_valid    (desc_valid),
-    .desc_buffer   (desc_buffer),
     .desc_count    (desc_count),
     .enc_dropped   (encoder_dropped),
     .lb0_en        (lb0_en),
