@@ -42,6 +42,10 @@ export SCAN_EN_FREE          = 1
 export CORE_TARGET_UTILIZATION ?= 52
 export IO_CORE_GAP             ?= 40
 export PRE_FLOORPLAN_TCL        = $(FLOW_DIR)/floorplan_size.tcl
+# Outline fixed at RTL freeze (commit 6d5eb4e, sized by floorplan_size.tcl
+# from that netlist), so later RTL changes keep it
+export DIE_AREA                 = 0 0 2565.000 2565.000
+export CORE_AREA                = 360.000 359.100 2204.160 2203.740
 export FOOTPRINT_TCL            = $(FLOW_DIR)/pad_ring.tcl
 # Flops take their scan twins before the grid exists, as scan_replace
 # crashes on this kit once the grid is built.
