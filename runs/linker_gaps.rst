@@ -1,0 +1,73 @@
+Linker: an empty line during the walk
+=====================================
+
+The ``gaps`` run was the one bench run that failed at the frozen RTL. It
+sends a view B line of 251 one-pixel runs, a line with one run at x = 504
+whose walk closes the other 250 objects, a 2-pixel empty line, and a line
+with three runs.
+
+Cause
+-----
+
+A probe bound into ``run_linker`` for one run of the bench (not committed)
+printed the line descriptors, the advances of the walk and every 25th
+close. The closes go out at 3 cycles each, because the pairing store is
+empty. They can only start at the end of the second line, where its one run
+shows that nothing else overlaps, so the walk still had about 6.3 us of
+closes left when the empty line ended 0.5 us later:
+
+::
+
+    view_b desc    at 117.690 us  ahead 0  closes 1
+    view_b desc    at 118.226 us  ahead 1  closes 22
+    view_b run_lost at 119.587 us
+    view_b run_lost at 123.187 us
+    view_b close 250 at 124.030 us
+    view_b advance at 124.072 us  ahead 2
+
+With the walked line and the empty line both complete (``ahead`` = 2), the
+two line buffers were taken, and the runs of the last line were dropped.
+
+Fix
+---
+
+An empty line needs no buffer. When the line after the walked one ends
+with no runs before the walk is over, the linker keeps it as a gap flag and
+does not switch the intake to the other buffer, so the next line is written
+where the empty line would have been, behind the walk's reads as before.
+The walk of the gap passes the previous line's runs and closes them, and the
+walk after it stays on the same buffer. The run encoder no longer names a
+buffer, because the linker alone knows where a line goes (rtl/run_linker.sv,
+rtl/run_encoder.sv, rtl/view_pipe.sv). doc/spec.rst (Read-ahead bound) and
+doc/interface.rst (Camera port) state the rule.
+
+Result
+------
+
+``make function`` (``signoff run signoff/sorter.toml --only
+lock,design,bench,coverage,mutants``) at commit c2c56f7:
+
+======================= ============================ ===========================
+check                   frozen RTL (6d5eb4e)         c2c56f7
+======================= ============================ ===========================
+bench                   11 of 12, ``gaps`` fails     12 of 12, 34.6 s
+coverage                not run (98.90%, 97.54%      98.34% of lines, 96.52% of
+                        without ``gaps``)            branches
+mutants                 not run (30 of 30, 19 of 20  29 of 30, 19 of 20
+                        without ``gaps``)
+======================= ============================ ===========================
+
+Mutant 30 survives (rtl/pairing.sv line 485, the match-sweep condition of a
+slot's matched flag stuck at 1), and mutant 101 (the BIST controller's
+seen-low flag never reset) as before.
+
+Still open
+----------
+
+- No run now reaches the handling of lines beyond the two held ones (the
+  ``extra`` count in rtl/run_linker.sv), nor a line descriptor that arrives
+  in the cycle in which the gap's walk starts. Coverage lists both, and
+  both were reached only by the old failure of ``gaps``.
+- A short line that holds runs in the place of the empty line still loses
+  the runs of the line after it, as the interface states.
+- The layout of this RTL is a separate run (see the run table).

@@ -13,10 +13,13 @@ TAP.
 
 The picture is the routed layout after the timing ECO, from the clean run:
 `make signoff NUM_CORES=8` from an empty build folder at commit 08b97c9
-(runs/clean_signoff.rst). The design is **not signed off**: that run fails
-on the listed `gaps` bench run (and so coverage, mutants and the netlist
+(runs/clean_signoff.rst). The design is **not signed off**. That run failed
+on the `gaps` bench run (and so coverage, mutants and the netlist
 simulation of `gaps`), on two SRAM outputs over their capacitance limit and
-on the Metal2 and Metal3 fill density (signoff/pending).
+on the Metal2 and Metal3 fill density. The linker change of commit c2c56f7
+makes `gaps` pass (runs/linker_gaps.rst), and the ECO and fill changes of
+commit 64fd05f address the other two. No layout of the current RTL has been
+signed off yet.
 
 ## Targets and results
 
@@ -29,9 +32,9 @@ the run table. "Clean run" is the run of runs/clean_signoff.rst at commit
 | pixel rate, both views | >= 50 Mpixel/s | 50.000 | clean run, bench `workload` | 08b97c9 |
 | pixel latency, FIFO to run encoder | <= 7 cycles | 4 | clean run, bench | 08b97c9 |
 | BIST run, MBIST_RUN to done | < 50,000 cycles | 6,069 (upper bound, TAP polling) | clean run, bench `bist` | 08b97c9 |
-| testbench runs | all pass | 11 of 12; `gaps` fails (listed) | clean run, `bench` | 08b97c9 |
-| coverage, lines and branches | 90% | 98.90%, 97.54% without `gaps`; cannot run with it, so not in CI | scratch configuration without `gaps` | a324fac |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 without `gaps`; cannot run with it, so not in CI | scratch configuration without `gaps` | 336b562 |
+| testbench runs | all pass | 12 of 12 | `make function`, runs/linker_gaps.rst | c2c56f7 |
+| coverage, lines and branches | 90% | 98.34%, 96.52% | `make function` | c2c56f7 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 30 and 101) | `make function` | c2c56f7 |
 | synthesized cells, size check | at most 1.5 x 64,000 | 52,097, pass | clean run, `size` | 08b97c9 |
 | planned size | about 32,000 placed cells | 58,035 placed at depth 32 (corrected plan: about 55,000) | `make ci-flow`, runs/synthesis_size.rst | bade78c |
 | core utilization | 52% | 54.7% placed, 59.4% routed (cells and macros) | clean run, check-floorplan and layout report | 08b97c9 |
@@ -41,7 +44,7 @@ the run table. "Clean run" is the run of runs/clean_signoff.rst at commit
 | clocks (latency, skew, slew) | the locked limits | pass, 33 of 33 | clean run, `clocks` | 08b97c9 |
 | electrical | Liberty and SDC limits | 2 SRAM outputs at 67.9 and 65.4 fF against 64 fF at slow; slew passes | clean run, `electrical` | 08b97c9 |
 | netlist against synthesis and RTL | proved equal | pass (`equiv` 6 of 6, `rtl` 6 of 6) | clean run | 08b97c9 |
-| netlist simulation | bench passes | 22 of 24; `gaps` fails on both netlists (listed) | clean run, `gatesim` | 08b97c9 |
+| netlist simulation | bench passes | 22 of 24; `gaps` fails on both netlists (before the linker change) | clean run, `gatesim` | 08b97c9 |
 | BIST on the final netlist | every macro passes | 8 of 8 in 5,682 cycles; the stuck bit of one macro is found | clean run, `bist-netlist bist-netlist-bad` | 08b97c9 |
 | static IR drop, sign-off | < 1.6% at the workload | pass | clean run, `ir` | 08b97c9 |
 | static IR drop, own | < 2% at 1.25 x the worst case | 1.25% (15.0 mV, VDD, dense objects) | clean run, `ir-drop` | 08b97c9 |
@@ -62,9 +65,12 @@ to:
 | core | 360.0, 359.1 | 2,204.16, 2,203.74 |
 
 A later RTL change needs a reason from a report, a review or a failing test.
-The failing `gaps` run is such a reason, but its fix (a third line store or
-a circular run store behind the linker) changes the architecture, so it
-waits for a decision on the plan.
+The outline is set in flow/config.mk (DIE_AREA, CORE_AREA), so it stays
+when the netlist changes. Changes after the freeze:
+
+| commit | change | reason |
+|---|---|---|
+| c2c56f7 | an empty line that ends during the walk of the line before it takes no line buffer (run_linker, run_encoder, view_pipe) | the failing `gaps` run (runs/linker_gaps.rst) |
 
 ## What is closed and what is open
 
@@ -82,11 +88,16 @@ frozen logic, pins and outline pass. CI (`.ci/run`) runs `make test`.
 
 Open (each stands in signoff/pending with its figure):
 
-- The `gaps` run fails: a line whose runs arrive while the linker still works
-  on the line two before it loses those runs. Coverage and mutants cannot run
-  in sign-off while it fails, and `gatesim` fails it on both netlists.
-  Mutant 101 (the BIST's seen-low flag never reset) survives with `gaps`
-  left out, because no pin shows the difference: a request is latched about
+- No layout of the linker change (c2c56f7) has been built and signed off
+  yet. The figures of the layout rows above are from the clean run of the
+  frozen RTL.
+- A short line that holds runs, between a line whose walk closes many
+  objects and the next line, still loses that next line's runs, as the
+  interface states. No run reaches the linker's handling of lines beyond
+  the two that it holds since the change (runs/linker_gaps.rst).
+- Mutant 30 (the match-sweep condition of a pairing slot's matched flag
+  stuck at 1) survives. Mutant 101 (the BIST's seen-low flag never reset)
+  survives because no pin shows the difference: a request is latched about
   two cycles after reset, and the decision waits for READY, which rises
   after the 512-cycle initialization.
 - A burst of object closes in both views at a line end, followed by a dense
