@@ -59,7 +59,13 @@ mutants                 not run (30 of 30, 19 of 20  29 of 30, 19 of 20
 
 Mutant 30 survives (rtl/pairing.sv line 485, the match-sweep condition of a
 slot's matched flag stuck at 1), and mutant 101 (the BIST controller's
-seen-low flag never reset) as before.
+seen-low flag never reset) as before. The flags of mutant 30 load only when
+their clock gate opens, and the gate's enable holds the same match-sweep
+term, so in the mutated netlist only the copy of the term at the flops'
+inputs is stuck. With ``scan_en`` at 0 the mutant equals the design in every
+cycle, and it shows only when the gate's test pin rises, which normal
+operation forbids and for which the interface gives no outcome. Sign-off's
+analysis that sets such a mutant aside was cut off by its time limit.
 
 Still open
 ----------

@@ -96,7 +96,11 @@ Open (each stands in signoff/pending with its figure):
   interface states. No run reaches the linker's handling of lines beyond
   the two that it holds since the change (runs/linker_gaps.rst).
 - Mutant 30 (the match-sweep condition of a pairing slot's matched flag
-  stuck at 1) survives. Mutant 101 (the BIST's seen-low flag never reset)
+  stuck at 1) survives. The flags load only when their clock gate opens, and
+  the gate's enable holds the same condition, so the mutant shows only when
+  the gate's test pin (`scan_en`) rises, which normal operation forbids.
+  Sign-off sets such a mutant aside only when its analysis ends, and on this
+  design it was cut off by its time limit. Mutant 101 (the BIST's seen-low flag never reset)
   survives because no pin shows the difference: a request is latched about
   two cycles after reset, and the decision waits for READY, which rises
   after the 512-cycle initialization.
