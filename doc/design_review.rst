@@ -189,18 +189,23 @@ was worked through the same way as the plan.
        close, so its reads of the previous line fall behind the encoder's
        writes into that buffer, and runs of the dense line are dropped.
      - serious
-     - None yet. The read-ahead bound (specification, Linking) holds while
-       the pairing unit takes a close of each view every 9 cycles. The
-       planned fix passes previous-line runs during the line, as soon as
-       the encoder's position shows that no run can reach them.
-     - Open; the dropped runs are counted in ``RUNS_DROPPED``.
+     - An empty line takes no buffer, so the dense line is written into
+       the buffer that the empty line was given, which the closing walk
+       never reads (specification, Read-ahead bound). The same burst at the
+       end of a line that holds runs still needs a close of each view every
+       9 cycles. The planned fix for that case passes previous-line runs
+       during the line, as soon as the encoder's position shows that no run
+       can reach them.
+     - ``gaps``: closes in both views at an empty line, then a dense line,
+       compared with the model. The burst after a line with runs is open,
+       and its dropped runs are counted in ``RUNS_DROPPED``.
    * - A line of 251 runs, a line with one run whose walk closes 250
        objects, a 2-pixel empty line and a line of three runs: the last
        line's runs arrive while the linker still works on the line two
        before it, and two line buffers hold only one line ahead of the walk.
      - serious
-     - An empty line that ends during the walk of the line before it takes
-       no buffer, and the next line is written into the buffer that it was
-       given (specification, Read-ahead bound). A short line with runs in
-       that place still loses them, as the interface states (Camera port).
+     - An empty line takes no buffer, and the next line is written into
+       the buffer that it was given (specification, Read-ahead bound). A
+       short line with runs in that place still loses them, as the
+       interface states (Camera port).
      - ``gaps``, compared with the model, no run dropped.

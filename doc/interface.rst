@@ -60,14 +60,14 @@ its launch.
   second to view B at x = 0, the third to view A at x = 1, and so on. A line
   pair holds at most 4,096 pixels; pixels after the 4,096th are ignored.
   Shorter lines are processed as they are.
-- The linker works at most one line behind the camera. An empty line that
-  ends while the linker still works on the line before it takes no line
-  buffer, and the next line is written where the empty line would have been.
-  Apart from that case, a line whose runs arrive while the linker still works
-  on the line two before it loses those runs, which ``RUNS_DROPPED`` counts.
-  Lines of the full 4,096 pixels always leave enough time. A shorter line
-  that holds runs needs 30 core cycles for each object that closes in the
-  line before it and 2 for each of its runs and merges.
+- The linker works at most one line behind the camera. An empty line takes
+  no line buffer, and the next line is written where the empty line would
+  have been. A line whose runs arrive while the linker still works on the
+  line two before it, with a line that holds runs between them, loses those
+  runs, which ``RUNS_DROPPED`` counts. Lines of the full 4,096 pixels always
+  leave enough time. A shorter line that holds runs needs 30 core cycles for
+  each object that closes in the line before it and 2 for each of its runs
+  and merges.
 - ``cam_lval`` must stay low for at least 2 ``cam_clk`` periods between lines,
   and ``cam_fval`` for at least 2,500 ``cam_clk`` periods (50 us) between
   frames, so that the objects of a frame's last line are closed before the

@@ -375,22 +375,26 @@ t / 9.4 - 1, so every run finds its entry read whenever c is below 9.4.
   pairing unit's time per close for that view. The bound holds while the
   pairing unit takes a close of each view at least every 9 cycles.
 
-Two buffers hold one line ahead of the walk, so the runs of L+2 would have
-nowhere to go while the walk of L still runs. When L+1 is empty, it needs no
-buffer. An empty line that ends before the walk of the line ahead of it is
-kept as a gap flag, the encoder's next line goes into the buffer that the
-empty line was given, and its writes wait for the walk's reads there exactly
-as those of L+1 would. The walk of the gap then passes every run of L, and the
-walk after it stays on the same buffer. During the gap's walk, which reads
-only the other buffer, a run of the next line is written at once. This is the case of a short empty line after a line that closes many
-objects, which the testbench case ``gaps`` runs.
+An empty line needs no buffer, so the line after it is written into the
+buffer that the empty line was given, and the walk after the empty line's
+walk stays on that buffer. The walk of an empty line passes every run of the
+line before it and reads only the other buffer, so the runs of the next line
+are written at once, however slowly the closes go. This removes the bound on
+c for the usual burst of closes, which comes at an empty line. An empty line
+that ends before the walk of the line ahead of it is held as a gap flag, and
+the next line's writes wait for that walk's reads exactly as those of L+1
+would. Without it, the runs of L+2 would have nowhere to go while the walk
+of L still runs.
 
 The testbench case ``linker`` runs a dense line, a line whose last run
 merges 255 objects, and a dense line after it, and checks that no run is
-dropped. A line in which both views close many objects at its end, followed
-by a dense line, exceeds the bound when the pairing unit needs more than 9
-cycles per close; runs of the following line are then dropped and counted
-in ``RUNS_DROPPED``. This case is listed as open in the review table.
+dropped. The case ``gaps`` runs a short empty line after a line that closes
+many objects, and a burst of closes in both views at an empty line before a
+dense line. A line that holds runs and closes many objects at its end in
+both views, followed by a dense line, still exceeds the bound when the
+pairing unit needs more than 9 cycles per close. Runs of the following line
+are then dropped and counted in ``RUNS_DROPPED``. This case is listed as
+open in the review table.
 
 Pairing and prediction
 ----------------------

@@ -107,10 +107,11 @@ module run_linker (
   // of any later line are dropped, so such a line is empty and only its
   // parity matters: extra counts those lines, and two empty lines after an
   // empty line change nothing, so a third one cancels the second.
-  // An empty next line that ends during the walk takes no buffer. It is held
-  // as a gap, the line after it is written into its buffer as the next line,
-  // and the gap's own walk, which only passes the walked line's runs, keeps
-  // the buffer parity for the line after it.
+  // An empty line takes no buffer, so the line after it goes into the buffer
+  // that the empty line was given, which its walk never reads. The walk of an
+  // empty line (gap_walk) keeps the buffer parity for the line after it. An
+  // empty next line that ends before the walk does is held as a gap until
+  // the walk ends.
 
   logic [1:0]  ahead;
   logic [1:0]  extra;
@@ -127,9 +128,11 @@ module run_linker (
   logic        gap;
   logic        gap_walk;
   logic        gap_start;
+  logic        walk_empty;
 
   assign arrive    = desc_valid;
-  assign gap_start = arrive && desc_count == 9'd0 && ahead == 2'd1 && !advance && !gap && !gap_walk;
+  assign gap_start = arrive && desc_count == 9'd0 && ahead == 2'd1 && !advance && !gap;
+  assign walk_empty = arrive && desc_count == 9'd0 && ahead == 2'd0;
   assign open_time = ahead == 2'd0 ? run_time[15:0] : walk_time[15:0];
 
   // WALK COUNTERS
@@ -192,7 +195,7 @@ module run_linker (
       end else if (held_pop) begin
         held <= 1'b0;
       end
-      if (desc_valid && !gap_start) begin
+      if (desc_valid && !gap_start && !walk_empty) begin
         intake_par <= !intake_par;
       end
 
@@ -237,17 +240,22 @@ module run_linker (
         next_written <= enc_index + 9'd1;
       end
 
+      if (advance) begin
+        gap_walk <= gap;
+      end
       if (gap_start) begin
         gap <= 1'b1;
       end
+      if (walk_empty) begin
+        gap_walk <= 1'b1;
+      end
 
       if (advance && gap) begin
-        walk_par     <= !walk_par;
+        walk_par     <= gap_walk ? walk_par : !walk_par;
         prev_count   <= cur_written;
         prev_time    <= walk_time;
         cur_written  <= 9'd0;
         gap          <= 1'b0;
-        gap_walk     <= 1'b1;
         if (arrive) begin
           if (ahead == 2'd2) begin
             extra <= (extra == 2'd2) ? 2'd1 : extra + 2'd1;
@@ -257,7 +265,6 @@ module run_linker (
         end
       end else if (advance) begin
         walk_par     <= gap_walk ? walk_par : !walk_par;
-        gap_walk     <= 1'b0;
         prev_count   <= cur_written;
         prev_time    <= walk_time;
         cur_written  <= (enc_write && enc_dist) ? enc_index + 9'd1 : next_written;
