@@ -1255,7 +1255,32 @@ def gaps():
     case.line([(1, 10, 20, case.color(1, 1)), (1, 100, 110, case.color(1, 2)), (1, 300, 310, case.color(1, 1))], 1024)
     case.line([], 2)
     case.frame(0)
-    finish(case)
+    case.idle()
+    case.check()
+
+    # Both views close 250 objects at an empty line that ends after the walk of the line before it,
+    # and a dense line follows at once. A full store of sightings that no burst object matches makes
+    # every view B close sweep all rows, longer than the 9.4 cycles between runs of the dense line.
+    # The view A closes of the bursts find the store full and are dropped.
+    case.mark(3)
+    for name, value in {"WIN_MIN": 300, "WIN_MAX": 500, "NOMINAL": 400, "PULSE_LEN": 8}.items():
+        case.write(name, value)
+    case.frame(1)
+    lanes = [(600 + 8 * number, 602 + 8 * number) for number in range(sm.QUEUE_DEPTH)]
+    stored = case.line([segment for a, b in lanes for segment in reject_run(case, 0, a, b, 1)], 2048)
+    case.line([], 2)
+
+    # dense line and empty line, twice
+    for offset in (0, 1):
+        case.line([(view, 2 * i + offset, 2 * i + offset, case.color(view, 1)) for i in range(250) for view in (0, 1)],
+                  1024)
+        case.line([], 256)
+
+    # view B objects for the stored sightings
+    case.line([(1, a, b, case.color(1, 1)) for a, b in lanes], 2048, at=stored + 400)
+    case.line([], 2)
+    case.frame(0)
+    finish(case, stored + 820)
     return case
 
 
