@@ -1,5 +1,5 @@
-Linker: an empty line during the walk
-=====================================
+Linker: empty lines take no line buffer
+=======================================
 
 The ``gaps`` run was the one bench run that failed at the frozen RTL. It
 sends a view B line of 251 one-pixel runs, a line with one run at x = 504
@@ -31,31 +31,46 @@ two line buffers were taken, and the runs of the last line were dropped.
 Fix
 ---
 
-An empty line needs no buffer. When the line after the walked one ends
-with no runs before the walk is over, the linker keeps it as a gap flag and
-does not switch the intake to the other buffer, so the next line is written
-where the empty line would have been, behind the walk's reads as before.
-The walk of the gap passes the previous line's runs and closes them, and the
-walk after it stays on the same buffer. The run encoder no longer names a
-buffer, because the linker alone knows where a line goes (rtl/run_linker.sv,
+An empty line needs no buffer. The first change (commit c2c56f7) used this
+only when the empty line ends during the walk of the line before it: the
+linker keeps it as a gap flag and does not switch the intake to the other
+buffer, so the next line is written where the empty line would have been,
+behind the walk's reads as before. The second change (commit d4930cd)
+applies it to every empty line. The walk of an empty line passes the
+previous line's runs and reads only the buffer that holds them, so the next
+line is written into the other buffer at once, however slowly the closes
+go, and the walk after it stays on the same buffer. That also removes the
+burst of closes at an empty line from the read-ahead bound, an open case of
+the review table. The run encoder no longer names a buffer, because the
+linker alone knows where a line goes (rtl/run_linker.sv,
 rtl/run_encoder.sv, rtl/view_pipe.sv). doc/spec.rst (Read-ahead bound) and
 doc/interface.rst (Camera port) state the rule.
+
+A second phase of ``gaps`` (commit 17ee2f0) fills the sighting store with
+32 view A objects that nothing matches, so every view B close sweeps the
+whole store (about 11 cycles a close, against 9.4 cycles between runs), and
+then sends a dense line in both views, a 256-pixel empty line that ends after
+that walk, and a dense line. On the RTL of c2c56f7 it fails with 53 view B
+runs dropped (RUNS_DROPPED_B 0x35 against 0), and it passes on d4930cd.
 
 Result
 ------
 
 ``make function`` (``signoff run signoff/sorter.toml --only
-lock,design,bench,coverage,mutants``) at commit c2c56f7:
+lock,design,bench,coverage,mutants``):
 
-======================= ============================ ===========================
-check                   frozen RTL (6d5eb4e)         c2c56f7
-======================= ============================ ===========================
-bench                   11 of 12, ``gaps`` fails     12 of 12, 34.6 s
-coverage                not run (98.90%, 97.54%      98.34% of lines, 96.52% of
-                        without ``gaps``)            branches
-mutants                 not run (30 of 30, 19 of 20  29 of 30, 19 of 20
-                        without ``gaps``)
-======================= ============================ ===========================
+=========== ======================= ==================== ====================
+check       frozen RTL (6d5eb4e)    c2c56f7              17ee2f0
+=========== ======================= ==================== ====================
+bench       11 of 12, ``gaps``      12 of 12, 34.6 s     12 of 12, 31.4 s
+            fails
+coverage    not run (98.90%,        98.34% of lines,     98.60% of lines,
+            97.54% without          96.52% of branches   96.85% of branches
+            ``gaps``)
+mutants     not run (30 of 30,      29 of 30, 19 of 20   29 of 30, 19 of 20
+            19 of 20 without
+            ``gaps``)
+=========== ======================= ==================== ====================
 
 Mutant 30 survives (rtl/pairing.sv line 485, the match-sweep condition of a
 slot's matched flag stuck at 1), and mutant 101 (the BIST controller's
@@ -70,10 +85,11 @@ analysis that sets such a mutant aside was cut off by its time limit.
 Still open
 ----------
 
-- No run now reaches the handling of lines beyond the two held ones (the
-  ``extra`` count in rtl/run_linker.sv), nor a line descriptor that arrives
-  in the cycle in which the gap's walk starts. Coverage lists both, and
-  both were reached only by the old failure of ``gaps``.
+- No run reaches a line descriptor that arrives in the cycle in which the
+  walk of a gap starts, nor a third line beyond the two held ones while
+  ``extra`` is already 2. Coverage lists both.
 - A short line that holds runs in the place of the empty line still loses
-  the runs of the line after it, as the interface states.
+  the runs of the line after it, as the interface states. A burst of closes
+  at the end of a line that holds runs, followed by a dense line, still
+  needs a close of each view every 9 cycles.
 - The layout of this RTL is a separate run (see the run table).

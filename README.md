@@ -16,9 +16,9 @@ The picture is the routed layout after the timing ECO, from the clean run:
 (runs/clean_signoff.rst). The design is **not signed off**. That run failed
 on the `gaps` bench run (and so coverage, mutants and the netlist
 simulation of `gaps`), on two SRAM outputs over their capacitance limit and
-on the Metal2 and Metal3 fill density. The linker change of commit c2c56f7
-makes `gaps` pass (runs/linker_gaps.rst), and the ECO and fill changes of
-commit 64fd05f address the other two. No layout of the current RTL has been
+on the Metal2 and Metal3 fill density. The linker changes of commits c2c56f7
+and d4930cd make `gaps` pass (runs/linker_gaps.rst), and the ECO and fill
+changes of commit 64fd05f address the other two. No layout of the current RTL has been
 signed off yet.
 
 ## Targets and results
@@ -32,9 +32,9 @@ the run table. "Clean run" is the run of runs/clean_signoff.rst at commit
 | pixel rate, both views | >= 50 Mpixel/s | 50.000 | clean run, bench `workload` | 08b97c9 |
 | pixel latency, FIFO to run encoder | <= 7 cycles | 4 | clean run, bench | 08b97c9 |
 | BIST run, MBIST_RUN to done | < 50,000 cycles | 6,069 (upper bound, TAP polling) | clean run, bench `bist` | 08b97c9 |
-| testbench runs | all pass | 12 of 12 | `make function`, runs/linker_gaps.rst | c2c56f7 |
-| coverage, lines and branches | 90% | 98.34%, 96.52% | `make function` | c2c56f7 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 30 and 101) | `make function` | c2c56f7 |
+| testbench runs | all pass | 12 of 12 | `make function`, runs/linker_gaps.rst | 17ee2f0 |
+| coverage, lines and branches | 90% | 98.60%, 96.85% | `make function` | 17ee2f0 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 30 and 101) | `make function` | 17ee2f0 |
 | synthesized cells, size check | at most 1.5 x 64,000 | 52,097, pass | clean run, `size` | 08b97c9 |
 | planned size | about 32,000 placed cells | 58,035 placed at depth 32 (corrected plan: about 55,000) | `make ci-flow`, runs/synthesis_size.rst | bade78c |
 | core utilization | 52% | 54.7% placed, 59.4% routed (cells and macros) | clean run, check-floorplan and layout report | 08b97c9 |
@@ -71,6 +71,7 @@ when the netlist changes. Changes after the freeze:
 | commit | change | reason |
 |---|---|---|
 | c2c56f7 | an empty line that ends during the walk of the line before it takes no line buffer (run_linker, run_encoder, view_pipe) | the failing `gaps` run (runs/linker_gaps.rst) |
+| d4930cd | every empty line takes no line buffer (run_linker) | the review table's open burst of closes at an empty line, now a phase of `gaps` that fails on c2c56f7 |
 
 ## What is closed and what is open
 
@@ -88,13 +89,11 @@ frozen logic, pins and outline pass. CI (`.ci/run`) runs `make test`.
 
 Open (each stands in signoff/pending with its figure):
 
-- No layout of the linker change (c2c56f7) has been built and signed off
-  yet. The figures of the layout rows above are from the clean run of the
-  frozen RTL.
+- No layout of the linker changes has been built and signed off yet. The
+  figures of the layout rows above are from the clean run of the frozen RTL.
 - A short line that holds runs, between a line whose walk closes many
   objects and the next line, still loses that next line's runs, as the
-  interface states. No run reaches the linker's handling of lines beyond
-  the two that it holds since the change (runs/linker_gaps.rst).
+  interface states.
 - Mutant 30 (the match-sweep condition of a pairing slot's matched flag
   stuck at 1) survives. The flags load only when their clock gate opens, and
   the gate's enable holds the same condition, so the mutant shows only when
@@ -104,9 +103,10 @@ Open (each stands in signoff/pending with its figure):
   survives because no pin shows the difference: a request is latched about
   two cycles after reset, and the decision waits for READY, which rises
   after the 512-cycle initialization.
-- A burst of object closes in both views at a line end, followed by a dense
-  line, can drop runs of that line, because a view B close now takes up to
-  27 cycles (doc/design_review.rst).
+- A burst of object closes in both views at the end of a line that holds
+  runs, followed by a dense line, can drop runs of that line, because a view
+  B close takes up to 27 cycles (doc/design_review.rst). At an empty line,
+  where such a burst usually comes, nothing is dropped.
 - The size is about 1.8 times the requirement's 32,000 placed cells at the
   lowest accepted queue depth. The locked limit (64,000 planned cells) is met.
 - Two outputs of the view B object table SRAM (A_DOUT[9] and A_DOUT[13])
