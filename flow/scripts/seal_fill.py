@@ -34,16 +34,21 @@ SMALL_TILE = (2.5, 2.5)
 SMALL_BOX = (0.25, 0.25, 2.25, 2.25)
 
 # Metal fill on top of the kit's, in the gaps that its 5 um grid leaves
-# between wires. Bars of 1 x 4.58 um in both directions, then shorter bars
-# and 1 um squares, 0.42 um from metal and fill (MxFil.b, MxFil.c), 1 um from
-# TRANS (MxFil.d) and under the 5 um width limit (MxFil.a2). Each shape sits
-# in a footprint with half the spacing on every side, and the raster is
-# aligned to each free polygon on its own. The gaps between routed wires are
-# narrow strips, and a die-wide raster of squares fills only a third of what
-# per-polygon bars fill there (Metal2 window at 1,200/400 um: 21.1% to 23.5%
-# against 21.1% to 28.7%).
+# between wires. First squares of 2 um, then 1 um, on one raster over the die.
+# Every 800 um window (400 um steps, as the density rules) that is still
+# under TOP_UP_TARGET then gets bars of 1 x 4.58 um in both directions,
+# shorter bars and 1 um squares, on a raster aligned to each free polygon.
+# The gaps between routed wires are narrow strips, and there the die-wide
+# raster fills a third of what the bars do (Metal2 window at 1,200/400 um:
+# 21.1% to 23.5% against 28.7%). Bars everywhere would push Metal4 and
+# Metal5 over the 60% global limit (Mn.k), so they go only where needed.
+# Shapes stay 0.42 um from metal and fill (MxFil.b, MxFil.c), 1 um from
+# TRANS (MxFil.d) and under the 5 um width limit (MxFil.a2).
 TOP_UP_METALS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+TOP_UP_SQUARES = [2.0, 1.0]
 TOP_UP_SHAPES = [(1.0, 4.58), (4.58, 1.0), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0)]
+TOP_UP_TARGET = 0.30
+WINDOW, WINDOW_STEP = 800.0, 400.0
 METAL_SPACE = 0.42
 TRANS_SPACE = 1.0
 METAL_FILL, METAL_NOFILL, METAL_SLIT = 22, 23, 24
@@ -145,25 +150,63 @@ def front_end_fill(layout, top, report):
                   f"GatPoly {(poly + poly_fill) / die_area:.1%}")
 
 
+def window_origins(low, high):
+    origins = []
+    origin = low
+    while origin + WINDOW < high:
+        origins.append(origin)
+        origin += WINDOW_STEP
+    origins.append(high - WINDOW)
+    return origins
+
+
+def sparse_windows(layout, metal, bbox):
+    sparse = kdb.Region()
+    count = 0
+    for x in window_origins(bbox.left * layout.dbu, bbox.right * layout.dbu):
+        for y in window_origins(bbox.bottom * layout.dbu, bbox.top * layout.dbu):
+            window = kdb.Region(box(layout, (x, y, x + WINDOW, y + WINDOW)))
+            if (metal & window).area() < TOP_UP_TARGET * window.area():
+                sparse += window
+                count += 1
+    return sparse.merged(), count
+
+
 def metal_top_up(layout, top, report):
     frame = inner_frame(layout, top)
+    origin = kdb.Point(frame.bbox().left, frame.bbox().bottom)
     trans = region(layout, top, TRANS).sized(round(TRANS_SPACE / layout.dbu))
     no_fill = trans + region(layout, top, NO_METAL_FILL)
+    space = round(METAL_SPACE / layout.dbu)
     half = METAL_SPACE / 2
     for name in TOP_UP_METALS:
         number = METALS[name]
         blocked = no_fill + region(layout, top, (number, METAL_NOFILL)) + \
             region(layout, top, (number, METAL_SLIT))
         before = region(layout, top, (number, METAL_FILL)).area()
-        for width, height in TOP_UP_SHAPES:
+
+        # Squares on one raster
+        for side in TOP_UP_SQUARES:
             metal = region(layout, top, (number, DRAWN)) + region(layout, top, (number, METAL_FILL))
-            free = frame - blocked - metal.sized(round(half / layout.dbu))
+            free = frame - blocked - metal.sized(space)
+            pitch = side + METAL_SPACE
+            cell, footprint = fill_cell(layout, f"sorter_{name.lower()}_fill_{side:g}", (pitch, pitch),
+                                        [((number, METAL_FILL), (0.0, 0.0, side, side))])
+            top.fill_region(free, cell.cell_index(), footprint, origin, None, kdb.Vector(), None)
+
+        # Bars per free polygon in sparse windows
+        metal = (region(layout, top, (number, DRAWN)) + region(layout, top, (number, METAL_FILL))).merged()
+        sparse, count = sparse_windows(layout, metal, top.bbox())
+        for width, height in TOP_UP_SHAPES if count else []:
+            metal = region(layout, top, (number, DRAWN)) + region(layout, top, (number, METAL_FILL))
+            free = (frame & sparse) - blocked - metal.sized(round(half / layout.dbu))
             cell = layout.create_cell(f"sorter_{name.lower()}_fill_{width:g}x{height:g}")
             cell.shapes(layout.layer(number, METAL_FILL)).insert(box(layout, (0.0, 0.0, width, height)))
             footprint = box(layout, (-half, -half, width + half, height + half))
             top.fill_region(free, cell.cell_index(), footprint, None, None, kdb.Vector(), None)
         added = region(layout, top, (number, METAL_FILL)).area() - before
-        report.append(f"{name} top-up fill {added / top.bbox().area():.1%} of the die")
+        report.append(f"{name} top-up fill {added / top.bbox().area():.1%} of the die, "
+                      f"{count} windows under {TOP_UP_TARGET:.0%} got bars")
 
 
 def metal_density(layout, top, report):
