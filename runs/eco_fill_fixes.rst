@@ -63,8 +63,19 @@ others our own measure of the filled GDS over a 6 x 6 grid of windows. The
 busiest window is at 60.0% (Metal4), under the 75% local limit. The fill
 step now takes about 41 minutes instead of 16.
 
-What was not checked here
--------------------------
+Sign-off's DRC
+--------------
 
-The window figures above are our own measure. Sign-off's DRC of the filled
-layout is the check, and its result is in the run table.
+The ECO of commit 64fd05f and the fill of commit 716ba41, on the clean
+run's routed database, were streamed and checked with ``signoff run
+signoff/sorter.toml -j 4 --only drc`` (50 minutes):
+
+::
+
+    FAIL  drc          3 of 5 items passed, 3021 s
+            fail pending/rule/M2Fil.h: nothing fails under the pending row sorter:drc:rule/M2Fil.h: remove the row
+            fail pending/rule/M3Fil.h: nothing fails under the pending row sorter:drc:rule/M3Fil.h: remove the row
+
+Every rule passes, density included. The two failures are the pending
+rows of the old misses, which were removed. The SRAM output load was not
+checked by sign-off in this run, only by the ECO's own extraction.
