@@ -200,51 +200,117 @@ proc eco_heavy_macro_outputs {} {
 
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set eco_limit_buffers 0
-for { set round 0 } { $round < 3 } { incr round } {
-  set misses [eco_limit_misses]
-  if { $round == 0 } {
-    set misses [lsort -unique [concat $misses [eco_heavy_macro_outputs]]]
-  }
-  puts "ECO limit round $round: [llength $misses] pins over"
-  if { $misses == {} } {
-    break
-  }
-  set drivers [dict create]
-  foreach pin_name $misses {
-    set net [get_nets -of_objects [get_pins $pin_name]]
-    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-      dict set drivers [get_full_name $driver] $driver
+proc eco_fix_limits { label rounds } {
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set misses [eco_limit_misses]
+    if { $label == "first" && $round == 0 } {
+      set misses [lsort -unique [concat $misses [eco_heavy_macro_outputs]]]
     }
-  }
-  dict for {name driver} $drivers {
-    set inst [get_cells -of_objects $driver]
-    set db_inst [sta::sta_to_db_inst $inst]
-    if { [$db_inst isPad] } {
-      continue
+    puts "ECO limit round $round ($label): [llength $misses] pins over"
+    if { $misses == {} } {
+      break
     }
-    set bigger ""
-    if { ![$db_inst isBlock] } {
-      set bigger [eco_stronger $inst]
+    set drivers [dict create]
+    foreach pin_name $misses {
+      set net [get_nets -of_objects [get_pins $pin_name]]
+      foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+        dict set drivers [get_full_name $driver] $driver
+      }
     }
-    if { $bigger != "" } {
-      puts "ECO resize [get_full_name $inst] [get_property $inst ref_name] -> $bigger"
-      replace_cell $inst $bigger
-      continue
+    dict for {name driver} $drivers {
+      set inst [get_cells -of_objects $driver]
+      set db_inst [sta::sta_to_db_inst $inst]
+      if { [$db_inst isPad] } {
+        continue
+      }
+      set bigger ""
+      if { ![$db_inst isBlock] } {
+        set bigger [eco_stronger $inst]
+      }
+      if { $bigger != "" } {
+        puts "ECO resize [get_full_name $inst] [get_property $inst ref_name] -> $bigger"
+        replace_cell $inst $bigger
+        continue
+      }
+      set net [get_nets -of_objects $driver]
+      set loads [get_pins -of_objects $net -filter "direction==input"]
+      set pin_box [[sta::sta_to_db_pin $driver] getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+        -location [list [expr { [$pin_box xCenter] / $::units }] [expr { [$pin_box yCenter] / $::units }]] \
+        -buffer_name eco_limit_$::eco_limit_buffers -net_name eco_limit_net_$::eco_limit_buffers
+      puts "ECO buffer on $name ([get_property $inst ref_name])"
+      incr ::eco_limit_buffers
     }
-    set net [get_nets -of_objects $driver]
-    set loads [get_pins -of_objects $net -filter "direction==input"]
-    set pin_box [[sta::sta_to_db_pin $driver] getBBox]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
-      -location [list [expr { [$pin_box xCenter] / $units }] [expr { [$pin_box yCenter] / $units }]] \
-      -buffer_name eco_limit_$eco_limit_buffers -net_name eco_limit_net_$eco_limit_buffers
-    puts "ECO buffer on $name ([get_property $inst ref_name])"
-    incr eco_limit_buffers
   }
 }
+eco_fix_limits first 3
+
+# FANOUT
+# The tree builder can leave a clock buffer with more loads than the
+# Liberty limit (clkbuf_0_core_jtag_tck drove 16 of 8). Such a driver gets a
+# twin of its own cell on the same input, placed beside it, which takes the
+# loads on one side, so every load stays one level below the same net.
+# Antenna diodes are not counted, as sign-off counts them as capacitance only.
+proc eco_split_fanout {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+(\d+)\s+(\d+)\s.*\(VIOLATED\)} $line -> pin_name limit fanout] } {
+      continue
+    }
+    set driver [sta::sta_to_db_pin [get_pins $pin_name]]
+    set inst [$driver getInst]
+    if { [$inst isPad] || [$inst isBlock] } {
+      continue
+    }
+    set net [$driver getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && ![string match "*antenna*" [[[$iterm getInst] getMaster] getName]] } {
+        lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+      }
+    }
+    if { [llength $loads] <= $limit } {
+      continue
+    }
+    set name [$inst getName]
+    set twin [odb::dbInst_create $block [$inst getMaster] "${name}_twin"]
+    lassign [$inst getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+    $twin_net setSigType [$net getSigType]
+    foreach iterm [$inst getITerms] {
+      set twin_iterm [$twin findITerm [[$iterm getMTerm] getName]]
+      if { [$iterm isInputSignal] } {
+        $twin_iterm connect [$iterm getNet]
+      } elseif { $iterm == $driver } {
+        $twin_iterm connect $twin_net
+      }
+    }
+    set loads [lsort -real -index 0 $loads]
+    set moved [lrange $loads [expr { [llength $loads] / 2 }] end]
+    foreach load $moved {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    lappend ::eco_rewired_nets $net
+    puts "ECO fanout $pin_name [llength $loads] loads: [llength $moved] moved to ${name}_twin"
+  }
+}
+set eco_rewired_nets {}
+eco_split_fanout
 
 # REPAIR
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# The repair resizes loads too, which can put a net over its limit again
+# (u_split/_155_ at 348 fF of 300 after the first run of this stage).
+eco_fix_limits last 2
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -281,6 +347,10 @@ foreach inst [$block getInsts] {
       dict set changed_nets [$net getName] $net
     }
   }
+}
+
+foreach net $eco_rewired_nets {
+  dict set changed_nets [$net getName] $net
 }
 
 # The router reads some wires at SRAM and pad pins back as diagonal
