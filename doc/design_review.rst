@@ -94,8 +94,8 @@ First review
      - The workload fills the queue, then classifies every pixel as reject;
        our own script measures scan shift and the densest object pattern.
      - ``workload`` run, the sign-off ``power`` and ``ir`` checks, and
-       ``make ir-drop`` (1.25% on VDD in the dense-object case,
-       runs/signoff_full.rst).
+       ``make ir-drop`` (1.82% on VDD in the dense-object case,
+       runs/linker_layout.rst).
 
 Second review
 -------------

@@ -5,7 +5,7 @@ The hand-off views describe the routed chip ``sorter_chip`` for whoever
 places the die in a package or a larger assembly. We build them from the
 flow's final database and its sealed GDS, so every view describes that one
 layout. The design is not signed off (README.md), and the views are those of
-a routed layout with known timing misses, not of a released chip.
+a routed layout with two listed electrical misses, not of a released chip.
 
 Building
 --------
@@ -105,16 +105,16 @@ fast_1p32V_m40C   fast_1p32V_m40C        fast_1p32V_3p6V_m40C    fast_1p32V_m55C
 
 The cell Liberty is the platform's in ``$FLOW_HOME``, which the flow and
 sign-off both read, and the pad Liberty is the kit's. Each session reports
-the worst slack before it writes the model. For the ECO layout of 16:09
-(runs/eco_timing.rst) ``make views`` found these figures, the same as the
-ECO session and sign-off's ``slack`` check.
+the worst slack before it writes the model. For the layout run of
+runs/linker_layout.rst, ``make views`` found these figures, the same as
+sign-off's ``slack`` check in func mode.
 
 ================= ============= ============
 corner            setup (ns)    hold (ns)
 ================= ============= ============
-slow_1p08V_125C   +0.072        +0.017
-typ_1p20V_25C     +1.034        +0.027
-fast_1p32V_m40C   +1.365        +0.024
+slow_1p08V_125C   +0.115        +0.007
+typ_1p20V_25C     +0.911        +0.021
+fast_1p32V_m40C   +1.284        +0.032
 ================= ============= ============
 
 Limits

@@ -76,6 +76,7 @@ run   commit stage     cells   util.  WNS        TNS       hold     overflow  DR
 04:31        final     63,283  59.4%  -0.340 ns  -2.097    -0.048   0         0     1.14 mm2
 16:09 74cd670 eco       63,379  59.4%  +0.072 ns  0         +0.017   0         0     1.14 mm2
 18:17 08b97c9 eco       63,392  59.4%  +0.073 ns  0         +0.017   0         0     1.14 mm2
+23:25 d4930cd eco       62,933  59.3%  +0.115 ns  0         +0.007   0         0     1.13 mm2
 ===== ====== ========= ======= ====== ========== ========= ======== ========= ===== =========
 
 Utilization counts cells and macros over the core. The grt row is timed with
@@ -87,7 +88,10 @@ runs/final_timing.txt. The eco row is timed at the slow corner with both
 scaled SPEF files of the ECO (runs/eco_timing.rst), and its commit is the
 ECO stage less its last change, a buffer at a driver that comes in no larger
 size. The row of 18:17 is the clean run (clean_signoff.rst) with the whole
-stage, and runs/routed.png shows its layout.
+stage. The row of 23:25 is the layout of the linker change
+(linker_layout.rst), whose hold is read in func mode one corner a session
+(``make views``), because the ECO's own session also times a scan input
+path that no sign-off mode has. runs/routed.png shows that layout.
 
 Sign-off's own extraction reads the routed design slower. ``signoff run
 signoff/sorter.toml --only routing,antenna,placement,macros,grid,slack,clocks,electrical``
@@ -122,6 +126,11 @@ final           4.2     extraction and report
 gds             20.8    stream 0.5, seal ring 0.1, metal fill 4.3, own fill 16
 =============== ======= ==========================================
 
+These are the times of the run of 04:31 and its ECO. In the run of 23:25
+the route needed no antenna round (57 minutes), the ECO took 29 minutes and
+the GDS 42, of which our top-up fill takes 37 since the bars of
+eco_fill_fixes.rst.
+
 Records
 -------
 
@@ -135,6 +144,9 @@ Records
 - eco_timing.rst: the timing ECO on the routed database, two runs.
 - signoff_full.rst: the whole sign-off on the ECO'd layout.
 - clean_signoff.rst: ``make signoff`` from an empty build folder.
+- linker_gaps.rst: the linker changes for the ``gaps`` run.
+- eco_fill_fixes.rst: the SRAM output load and the fill density.
+- linker_layout.rst: layout and sign-off of the linker change.
 
 Problems seen
 -------------

@@ -11,47 +11,48 @@ TAP.
 
 ![routed chip](runs/routed.png)
 
-The picture is the routed layout after the timing ECO, from the clean run:
-`make signoff NUM_CORES=8` from an empty build folder at commit 08b97c9
-(runs/clean_signoff.rst). The design is **not signed off**. That run failed
-on the `gaps` bench run (and so coverage, mutants and the netlist
-simulation of `gaps`), on two SRAM outputs over their capacitance limit and
-on the Metal2 and Metal3 fill density. The linker changes of commits c2c56f7
-and d4930cd make `gaps` pass (runs/linker_gaps.rst), and the ECO and fill
-changes of commit 64fd05f address the other two. No layout of the current RTL has been
-signed off yet.
+The picture is the routed layout after the timing ECO of the current RTL:
+`make layout` and `make signoff NUM_CORES=8` in a clean clone with an empty
+build folder, flow at commit d4930cd, GDS at 716ba41, sign-off at 04c0128
+(runs/linker_layout.rst). The design is **not signed off**. That run ends
+SIGNOFF FAIL on `electrical` alone: one net at 348.2 fF against 300 fF and
+one clock tree root with 16 loads against 8 (signoff/pending). Every other
+check of sign-off passes, DRC and LVS included. The ECO of commit 8c75856 is
+meant to remove the fanout miss, and its run had not finished when these
+figures were written.
 
 ## Targets and results
 
 Figures come from the runs named, at the commit given; runs/README.rst keeps
-the run table. "Clean run" is the run of runs/clean_signoff.rst at commit
-08b97c9, whose ECO stage is that of commit 74cd670.
+the run table. "Layout run" is the run of runs/linker_layout.rst, whose
+sign-off ran at commit 04c0128.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| pixel rate, both views | >= 50 Mpixel/s | 50.000 | clean run, bench `workload` | 08b97c9 |
-| pixel latency, FIFO to run encoder | <= 7 cycles | 4 | clean run, bench | 08b97c9 |
-| BIST run, MBIST_RUN to done | < 50,000 cycles | 6,069 (upper bound, TAP polling) | clean run, bench `bist` | 08b97c9 |
-| testbench runs | all pass | 12 of 12 | `make function`, runs/linker_gaps.rst | 17ee2f0 |
-| coverage, lines and branches | 90% | 98.60%, 96.85% | `make function` | 17ee2f0 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 30 and 101) | `make function` | 17ee2f0 |
-| synthesized cells, size check | at most 1.5 x 64,000 | 52,097, pass | clean run, `size` | 08b97c9 |
+| pixel rate, both views | >= 50 Mpixel/s | 50.000 | layout run, bench `workload` | 04c0128 |
+| pixel latency, FIFO to run encoder | <= 7 cycles | 4 | layout run, bench | 04c0128 |
+| BIST run, MBIST_RUN to done | < 50,000 cycles | 6,069 (upper bound, TAP polling) | layout run, bench `bist` | 04c0128 |
+| testbench runs | all pass | 12 of 12 | layout run, `bench`; runs/linker_gaps.rst | 04c0128 |
+| coverage, lines and branches | 90% | 98.60%, 96.85% | layout run, `coverage`; also in CI | 04c0128 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 30 and 101) | layout run, `mutants`; also in CI | 04c0128 |
+| synthesized cells, size check | at most 1.5 x 64,000 | 52,014 (47,255 without buffers and ties), pass | layout run, `size` | 04c0128 |
 | planned size | about 32,000 placed cells | 58,035 placed at depth 32 (corrected plan: about 55,000) | `make ci-flow`, runs/synthesis_size.rst | bade78c |
-| core utilization | 52% | 54.7% placed, 59.4% routed (cells and macros) | clean run, check-floorplan and layout report | 08b97c9 |
-| scan | 8 chains within 2% | 1,100 to 1,101 flops (0.09%), 10 lockups; shift passes on every chain | clean run, `check-scan scan-shift` | 08b97c9 |
-| four-state reset | no control output unknown | pass with `jtag_trst_n`; `jtag_tdo` unknown with a TMS reset (listed) | clean run, `reset-x reset-x-tms` | 08b97c9 |
-| setup and hold, three modes, three corners | >= 0 | pass, 57 of 57 items; ECO session: setup +0.073 ns, hold +0.017 ns at slow | clean run, `slack` | 08b97c9 |
-| clocks (latency, skew, slew) | the locked limits | pass, 33 of 33 | clean run, `clocks` | 08b97c9 |
-| electrical | Liberty and SDC limits | 2 SRAM outputs at 67.9 and 65.4 fF against 64 fF at slow; slew passes | clean run, `electrical` | 08b97c9 |
-| netlist against synthesis and RTL | proved equal | pass (`equiv` 6 of 6, `rtl` 6 of 6) | clean run | 08b97c9 |
-| netlist simulation | bench passes | 22 of 24; `gaps` fails on both netlists (before the linker change) | clean run, `gatesim` | 08b97c9 |
-| BIST on the final netlist | every macro passes | 8 of 8 in 5,682 cycles; the stuck bit of one macro is found | clean run, `bist-netlist bist-netlist-bad` | 08b97c9 |
-| static IR drop, sign-off | < 1.6% at the workload | pass | clean run, `ir` | 08b97c9 |
-| static IR drop, own | < 2% at 1.25 x the worst case | 1.25% (15.0 mV, VDD, dense objects) | clean run, `ir-drop` | 08b97c9 |
-| routing and antenna | no marker, no violation | pass, pass | clean run | 08b97c9 |
-| LVS | clean | pass, 23 of 23 | clean run, `lvs` | 08b97c9 |
-| DRC | clean | 2 rules: Metal2 and Metal3 fill density in 800 um windows (21% and 24.5% against 25%) | clean run, `drc` | 08b97c9 |
-| sign-off in three modes | SIGNOFF PASS | SIGNOFF FAIL | clean run | 08b97c9 |
+| core utilization | 52% | 54.6% placed, 59.3% routed (cells and macros) | layout run, check-floorplan and layout report | 04c0128 |
+| scan | 8 chains within 2% | 1,103 to 1,104 flops (0.09%), 10 lockups; shift passes on every chain | layout run, `check-scan scan-shift` | 04c0128 |
+| four-state reset | no control output unknown | pass with `jtag_trst_n`; `jtag_tdo` unknown with a TMS reset (listed) | layout run, `reset-x reset-x-tms` | 04c0128 |
+| setup and hold, three modes, three corners | >= 0 | pass, 57 of 57 items; setup +0.115 ns, hold +0.007 ns at slow | layout run, `slack` | 04c0128 |
+| clocks (latency, skew, slew) | the locked limits | pass, 33 of 33 | layout run, `clocks` | 04c0128 |
+| electrical | Liberty and SDC limits | 1 net at 348.2 fF against 300 fF, 1 clock buffer with fanout 16 against 8; slew passes | layout run, `electrical` | 04c0128 |
+| netlist against synthesis and RTL | proved equal | pass (`equiv` 6 of 6, `rtl` 6 of 6) | layout run | 04c0128 |
+| netlist simulation | bench passes | 24 of 24 | layout run, `gatesim` | 04c0128 |
+| BIST on the final netlist | every macro passes | 8 of 8 in 5,682 cycles; the stuck bit of one macro is found | layout run, `bist-netlist bist-netlist-bad` | 04c0128 |
+| power, workload | reported | 71.1 mW (clock network 40.9 mW) | layout run, `power` | 04c0128 |
+| static IR drop, sign-off | < 1.6% at the workload | 0.89% (10.7 mV), pass | layout run, `ir` | 04c0128 |
+| static IR drop, own | < 2% at 1.25 x the worst case | 1.82% (21.8 mV, VDD, dense objects) | layout run, `ir-drop` | 04c0128 |
+| routing and antenna | no marker, no violation | pass, pass | layout run | 04c0128 |
+| LVS | clean | pass, 23 of 23 | layout run, `lvs` | 04c0128 |
+| DRC | clean | pass, density rules included | layout run, `drc`; runs/eco_fill_fixes.rst | 04c0128 |
+| sign-off in three modes | SIGNOFF PASS | SIGNOFF FAIL (`electrical` only) | layout run | 04c0128 |
 
 ## RTL freeze
 
@@ -81,56 +82,51 @@ the review table (doc/design_review.rst), the constraints note
 the SDC of the three modes, the whole flow to a sealed and filled GDS with
 scan stitching, clock trees with the SRAM clock advance, a scripted timing
 ECO on the routed database, and our own checks, each shown failing on a bad
-input. In the clean run, timing in every mode and corner, clocks,
-constraints, crossings, structure, equivalence with synthesis and RTL,
-power, IR drop, grid, routing, antenna, placement, macros and the ECO's
-frozen logic, pins and outline pass. CI (`.ci/run`) runs `make test`.
-`make signoff` has run end to end from an empty build folder.
+input. In the layout run every check of sign-off passes except
+`electrical`. CI (`.ci/run`) runs `make test`, which includes the bench,
+coverage and mutants, and passed on a clean clone of commit 04c0128 in 17
+minutes. `make signoff` has run end to end from an empty build folder on
+the current RTL.
 
 Open (each stands in signoff/pending with its figure):
 
-- No layout of the linker changes has been built and signed off yet. The
-  figures of the layout rows above are from the clean run of the frozen RTL.
+- Two electrical misses of the layout run: `u_core/u_split/_155_` drives
+  `line_time[15]` over about 1.5 mm to both run encoders (348.2 fF against
+  300 fF at slow), and the clock tree root `clkbuf_0_core_jtag_tck` drives
+  16 loads against 8. The ECO did not check fanout, and its last limit check
+  reads global-route estimates, while this net was routed again after it.
+  Commit 8c75856 splits a driver over its fanout limit and checks the
+  limits after repair. A check of the routed loads after the ECO's own route
+  is still missing.
 - A short line that holds runs, between a line whose walk closes many
   objects and the next line, still loses that next line's runs, as the
-  interface states.
+  interface states. A burst of object closes in both views at the end of a
+  line that holds runs, followed by a dense line, can drop runs of that
+  line, because a view B close takes up to 27 cycles (doc/design_review.rst).
+  At an empty line, where such a burst usually comes, nothing is dropped.
 - Mutant 30 (the match-sweep condition of a pairing slot's matched flag
   stuck at 1) survives. The flags load only when their clock gate opens, and
   the gate's enable holds the same condition, so the mutant shows only when
   the gate's test pin (`scan_en`) rises, which normal operation forbids.
   Sign-off sets such a mutant aside only when its analysis ends, and on this
-  design it was cut off by its time limit. Mutant 101 (the BIST's seen-low flag never reset)
-  survives because no pin shows the difference: a request is latched about
-  two cycles after reset, and the decision waits for READY, which rises
-  after the 512-cycle initialization.
-- A burst of object closes in both views at the end of a line that holds
-  runs, followed by a dense line, can drop runs of that line, because a view
-  B close takes up to 27 cycles (doc/design_review.rst). At an empty line,
-  where such a burst usually comes, nothing is dropped.
+  design it was cut off by its time limit. Mutant 101 (the BIST's seen-low
+  flag never reset) survives because no pin shows the difference: a request
+  is latched about two cycles after reset, and the decision waits for READY,
+  which rises after the 512-cycle initialization.
 - The size is about 1.8 times the requirement's 32,000 placed cells at the
   lowest accepted queue depth. The locked limit (64,000 planned cells) is met.
-- Two outputs of the view B object table SRAM (A_DOUT[9] and A_DOUT[13])
-  drive 67.9 and 65.4 fF against 64 fF at slow. They were under the limit
-  when the ECO checked them and over it after the ECO's route.
-- DRC fails on the fill density of Metal2 (9 windows, 21% the worst) and
-  Metal3 (3 windows, 24.5%) against 25% per 800 um window. The route keeps
-  Metal2 at about 17% over the standard cells, and a fill square needs
-  1.84 um between wires and via pads, so the fix is a route with more
-  Metal2 and Metal3, not more fill. The global density of every layer passes.
 - The four-state reset check leaves `jtag_tdo` unknown when the TAP is reset
   by TMS alone, because its state stays unknown in three-valued simulation.
-- The hand-off views (`make views`, doc/handoff.rst) were written from the
-  working build's earlier ECO layout (runs/signoff_full.rst), not from the
-  clean run.
+- The own IR-drop figure rose from 1.25% to 1.82% of the 2% limit with this
+  layout. Its weaknesses are listed in doc/spec.rst (Power grid).
+- The ECO's own session reports a hold miss of 0.608 ns on the scan input
+  `cam_d[5]`, a path that only the flow's constraints (scan enable free)
+  hold and that no sign-off mode has (runs/linker_layout.rst).
 - The SDC sets no clock-path slew limit, so the own check of clock tree slew
   at every pin does not apply. Sign-off's `clocks` check judges clock slew
   against the locked limit.
 - The timing model of the hand-off views (`make views`) has no arc for
   `valve_clk`, a generated clock on an output port.
-- The clean run built synth to route at commit 1b6c82f and the rest at
-  08b97c9, with no input of the first stages changed between them; it found
-  no lock folder beside the clone, so `lock` was not compared there (it
-  passes in CI and in the working build).
 
 ## Building and testing
 
@@ -147,14 +143,15 @@ Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make synth`, `floorplan`, `place`, ..., `gds` | flow stages; each reruns only when its inputs' content changed |
 | `make ci-flow` | the flow through global placement with its checks |
-| `make test` | sign-off of function (lock, design, bench, mutants), the flow to placement, the early sign-off and our own checks |
+| `make test` | sign-off of function (lock, design, bench, coverage, mutants), the flow to placement, the early sign-off and our own checks |
 | `make layout` | the flow through the sealed and filled GDS, with the timing ECO (`make eco`, `make final`) |
 | `make signoff` | the layout, our own scripts on the final database and netlist, then `signoff run signoff/sorter.toml` |
 | `make views` | the hand-off views of the final layout (doc/handoff.rst) |
 
 The stage times are in runs/README.rst. At 8 threads (`make signoff
-NUM_CORES=8`) the detailed route alone takes about two hours and the ECO
-about one.
+NUM_CORES=8`) the layout run took 2 hours 50 minutes to the GDS (detailed
+route 57 minutes, ECO 29, GDS 42) and the sign-off 78 minutes more. A route
+that needs antenna rounds took two hours alone.
 
 Only `signoff`'s SIGNOFF PASS counts as signed off. Our own scripts cover
 what it does not measure, and each has a `-bad` target that shows it failing:
