@@ -86,6 +86,23 @@ The two electrical misses:
   of this netlist came out so, and the ECO did not check fanout.
 
 The ECO of commit 8c75856 gives a driver over its fanout limit a twin that
-takes half its loads, and checks the limits again after its repair. Its run
-on this routed database was started after this sign-off. It does not yet
-check the routed loads after its own route, so the first miss may stay.
+takes half its loads, and checks the limits again after its repair. It ran
+on the same routed database (``make layout``, eco to gds again, 75
+minutes), and ``make signoff`` at df3a05b followed:
+
+::
+
+    ECO fanout clkbuf_0_core_jtag_tck/X 16 loads: 8 moved to clkbuf_0_core_jtag_tck_twin
+    FAIL  electrical   22 of 29 items passed, 111 s
+            fail pending/fanout/*: nothing fails under the pending row sorter:electrical:fanout/*: remove the row
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core/u_split/_155_/X 347.1 fF (at most 300)
+    PASS  slack        57 of 57 items passed, 118 s
+    PASS  clocks       33 of 33 items passed, 177 s
+
+The fanout miss is gone and its pending row was removed. The net of
+``_155_`` still carries 347.1 fF, because the ECO reads the global-route
+estimate before its own route and that net is routed again. The fix is a
+limit check on the extracted database after the ECO's route, with a second
+incremental route of what it changes. That sign-off was still running when
+this record was written, so its DRC, LVS and later checks are not reported
+here, and the README figures stay those of the run at 04c0128.

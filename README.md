@@ -16,10 +16,11 @@ The picture is the routed layout after the timing ECO of the current RTL:
 build folder, flow at commit d4930cd, GDS at 716ba41, sign-off at 04c0128
 (runs/linker_layout.rst). The design is **not signed off**. That run ends
 SIGNOFF FAIL on `electrical` alone: one net at 348.2 fF against 300 fF and
-one clock tree root with 16 loads against 8 (signoff/pending). Every other
-check of sign-off passes, DRC and LVS included. The ECO of commit 8c75856 is
-meant to remove the fanout miss, and its run had not finished when these
-figures were written.
+one clock tree root with 16 loads against 8. Every other check of sign-off
+passes, DRC and LVS included. The ECO of commit 8c75856, run again on the
+same routed database, removed the fanout miss (slack and clocks still pass),
+and the 347.1 fF net stays, listed in signoff/pending
+(runs/linker_layout.rst).
 
 ## Targets and results
 
@@ -96,8 +97,9 @@ Open (each stands in signoff/pending with its figure):
   16 loads against 8. The ECO did not check fanout, and its last limit check
   reads global-route estimates, while this net was routed again after it.
   Commit 8c75856 splits a driver over its fanout limit and checks the
-  limits after repair. A check of the routed loads after the ECO's own route
-  is still missing.
+  limits after repair, which removed the fanout miss in a second ECO run. A
+  check of the routed loads after the ECO's own route is still missing, so
+  the net stays at 347.1 fF.
 - A short line that holds runs, between a line whose walk closes many
   objects and the next line, still loses that next line's runs, as the
   interface states. A burst of object closes in both views at the end of a
