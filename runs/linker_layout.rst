@@ -103,6 +103,7 @@ The fanout miss is gone and its pending row was removed. The net of
 ``_155_`` still carries 347.1 fF, because the ECO reads the global-route
 estimate before its own route and that net is routed again. The fix is a
 limit check on the extracted database after the ECO's route, with a second
-incremental route of what it changes. That sign-off was still running when
-this record was written, so its DRC, LVS and later checks are not reported
-here, and the README figures stay those of the run at 04c0128.
+incremental route of what it changes. The whole sign-off of that run ended
+``SIGNOFF FAIL sorter (not signed off): 30 passed; failed: electrical``,
+with DRC and LVS passing. The README figures stay those of the run at
+04c0128.
