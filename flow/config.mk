@@ -73,13 +73,24 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # The density is the uniform density over the rows left free by halos and
 # blockages, plus a fifth of the remaining room for repair buffers.
 export PLACE_DENSITY_LB_ADDON ?= 0.20
-export GPL_TIMING_DRIVEN       = 0
+# GPL_TIMING_DRIVEN is overridden on make's command line for the
+# comparison run of runs/closure_layout.rst
+export GPL_TIMING_DRIVEN      ?= 0
 export GPL_ROUTABILITY_DRIVEN  = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT         = 100
 export SETUP_SLACK_MARGIN      = 0.05
-export HOLD_SLACK_MARGIN       = 0.03
+# A hold margin of 0.03 ns left +0.007 ns at sign-off's slow corner
+export HOLD_SLACK_MARGIN       = 0.08
+# Wire estimates from placement on carry sign-off's capacitance scaling per
+# corner (flow/scripts/layer_rc.tcl), and slew and capacitance are repaired
+# to 80% of their limits, so that the routed nets, which can come out longer
+# than their estimate, stay under them (one net read 348 fF of 300 after
+# routing in the run of runs/linker_layout.rst).
+export LAYER_PARASITICS_FILE   = $(FLOW_DIR)/layer_rc.tcl
+export CAP_MARGIN              = 20
+export SLEW_MARGIN             = 20
 export SKIP_REPORT_METRICS    ?= 0
 export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair.tcl
 
@@ -108,7 +119,10 @@ export OR_SEED    = 42
 # TIMING ECO
 # Repair on the routed database with sign-off's parasitics (flow/scripts/eco_timing.tcl)
 export ECO_SETUP_MARGIN ?= 0.1
-export ECO_HOLD_MARGIN  ?= 0.04
+export ECO_HOLD_MARGIN  ?= 0.08
+# Before its route the ECO repairs slew and capacitance to this fraction of
+# their limits; after the route it checks them at the limits themselves
+export ECO_LIMIT_FRACTION ?= 0.85
 # 80% of the 64 fF that an SRAM output may drive at the slow corner
 export ECO_MACRO_LOAD_FF ?= 51
 

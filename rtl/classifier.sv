@@ -47,12 +47,42 @@ module classifier (
   assign read_word  = {in_rgb[23:19], in_rgb[15:12]};
   assign read_field = {in_rgb[11], in_rgb[7:4]};
 
-  // A table write takes a cycle without a read and waits while hold is high, so that it is not lost.
-  assign ct_wr_ack = ct_wr_req && !pixel_read && !hold;
-  assign ct_en     = pixel_read || ct_wr_ack;
-  assign ct_we     = !pixel_read;
-  assign ct_addr   = pixel_read ? read_word : ct_wr_addr;
-  assign ct_wdata  = ct_wr_data;
+  // WRITE REGISTER
+  // A table write is taken into a register beside the table, so that the
+  // register file's data and address cross the die in a cycle of their own.
+  // It then takes a cycle without a read and waits while hold is high, so
+  // that it is not lost. A write reaches the table one cycle later than it
+  // would from the register file directly; tables are loaded with sorting
+  // stopped.
+  logic        wr_full;
+  logic        wr_fire;
+  logic [8:0]  wr_addr;
+  logic [63:0] wr_data;
+
+  assign ct_wr_ack = ct_wr_req && !wr_full;
+  assign wr_fire   = wr_full && !pixel_read && !hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_full <= 1'b0;
+    end else if (ct_wr_ack) begin
+      wr_full <= 1'b1;
+    end else if (wr_fire) begin
+      wr_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ct_wr_ack) begin
+      wr_addr <= ct_wr_addr;
+      wr_data <= ct_wr_data;
+    end
+  end
+
+  assign ct_en    = pixel_read || wr_fire;
+  assign ct_we    = !pixel_read;
+  assign ct_addr  = pixel_read ? read_word : wr_addr;
+  assign ct_wdata = wr_data;
 
   // SIDEBAND PIPELINE
   // Stage 0 sits beside the table's request register, stage 2 beside its output register.

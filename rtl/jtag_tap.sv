@@ -49,7 +49,23 @@ module jtag_tap (
     SelectDr, TestLogicReset, Exit1Ir, Exit1Ir, UpdateIr, Exit2Ir, UpdateIr, SelectDr
   };
 
-  assign state_next = tms ? NextHigh[state] : NextLow[state];
+  // Five rising edges of TCK with TMS high reach Test-Logic-Reset from any
+  // state. The run of TMS high is also kept in a shift register whose bits
+  // follow from TMS alone, so that the fifth such edge sets the state even
+  // where the state was unknown, as in a simulation without jtag_trst_n. For
+  // every known state the override gives the successor that the table gives.
+  logic [3:0] tms_high;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tms_high <= '0;
+    end else begin
+      tms_high <= {tms_high[2:0] & {3{tms}}, tms};
+    end
+  end
+
+  assign state_next = (tms && tms_high[3]) ? TestLogicReset :
+                      tms ? NextHigh[state] : NextLow[state];
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin

@@ -5,7 +5,6 @@ module pixel_split (
   input  logic        in_valid,
   input  logic [25:0] in_word,
   input  logic        sorting,
-  input  logic [23:0] now,
   output logic        a_valid,
   output logic [1:0]  a_kind,
   output logic [10:0] a_x,
@@ -16,7 +15,7 @@ module pixel_split (
   output logic [10:0] b_x,
   output logic        b_first,
   output logic [23:0] b_rgb,
-  output logic [23:0] line_time,
+  output logic        line_start,
   output logic        active
 );
 
@@ -41,7 +40,6 @@ module pixel_split (
   logic        frame_on;
   logic        next_b;
   logic [10:0] x;
-  logic [23:0] time_held;
   logic        start;
   logic        take;
   logic        send_eol;
@@ -60,7 +58,6 @@ module pixel_split (
       frame_on  <= 1'b0;
       next_b    <= 1'b0;
       x         <= '0;
-      time_held <= '0;
     end else begin
       if (is_first) begin
         line_on   <= sorting;
@@ -80,7 +77,6 @@ module pixel_split (
       end
 
       if (start) begin
-        time_held <= now;
         frame_on  <= 1'b1;
       end else if (send_eof) begin
         frame_on <= 1'b0;
@@ -88,8 +84,10 @@ module pixel_split (
     end
   end
 
-  assign line_time = start ? now : time_held;
-  assign active    = line_on;
+  // Each view registers the time of the line at this strobe beside its own run
+  // encoder, so that no single driver carries the time across the die.
+  assign line_start = start;
+  assign active     = line_on;
 
   // VIEW STREAMS
   logic pixel_a;

@@ -84,7 +84,7 @@ module sorter_core #(
 
   logic        sorting;
   logic [23:0] now;
-  logic [23:0] line_time;
+  logic        line_start;
   logic        line_active;
   logic        a_valid;
   logic [1:0]  a_kind;
@@ -103,7 +103,6 @@ module sorter_core #(
     .in_valid  (fifo_valid),
     .in_word   (fifo_word),
     .sorting   (sorting),
-    .now       (now),
     .a_valid   (a_valid),
     .a_kind    (a_kind),
     .a_x       (a_x),
@@ -114,7 +113,7 @@ module sorter_core #(
     .b_x       (b_x),
     .b_first   (b_first),
     .b_rgb     (b_rgb),
-    .line_time (line_time),
+    .line_start (line_start),
     .active    (line_active)
   );
 
@@ -175,7 +174,8 @@ module sorter_core #(
     .in_rgb           (a_rgb),
     .in_x             (a_x),
     .in_first         (a_first),
-    .line_time        (line_time),
+    .line_start       (line_start),
+    .now              (now),
     .ct_wr_req        (ct_wr_req_a),
     .ct_wr_addr       (ct_wr_addr),
     .ct_wr_data       (ct_wr_data),
@@ -214,7 +214,8 @@ module sorter_core #(
     .in_rgb           (b_rgb),
     .in_x             (b_x),
     .in_first         (b_first),
-    .line_time        (line_time),
+    .line_start       (line_start),
+    .now              (now),
     .ct_wr_req        (ct_wr_req_b),
     .ct_wr_addr       (ct_wr_addr),
     .ct_wr_data       (ct_wr_data),

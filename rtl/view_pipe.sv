@@ -8,7 +8,8 @@ module view_pipe (
   input  logic [23:0] in_rgb,
   input  logic [10:0] in_x,
   input  logic        in_first,
-  input  logic [23:0] line_time,
+  input  logic        line_start,
+  input  logic [23:0] now,
   input  logic        ct_wr_req,
   input  logic [8:0]  ct_wr_addr,
   input  logic [63:0] ct_wr_data,
@@ -58,6 +59,19 @@ module view_pipe (
   logic        encoder_dropped;
   logic        encoder_busy;
   logic        linker_busy;
+
+  // LINE TIME
+  // Taken at the first pixel of the line in the splitter, as in both views;
+  // the encoder reads it four cycles later at the classified first pixel.
+  logic [23:0] line_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_time <= '0;
+    end else if (line_start) begin
+      line_time <= now;
+    end
+  end
 
   // MEMORY PORTS
   logic        ct_en;

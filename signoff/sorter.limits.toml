@@ -81,6 +81,12 @@ against = "pin"
 name = "valve_*"
 load_ff = 10000
 
+# OUTLINE
+# Fixed at RTL freeze: a die of 2,565 um square, from 52% core utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6580000
+
 # THROUGHPUT, LATENCY AND TEST TIME
 [[goal]]
 figure = "bench_pixel_rate_mhz"

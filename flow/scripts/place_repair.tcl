@@ -1,3 +1,7 @@
+# The detailed placement step sources the platform's wire values again, so
+# the per-corner values of the estimates are set once more
+source $::env(LAYER_PARASITICS_FILE)
+
 # SETUP REPAIR
 # Clocks are still ideal, so hold is left to the repair after the tree. A
 # second round from the legalized placement repairs most of what the first

@@ -56,7 +56,8 @@ UPSTREAM = {
 # Scripts that a hook sources, or that run after the ORFS targets
 SOURCED = {
     "cts": ["flow/scripts/macro_clock_tap.tcl", "flow/scripts/valve_lanes.tcl"],
-    "eco": ["flow/scripts/eco_timing.tcl", "flow/scripts/eco_extract.tcl", "flow/scripts/final_supply.tcl"],
+    "eco": ["flow/scripts/eco_timing.tcl", "flow/scripts/eco_extract.tcl", "flow/scripts/final_supply.tcl",
+            "flow/scripts/layer_rc.tcl"],
     "gds": ["flow/scripts/seal_fill.py"],
 }
 
@@ -86,6 +87,7 @@ OWN_STAGES = {
     "ECO_SETUP_MARGIN": ["eco"],
     "ECO_HOLD_MARGIN": ["eco"],
     "ECO_MACRO_LOAD_FF": ["eco"],
+    "ECO_LIMIT_FRACTION": ["eco"],
 }
 
 SYNTH_PLATFORM = [
