@@ -22,7 +22,7 @@ CHECK  = $(PYTHON) tests/check_floorplan.py
 export TMPDIR := /tmp
 
 .PHONY: synth floorplan place cts grt route final gds layout ci-flow check-floorplan \
-        check-floorplan-bad place-report timing-report layout-report flow-status flow-test
+        check-floorplan-bad place-report timing-report grt-report layout-report flow-status flow-test
 
 # STAGES
 # Each stage runs again only when the content of its inputs changed, and so
@@ -87,13 +87,20 @@ timing-report:
 	    timing_6_final_func_slow.rpt timing_6_final_func_fast.rpt $(CURDIR)/$(RUNS)/final_timing.txt; \
 	fi
 
+# Setup, hold and limit misses at every corner from the global route, as the
+# ECO session reads the routed database
+grt-report: grt
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_report.tcl RUN_LOG_NAME_STEM=grt_report run
+
 layout-report: final
 	mkdir -p $(RUNS)
 	$(ORFS) RUNS_DIR=$(CURDIR)/$(RUNS) RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_report.tcl \
 	  RUN_LOG_NAME_STEM=layout_report run
 
 # OWN CHECKS
-SCAN_MAP       = $(RESULTS)/chain_map.tsv
+# make signoff holds the final database to the committed chain map; other
+# runs check a map written from the database under test
+SCAN_MAP      ?= $(WORK)/chain_map_written.tsv
 SCAN_CHECK     = $(PYTHON) tests/check_scan.py
 SCAN_SHIFT     = $(PYTHON) tests/scan_shift/run_shift.py
 SCAN_BAD       = tests/cases/scan_bad
@@ -105,7 +112,10 @@ RESET_X        = $(PYTHON) tests/reset_x/run.py
 .PHONY: check-macro-inputs check-macro-inputs-bad check-scan check-scan-bad scan-shift scan-shift-bad reset-x reset-x-tms reset-x-netlist \
         reset-x-bad function early own-checks test signoff
 
-check-scan: place
+$(WORK)/chain_map_written.tsv: place
+	$(SCAN_CHECK) --odb $(SCAN_ODB) --write $@
+
+check-scan: place $(SCAN_MAP)
 	$(SCAN_CHECK) --odb $(SCAN_ODB) --map $(SCAN_MAP)
 
 # The bad case breaks one scan rule of each kind, and each must be reported
@@ -123,11 +133,11 @@ check-scan-bad:
 	done
 	@echo "check_scan.py rejects the bad scan case on every rule it breaks"
 
-scan-shift: place
+scan-shift: place $(SCAN_MAP)
 	$(SCAN_SHIFT) --odb $(SCAN_ODB) --map $(SCAN_MAP) --work $(WORK)/scan_shift
 
 # Chain 3 is cut in a copy of the netlist, and only chain 3 may fail
-scan-shift-bad: place
+scan-shift-bad: place $(SCAN_MAP)
 	@if $(SCAN_SHIFT) --odb $(SCAN_ODB) --map $(SCAN_MAP) --work $(WORK)/scan_shift_bad \
 	    --break 3 > $(WORK)/scan_shift_bad.log 2>&1; then \
 	  cat $(WORK)/scan_shift_bad.log; echo "the scan shift bench passed a cut chain"; exit 1; \
@@ -153,7 +163,7 @@ check-macro-inputs-bad: place
 	  { cat $(WORK)/macro_inputs_bad.log; echo "check_macro_inputs.py did not name the planted register"; exit 1; }
 	@echo "check_macro_inputs.py rejects the planted reset"
 
-# The TAP reset by jtag_trst_n; the reset by TMS alone is a listed miss (signoff/pending)
+# The TAP reset by jtag_trst_n, and by five TCK with TMS high alone
 reset-x:
 	$(RESET_X) --tap-reset trst --build build/reset_x/rtl
 
@@ -185,23 +195,23 @@ early: place
 	signoff run signoff/sorter.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 own-checks: check-floorplan-bad check-scan check-scan-bad scan-shift scan-shift-bad \
-            check-macro-inputs check-macro-inputs-bad reset-x reset-x-bad
+            check-macro-inputs check-macro-inputs-bad reset-x reset-x-tms reset-x-bad chain-map-refuse
 
 test: function ci-flow early own-checks
 
 # The whole sign-off from a clean build: layout, then our own scripts and the command.
 # Our scripts run on the final database and netlist; the floorplan check holds
-# the placed database to the 52% target. The TAP reset by TMS alone is a listed miss.
+# the placed database to the 52% target.
 # SIGNOFF_ARGS passes options such as --record or -j 8 on to the command.
 SIGNOFF_ARGS ?=
 FINAL_CHECKS = check-floorplan own-checks bist-netlist bist-netlist-bad pin-list pin-list-bad \
-               ir-drop ir-drop-bad
+               ir-drop ir-drop-bad eco-limits eco-limits-bad chain-map-bad pin-list-file-bad \
+               pin-list-file-refuse
 signoff: layout
 	status=0; \
 	for check in $(FINAL_CHECKS); do \
-	  $(MAKE) $$check SCAN_ODB=$(FINAL_ODB) || { echo "make signoff: $$check FAILED"; status=1; }; \
+	  $(MAKE) $$check SCAN_ODB=$(FINAL_ODB) SCAN_MAP=$(CHAIN_MAP_FILE) || { echo "make signoff: $$check FAILED"; status=1; }; \
 	done; \
-	$(MAKE) reset-x-tms || echo "make signoff: reset-x-tms FAILED (listed in signoff/pending)"; \
 	signoff run signoff/sorter.toml $(SIGNOFF_ARGS) --out build/signoff/sorter || status=1; \
 	exit $$status
 
@@ -217,7 +227,7 @@ VIEW_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_RUN      = env VIEW_RESULTS=$(VIEW_RESULTS) VIEW_DIR=$(VIEW_DIR) VIEW_GDS=$(VIEW_GDS) \
                 VIEW_SRAM=$(VIEW_SRAM) openroad -no_splash -exit -threads $(NUM_CORES) flow/scripts/views.tcl
 
-.PHONY: views
+.PHONY: views views-commit
 
 views:
 	rm -rf $(VIEW_DIR)
@@ -228,6 +238,23 @@ views:
 	    { tail -20 $(VIEW_DIR)/logs/$$step.log; echo "views: $$step failed"; exit 1; }; \
 	done
 	VIEW_STEP=list $(VIEW_RUN)
+
+# The abstract and the timing models are committed, and sign-off compares
+# them with those of the last make views ([[rebuilt]] in signoff/sorter.toml).
+# Only files that make views wrote are taken.
+VIEW_COMMIT    = views
+VIEW_COMMITTED = sorter_chip.lef $(foreach corner,$(VIEW_CORNERS),sorter_chip_$(corner).lib)
+
+views-commit:
+	@for name in $(VIEW_COMMITTED); do \
+	  head -1 $(VIEW_DIR)/$$name 2>/dev/null | grep -q "Generated by make views" || \
+	    { echo "views-commit: $(VIEW_DIR)/$$name is missing or not written by make views"; exit 1; }; \
+	done
+	mkdir -p $(VIEW_COMMIT)
+	for name in $(VIEW_COMMITTED); do cp $(VIEW_DIR)/$$name $(VIEW_COMMIT)/$$name; done
+	@for name in $(VIEW_COMMITTED); do \
+	  echo "$(VIEW_COMMIT)/$$name: $$(head -1 $(VIEW_COMMIT)/$$name)"; \
+	done
 
 # FINAL LAYOUT CHECKS
 # The memory BIST through the TAP on the routed netlist, and the pin list of
@@ -257,7 +284,7 @@ bist-netlist-bad:
 	@echo "the netlist BIST fails $(BIST_BAD_MACRO) and only that macro"
 
 pin-list:
-	$(PIN_LIST) --odb $(FINAL_ODB) --out build/pin_list
+	$(PIN_LIST) --odb $(FINAL_ODB) --list $(PIN_LIST_FILE) --out build/pin_list
 
 # The bad pads table swaps spi_miso and jtag_tdo, and both pads must be reported
 pin-list-bad:
@@ -272,6 +299,40 @@ pin-list-bad:
 	    { echo "pin_list.py did not report $$pad"; exit 1; }; \
 	done
 	@echo "pin_list.py reports both swapped pads"
+
+# ELECTRICAL LIMITS OF THE ROUTED DATABASE
+# The ECO's own check at the limits, on the final database with the final
+# SPEF scaled per corner as sign-off scales it
+LIMITS_RUN = $(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) RUN_SCRIPT=$(CURDIR)/tests/eco_limits/run.tcl run
+LIMITS_ENV = LIMITS_ODB=$(abspath $(FINAL_ODB)) LIMITS_SDC=$(abspath $(FINAL_RESULTS)/6_final.sdc) \
+             SCRIPTS_PROJECT=$(CURDIR)
+LIMITS_BAD = tests/cases/eco_limits_bad
+
+.PHONY: eco-limits eco-limits-bad
+
+eco-limits:
+	@mkdir -p build/eco_limits/good
+	env $(LIMITS_ENV) LIMITS_SPEF=$(abspath $(FINAL_RESULTS)/6_final.spef) LIMITS_DIR=$(CURDIR)/build/eco_limits/good \
+	  $(LIMITS_RUN) RUN_LOG_NAME_STEM=eco_limits
+
+# One net of the final SPEF with eight times its capacitance must be the
+# one capacitance miss reported. Its slow edges also fail the slew limit at
+# the net's pins and beyond, which is not counted here.
+eco-limits-bad:
+	@mkdir -p build/eco_limits/bad
+	$(PYTHON) $(LIMITS_BAD)/plant.py $(FINAL_RESULTS)/6_final.spef build/eco_limits/bad/planted.spef \
+	  > build/eco_limits/bad/plant.log
+	@cat build/eco_limits/bad/plant.log
+	@if env $(LIMITS_ENV) LIMITS_SPEF=$(CURDIR)/build/eco_limits/bad/planted.spef LIMITS_DIR=$(CURDIR)/build/eco_limits/bad \
+	    $(LIMITS_RUN) RUN_LOG_NAME_STEM=eco_limits_bad > build/eco_limits/bad/run.log 2>&1; then \
+	  tail -20 build/eco_limits/bad/run.log; echo "the limit check passed a net at eight times its load"; exit 1; \
+	fi
+	@grep "^ECO limits: FAIL\|^ECO LIMITS" build/eco_limits/bad/run.log
+	@pin=$$(sed -n 's/^planted \(\S*\) on net .*/\1/p' build/eco_limits/bad/plant.log); \
+	  grep -qF "ECO limits: FAIL capacitance $$pin " build/eco_limits/bad/run.log && \
+	  test $$(grep -c "^ECO limits: FAIL capacitance" build/eco_limits/bad/run.log) -eq 1 || \
+	  { echo "the limit check did not single out $$pin"; exit 1; }
+	@echo "the limit check fails the planted net and only that one"
 
 # STATIC IR DROP
 # Both core rails of the final database at 1.25 times the simulated activity of
@@ -297,3 +358,5 @@ ir-drop-bad:
 	  cat build/ir_drop/bad.log; echo "run.py did not fail on the drop"; exit 1; \
 	fi
 	@echo "run.py fails the IR drop of eight times the activity"
+
+include mk/production.mk

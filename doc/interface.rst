@@ -284,10 +284,11 @@ case                                            outcome
 =============================================== ==============================
 SPI color table write and a classifier read of  The read goes first and sees
 the same table in one cycle                     the old word; the write waits
+                                                in the table's write register
                                                 for the next cycle without a
-                                                read of that table, at most
-                                                one cycle later. Pixels read
-                                                after it see the new word.
+                                                read of that table. Pixels
+                                                read after it see the new
+                                                word.
 Color table write from the acceptance of a BIST Discarded.
 run until the next ``rst_n``
 Two runs of one line on one object record       Handled in x order; the

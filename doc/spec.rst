@@ -102,8 +102,10 @@ FIFO never fills; a word written into a full FIFO would be lost.
 
 ``pixel_split`` reads the FIFO output register. It keeps the x position and
 view of the next pixel, drops pixels after the 4,096th of a line, and
-discards whole lines while sorting is off. It latches ``line_time`` (the
-timestamp) when a line's first pixel is accepted. Its outputs to both views
+discards whole lines while sorting is off. When a line's first pixel is
+accepted it raises ``line_start``, at which each view registers the timestamp
+as its line time, beside its own run encoder. The encoder takes it four cycles
+later with the classified first pixel. The splitter's outputs to both views
 are combinational from the FIFO output register and its own state, so it adds
 no pipeline stage.
 
@@ -133,8 +135,10 @@ edge   register loaded                   unit
 4      class register, run encoder input classifier
 ====== ================================= ==========================
 
-or 4 cycles, against the limit of 7. A color table write from ``regs`` waits
-for a cycle without a read. ``classifier`` of view A also measures the latency
+or 4 cycles, against the limit of 7. A color table write from ``regs`` is taken
+into a write register beside the table, so that the register file's data and
+address have a cycle of their own to cross the die, and is written in the
+next cycle without a read. ``classifier`` of view A also measures the latency
 of each line's first pixel (edge 0 to edge 4) for ``STATUS.PIX_LATENCY``.
 
 ``run_encoder`` turns the class stream into runs. A run opens at a

@@ -73,9 +73,10 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # The density is the uniform density over the rows left free by halos and
 # blockages, plus a fifth of the remaining room for repair buffers.
 export PLACE_DENSITY_LB_ADDON ?= 0.20
-# GPL_TIMING_DRIVEN is overridden on make's command line for the
-# comparison run of runs/closure_layout.rst
-export GPL_TIMING_DRIVEN      ?= 0
+# Timing-driven global placement buffers nets while it places, and the scan
+# stitching after it then finds a buffer between a scan output mux and its
+# valve_data port (FLW-0827 in runs/closure_layout.rst), so it stays off
+export GPL_TIMING_DRIVEN       = 0
 export GPL_ROUTABILITY_DRIVEN  = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0

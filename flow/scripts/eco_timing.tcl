@@ -12,25 +12,21 @@ foreach corner $eco_corners {
 set eco_dir $::env(ECO_RESULTS_DIR)
 set eco_scripts [file dirname [file normalize [info script]]]
 file mkdir $eco_dir
-read_db $::env(RESULTS_DIR)/5_route.odb
+
+# A second pass starts from the first pass's database, only when a net is
+# over its limits after the first pass's route, and repairs limits only.
+set eco_pass [expr { [info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1 }]
+if { $eco_pass == 1 } {
+  read_db $::env(RESULTS_DIR)/5_route.odb
+} else {
+  read_db $eco_dir/6_1_fill.odb
+}
 remove_fillers
 
 # Wire estimates for the nets that the repair makes, with the same
-# capacitance scaling per corner as the extracted parasitics below.
-source $::env(PLATFORM_DIR)/setRC.tcl
-set eco_layers {
-  Metal1 8.54576E-03 1e-10
-  Metal2 2.53519E-03 1.69121E-04
-  Metal3 1.54329E-03 1.82832E-04
-  Metal4 6.31424E-04 1.66454E-04
-  Metal5 6.84051E-04 8.57431E-05
-}
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  foreach {layer resistance capacitance} $eco_layers {
-    set_layer_rc -corner $corner -layer $layer -resistance $resistance \
-      -capacitance [expr { $capacitance * $scale }]
-  }
-}
+# capacitance scaling per corner as the extracted parasitics below
+source $eco_scripts/layer_rc.tcl
+source $eco_scripts/eco_limits.tcl
 
 # CONSTRAINTS
 # The flow's SDC with scan_en free, so that shift paths get hold repair too.
@@ -62,7 +58,11 @@ proc eco_extract { odb name } {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 estimate_parasitics -global_routing
-eco_extract $::env(RESULTS_DIR)/5_route.odb eco_before
+if { $eco_pass == 1 } {
+  eco_extract $::env(RESULTS_DIR)/5_route.odb eco_before
+} else {
+  eco_extract $eco_dir/6_1_fill.odb eco_before_pass2
+}
 
 proc eco_report { label } {
   foreach corner $::eco_corners {
@@ -135,6 +135,8 @@ dict for {net_name pins} $slow_pins {
 }
 
 # ELECTRICAL LIMITS
+# Pins above ECO_LIMIT_FRACTION of their limit are repaired, because a net
+# that is routed again can come out longer than its estimate.
 # repair_design splits the wide nets of the queue's timestamp bus into
 # chains of weak buffers, which cost a nanosecond after routing, so the few
 # slew and capacitance misses get a stronger driver instead. A macro output,
@@ -153,19 +155,6 @@ proc eco_stronger { inst } {
     }
   }
   return [lindex $best 1]
-}
-
-proc eco_limit_misses {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] } {
-      lappend pins $pin_name
-    }
-  }
-  return [lsort -unique $pins]
 }
 
 # Every net on a macro is routed again below, and the new route of an SRAM
@@ -202,7 +191,7 @@ set units [[ord::get_db_block] getDbUnitsPerMicron]
 set eco_limit_buffers 0
 proc eco_fix_limits { label rounds } {
   for { set round 0 } { $round < $rounds } { incr round } {
-    set misses [eco_limit_misses]
+    set misses [eco_limit_misses $::env(ECO_LIMIT_FRACTION)]
     if { $label == "first" && $round == 0 } {
       set misses [lsort -unique [concat $misses [eco_heavy_macro_outputs]]]
     }
@@ -220,11 +209,8 @@ proc eco_fix_limits { label rounds } {
     dict for {name driver} $drivers {
       set inst [get_cells -of_objects $driver]
       set db_inst [sta::sta_to_db_inst $inst]
-      if { [$db_inst isPad] } {
-        continue
-      }
       set bigger ""
-      if { ![$db_inst isBlock] } {
+      if { ![$db_inst isBlock] && ![$db_inst isPad] } {
         set bigger [eco_stronger $inst]
       }
       if { $bigger != "" } {
@@ -305,8 +291,10 @@ set eco_rewired_nets {}
 eco_split_fanout
 
 # REPAIR
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if { $eco_pass == 1 } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 
 # The repair resizes loads too, which can put a net over its limit again
 # (u_split/_155_ at 348 fF of 300 after the first run of this stage).
@@ -397,7 +385,22 @@ source $::eco_scripts/final_supply.tcl
 
 # RESULT
 write_db $eco_dir/6_1_fill.odb
-eco_extract $eco_dir/6_1_fill.odb eco_after
-eco_report after
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_dir/5_route.sdc
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_dir/6_1_fill.sdc
+set after_name [expr { $eco_pass == 1 ? "eco_after" : "eco_after_pass2" }]
+eco_extract $eco_dir/6_1_fill.odb $after_name
+eco_report after
+
+# LIMITS AFTER THE ROUTE
+# The extracted database is held to the limits themselves. A miss gets a
+# second pass, and a miss after that stops the stage.
+set routed_misses [eco_routed_misses $eco_corners]
+if { $routed_misses == {} } {
+  puts "ECO limits after the route of pass $eco_pass: no pin over its limits"
+} elseif { $eco_pass == 1 } {
+  puts "ECO limits after the route of pass 1: [llength $routed_misses] pins over, second pass"
+  exec env ECO_PASS=2 $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [info script] >@ stdout 2>@ stderr
+} else {
+  error "ECO: [llength $routed_misses] pins over their limits after the second pass"
+}

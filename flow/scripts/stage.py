@@ -57,7 +57,7 @@ UPSTREAM = {
 SOURCED = {
     "cts": ["flow/scripts/macro_clock_tap.tcl", "flow/scripts/valve_lanes.tcl"],
     "eco": ["flow/scripts/eco_timing.tcl", "flow/scripts/eco_extract.tcl", "flow/scripts/final_supply.tcl",
-            "flow/scripts/layer_rc.tcl"],
+            "flow/scripts/layer_rc.tcl", "flow/scripts/eco_limits.tcl"],
     "gds": ["flow/scripts/seal_fill.py"],
 }
 

@@ -25,17 +25,18 @@ STROBE = 0.85
 
 
 def read_chains(path):
-    """Rows of the chain map by chain, in shift order."""
+    """Flops and lockups of the chain map by chain, in shift order."""
     with open(path) as handle:
-        lines = handle.read().splitlines()
+        lines = [line for line in handle.read().splitlines() if not line.startswith("#")]
     columns = lines[0].split("\t")
     chains = {}
     for number, line in enumerate(lines[1:], start=2):
         row = dict(zip(columns, line.split("\t")))
-        if set(row) != set(columns) or row["kind"] not in ("flop", "lockup") \
-                or row["edge"] not in ("pos", "neg"):
+        if set(row) != set(columns) or row["kind"] not in ("scan_in", "flop", "lockup", "scan_out") \
+                or row["edge"] not in ("rising", "falling", "-"):
             raise ValueError(f"{path} line {number}: {line!r}")
-        chains.setdefault(int(row["chain"]), []).append(row)
+        if row["kind"] in ("flop", "lockup"):
+            chains.setdefault(int(row["chain"]), []).append(row)
     for chain in range(CHAINS):
         if chain not in chains:
             raise ValueError(f"{path}: no chain {chain}")
@@ -51,7 +52,7 @@ def latency(rows):
     phase = DRIVE
     total = 0.0
     for row in rows:
-        edge = 0.0 if row["edge"] == "pos" else 0.5
+        edge = 0.0 if row["edge"] == "rising" else 0.5
         step_phase = edge if row["kind"] == "flop" else (edge + 0.5) % 1.0
         step = (step_phase - phase) % 1.0
         total += step if step else 1.0
@@ -171,7 +172,7 @@ def main():
     design = parser.add_mutually_exclusive_group(required=True)
     design.add_argument("--netlist", help="flat netlist from write_verilog")
     design.add_argument("--odb", help="database to write the netlist from")
-    parser.add_argument("--map", required=True, help="chain map written by scan_stitch.tcl")
+    parser.add_argument("--map", required=True, help="chain map, as tests/check_scan.py --write writes it")
     parser.add_argument("--work", default=os.path.join(PROJECT, "build", "scan", "shift"))
     parser.add_argument("--pattern", type=int, default=256, help="bits compared on each chain")
     parser.add_argument("--full", action="store_true", help="simulate every cell, not only the scan paths")
