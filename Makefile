@@ -199,19 +199,21 @@ own-checks: check-floorplan-bad check-scan check-scan-bad scan-shift scan-shift-
 
 test: function ci-flow early own-checks
 
-# The whole sign-off from a clean build: layout, then our own scripts and the command.
+# The whole sign-off from a clean build: layout, then our own scripts, the
+# hand-off views that sign-off compares with the committed ones, and the command.
 # Our scripts run on the final database and netlist; the floorplan check holds
 # the placed database to the 52% target.
 # SIGNOFF_ARGS passes options such as --record or -j 8 on to the command.
 SIGNOFF_ARGS ?=
 FINAL_CHECKS = check-floorplan own-checks bist-netlist bist-netlist-bad pin-list pin-list-bad \
                ir-drop ir-drop-bad eco-limits eco-limits-bad chain-map-bad pin-list-file-bad \
-               pin-list-file-refuse
+               pin-list-file-refuse clock-tree clock-tree-bad
 signoff: layout
 	status=0; \
 	for check in $(FINAL_CHECKS); do \
 	  $(MAKE) $$check SCAN_ODB=$(FINAL_ODB) SCAN_MAP=$(CHAIN_MAP_FILE) || { echo "make signoff: $$check FAILED"; status=1; }; \
 	done; \
+	$(MAKE) views || { echo "make signoff: views FAILED"; status=1; }; \
 	signoff run signoff/sorter.toml $(SIGNOFF_ARGS) --out build/signoff/sorter || status=1; \
 	exit $$status
 
@@ -360,3 +362,4 @@ ir-drop-bad:
 	@echo "run.py fails the IR drop of eight times the activity"
 
 include mk/production.mk
+include mk/clock_tree.mk

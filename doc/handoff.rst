@@ -5,7 +5,7 @@ The hand-off views describe the routed chip ``sorter_chip`` for whoever
 places the die in a package or a larger assembly. We build them from the
 flow's final database and its sealed GDS, so every view describes that one
 layout. The design is not signed off (README.md), and the views are those of
-a routed layout with two listed electrical misses, not of a released chip.
+a routed layout with one listed electrical miss, not of a released chip.
 
 Building
 --------
@@ -16,7 +16,9 @@ step runs in an OpenROAD session of its own with its log in
 build/views/logs/, and the last step prints the files with their sizes. A
 missing input, a tool error or a GDS older than the database stops the target
 with a non-zero exit. The target does not run the flow itself, so a results
-folder of another run can be given.
+folder of another run can be given. On the layout of the ECO rerun (Layout
+and sign-off of the linker change) it took 1 minute 30 seconds at
+``NUM_CORES=2``.
 
 ==================== ====================== ==========================================
 variable             default                what it names
@@ -32,6 +34,23 @@ run, with ``max_capacitance`` in the library's unit (flow/scripts/sram_views.py)
 The platform's lib folder in ``$FLOW_HOME`` can be given instead, as its
 views differ only in that limit.
 
+Committed views
+~~~~~~~~~~~~~~~
+
+The abstract and the three timing models are also committed, in views/.
+``make views-commit`` copies them there from ``VIEW_DIR`` and refuses a file
+whose first line does not name ``make views`` as its generator. Sign-off
+compares each committed file with the one in build/views (``[[rebuilt]]`` in
+signoff/sorter.toml). The LEF must be equal, and the Liberty figures may
+differ by 1% or 0.5 ps.
+
+- The check reads build/views and builds nothing, so ``make views`` must have
+  run on the layout that sign-off reads. A missing file fails the check.
+- The check itself takes under a second.
+- After a new layout, ``make views`` and ``make views-commit`` are run and the
+  changed files are committed with the layout's other changes. Until then the
+  check fails, which is how a stale committed view shows.
+
 Views
 -----
 
@@ -42,7 +61,9 @@ sorter_chip.gds                     layout with seal ring and fill              
 sorter_chip.lef                     abstract with outline, pins and obstructions ``write_abstract_lef``
 sorter_chip.v                       netlist without supply pins                  ``write_verilog``
 sorter_chip_pg.v                    netlist with supply pins                     ``write_verilog -include_pwr_gnd``
-sorter_chip.spef                    parasitics of the routed layout              copy of 6_final.spef
+sorter_chip_slow_1p08V_125C.spef    parasitics, slow corner                      6_final.spef, capacitance x 1.12
+sorter_chip_typ_1p20V_25C.spef      parasitics, typical corner                   6_final.spef
+sorter_chip_fast_1p32V_m40C.spef    parasitics, fast corner                      6_final.spef, capacitance x 0.88
 sorter_chip_slow_1p08V_125C.lib     timing model, slow corner                    ``write_timing_model``
 sorter_chip_typ_1p20V_25C.lib       timing model, typical corner                 ``write_timing_model``
 sorter_chip_fast_1p32V_m40C.lib     timing model, fast corner                    ``write_timing_model``
@@ -51,8 +72,9 @@ constraints/bist.sdc                bist mode                                   
 constraints/shift.sdc               shift mode                                   copy
 =================================== ============================================ ====================================
 
-The generated LEF, netlists and models start with a comment that names the
-OpenROAD command and version that wrote them.
+The generated LEF, netlists and models start with a comment that names
+``make views`` as their generator and the OpenROAD command and version that
+wrote them.
 
 Layout and abstract
 ~~~~~~~~~~~~~~~~~~~
@@ -73,6 +95,18 @@ signals     bond pad of the pad cell
 ``IOVSS``   bond pads of the 16 IO ground pads
 =========== ================================================================
 
+Parasitics
+~~~~~~~~~~
+
+Sign-off extracts the routed database with the kit's OpenRCX rules and
+reads the result with 1.12 times the capacitance at the slow corner and 0.88
+times at the fast one. The flow's extraction (6_final.spef) uses the same
+rules, and on the layout of the ECO rerun its values equal those of
+sign-off's extraction, the files differing only in the hierarchy divider. Each
+corner's SPEF is therefore 6_final.spef with its ``*C_UNIT`` line changed to
+1.12, 1 or 0.88 PF, so every capacitance in the file scales, coupling
+included.
+
 Netlists
 ~~~~~~~~
 
@@ -90,10 +124,8 @@ Timing models
 Every corner is modeled in an OpenROAD session of its own. With several
 corners loaded in one session the fast model was written with the slow
 delays. Each session reads the final database, the corner's Liberty,
-constraints/func.sdc with propagated clocks, and the ECO's SPEF of that
-corner (eco_after_slow.spef, _typ and _fast), whose capacitance is scaled by
-1.12 at slow and 0.88 at fast, as sign-off reads it. The clock insertion
-delays are in the model as clock tree path arcs.
+constraints/func.sdc with propagated clocks, and the corner's SPEF view. The
+clock insertion delays are in the model as clock tree path arcs.
 
 ================= ====================== ======================= ==================
 corner            cells                  IO pads                 SRAM macros
@@ -105,17 +137,43 @@ fast_1p32V_m40C   fast_1p32V_m40C        fast_1p32V_3p6V_m40C    fast_1p32V_m55C
 
 The cell Liberty is the platform's in ``$FLOW_HOME``, which the flow and
 sign-off both read, and the pad Liberty is the kit's. Each session reports
-the worst slack before it writes the model. For the layout run of
-runs/linker_layout.rst, ``make views`` found these figures, the same as
-sign-off's ``slack`` check in func mode.
+the worst slack, and the worst path of each clock at the camera inputs and
+at the outputs, before it writes the model. For the layout of the ECO rerun
+of commit 8c75856 (Layout and sign-off of the linker change), ``make views``
+found these figures, the same as the func mode figures of that run's
+sign-off.
 
 ================= ============= ============
 corner            setup (ns)    hold (ns)
 ================= ============= ============
-slow_1p08V_125C   +0.115        +0.007
+slow_1p08V_125C   +0.111        +0.007
 typ_1p20V_25C     +0.911        +0.021
 fast_1p32V_m40C   +1.284        +0.032
 ================= ============= ============
+
+Valve clock
+~~~~~~~~~~~
+
+``valve_clk`` is a clock generated on an output port. Written as it stands,
+the port becomes a clock pin of the model whose arcs are related to the pin
+itself, and a Liberty reader drops them (OpenSTA warning 1212), so the
+model had no delay from ``clk`` to ``valve_clk``. Each session therefore
+deletes the generated clock after its slack report and before it writes
+the model. ``valve_clk`` is then an output launched by ``clk``, with a
+``rising_edge`` arc like the lanes, and the reader creates the clock on it.
+At a top level whose ports carry the chip's names, func.sdc does so as it
+stands, and an instance is given the clock on its pin:
+
+::
+
+  create_generated_clock -name valve_clk -source [get_pins u_sorter/clk] \
+    -divide_by 4 [get_pins u_sorter/valve_clk]
+
+The lanes then take func.sdc's output delays against that clock. The timer
+traces the clock's latency through the model's arc. Read in this way, the
+models give the valve port a setup and hold slack slightly below the flat
+timing at each corner, because a boundary model cannot remove the clock
+path that the divider and the lane registers share.
 
 Limits
 ------
@@ -125,12 +183,14 @@ Limits
   ``test_mode`` and ``scan_en`` carry no arcs, as func.sdc holds them at 0.
 - A boundary model hides what happens inside the chip, such as the slew
   misses listed in signoff/pending.
-- ``valve_clk`` is a generated clock on an output port. Its arcs in the
-  model are related to the pin itself, and a Liberty reader drops them
-  (OpenSTA warning 1212), so the model has no delay from ``clk`` to
-  ``valve_clk``. The valve lanes are modeled against ``clk``. The valve port
-  must be timed against ``valve_clk`` with the netlist, the SPEF and
-  func.sdc.
+- ``valve_clk`` carries no clock of its own in the models. The reader's SDC
+  must create it on the model's pin, as above.
+- Func mode times the scan input pin of every scan flop, so the models hold
+  setup and hold checks from the scan inputs to the first flop of their
+  chains: ``cam_d[0]``, ``cam_d[5]``, ``cam_d[6]`` and ``cam_d[7]`` against
+  ``clk`` and ``cam_d[1]`` against ``jtag_tck``. With func.sdc's crossing
+  bounds they pass. A reader without those bounds sees them as paths between
+  asynchronous clocks.
 - The supply ports are plain input pins without arcs in the models, not
   ``pg_pin`` groups.
 - The inputs bounded by ``set_max_delay`` (``spi_sclk``, ``spi_cs_n``,
@@ -141,10 +201,8 @@ Limits
   alone, so wire resistance does not follow the corner.
 - The SRAM macros have no Liberty view at -40 C and are modeled at -55 C in
   the fast corner.
-- sorter_chip.spef is the nominal extraction (6_final.spef of the final
-  stage), not one of the scaled corner files.
-- The GDS is the one that sign-off's DRC and LVS read in
-  runs/signoff_full.rst, with its listed DRC misses.
+- The GDS is the one that sign-off's DRC and LVS passed in the ECO rerun
+  (Layout and sign-off of the linker change).
 - bist.sdc reads constraints/func.sdc by a path relative to the working
   directory, so the SDC must be read from build/views or from the project's
   root. ``SCAN_EN_FREE`` must not be set in the environment, as in sign-off.

@@ -470,6 +470,104 @@ The BIST status is changed only while its valid flag is low. The core lowers
 the flag, waits 256 core cycles so that the TAP has stopped taking the
 status, changes it, and raises the flag again.
 
+Clock tree
+~~~~~~~~~~
+
+Each input clock has a tree of its own from its pad. The tree of ``clk`` has an
+ungated part for most registers and a branch behind each clock gate, and the
+registers on a falling edge sit behind a clock inverter. ``valve_clk`` clocks
+no register. The SRAM clock pins (A_CLK and A_BIST_CLK, one net in each
+wrapper) are taken off the net while the tree is built. Each macro then gets a
+buffer of its own, fed from the level of the tree that brings its pins
+``MACRO_CLOCK_ADVANCE`` (0.7 ns at slow) ahead of the registers around it,
+which are the cells with a clock pin on a signal net of the macro.
+
+The figures of the tree are late arrivals of the rising transition at each
+clock pin, with the derating of the SDC, less the time of the clock edge that
+caused it. This is how the tap measures them, so they are 5% above the
+arrivals that sign-off reports.
+
+- The insertion delay of a domain is the mean arrival over its registers, the
+  SRAM clock pins excluded. The registers on the falling edge of a clock form a
+  domain of their own, because the pad passes a falling edge about 0.75 ns
+  later than a rising one.
+- The skew of a domain is its latest arrival less its earliest.
+- The advance of a macro is the mean arrival of the registers around it less
+  the arrival at its A_CLK.
+
+The insertion delay counts against the port budgets (Timing constraints), and
+a tree that grows as a whole takes the growth from the tightest port of its
+clock. At slow the final layout that these limits were set on leaves
+
+- 0.34 ns at ``spi_miso`` for ``clk``,
+- 0.17 ns of hold at the camera inputs for ``cam_clk``, whose delay cells were
+  sized for the present tree,
+- 0.87 ns of hold at TMS and TDI for ``jtag_tck``.
+
+Every domain of a clock may lie above its present mean by that slack. The
+domains of ``cam_clk`` and ``jtag_tck`` may also spread by as much, because
+their latest port register takes the same hold. These limits are rounded down
+to 0.05 ns.
+
+The skew of ``clk`` lies between the branches behind the clock gates (pairing,
+queue and valves, from 2.0 ns at slow) and the ungated tree (2.7 to 2.9 ns,
+with the latest registers at 3.2 ns). Repair has covered the paths between
+them for the present 1.21 ns, and we allow two more stages of the tree, where
+a stage takes 0.10 to 0.13 ns at slow, so 1.45 ns.
+
+The SRAM advance is taken from the setup of the macro inputs and given to
+their hold and to the read path. At slow:
+
+- A macro input that a register drives directly needs 0.94 ns of hold (A_DIN
+  at the slews of the layout) against 0.33 ns of clock-to-output and 0.05 ns of
+  uncertainty. The derating of the clock paths below the tap adds about
+  0.13 ns, so such an input meets hold without a delay cell at an advance of
+  0.79 ns. Hold repair covers what is missing, with delay cells of about
+  0.55 ns (``sg13g2_dlygate4sd3_1``).
+- The read path (6.81 ns from A_CLK to A_DOUT with derating, 0.40 ns of setup
+  at the output register and 0.25 ns of uncertainty) has 0.6 ns of slack
+  without an advance, and the macro input setup has 5.8 ns.
+
+The hold therefore sets the lower edge. At 0.5 ns a directly driven input is
+0.29 ns short, which one delay cell covers, while a macro back on a leaf of the
+register tree reads about 0 ns. The timing would allow an advance up to about
+1.7 ns at fast, where the A_DOUT registers have 1.4 ns of hold slack at the
+present 0.34 ns. An advance well above the plan means that the tap took the
+wrong level of the tree, though, so the window is the plan and two stages
+either way, 0.5 to 0.9 ns. The tap comes within 0.05 ns of its target at
+placement, and routing and the ECO moved the final advances to 0.66 to
+0.84 ns.
+
+The taps are the same nets at every corner, so the advance stays the same share
+of the tree, and every stage is faster at typ and fast. On the final layout the
+mean insertion delay of ``clk`` at typ and fast is 0.65 and 0.46 of the slow
+one, and the limits at those corners are the slow ones scaled by these factors
+and rounded to 0.01 ns. All limits are in ns:
+
+================= ========= ========= ======== ======== ========= =========
+domain            slow mean slow skew typ mean typ skew fast mean fast skew
+================= ========= ========= ======== ======== ========= =========
+``clk``           2.85      1.45      1.85     0.94     1.31      0.67
+``cam_clk``       1.10      0.20      0.72     0.13     0.51      0.09
+``cam_clk`` fall  2.05      0.20      1.33     0.13     0.94      0.09
+``jtag_tck``      1.65      0.85      1.07     0.55     0.76      0.39
+``jtag_tck`` fall 2.55      0.85      1.66     0.55     1.17      0.39
+================= ========= ========= ======== ======== ========= =========
+
+============ ============ ============ ============
+corner       slow         typ          fast
+============ ============ ============ ============
+SRAM advance 0.50 to 0.90 0.33 to 0.59 0.23 to 0.41
+============ ============ ============ ============
+
+Our check ``make clock-tree`` (tests/clock_tree/run.py) reads the final
+database with its SDC and its extracted SPEF, with the capacitance scaled by
+1.12 at slow and 0.88 at fast as sign-off reads it, one corner a session. It
+fails a figure outside these limits, a clock that clocks registers and has no
+limits, a register clock pin with no clock or with more than one, and a driver
+with loads and no parasitics. The limits are kept in
+tests/clock_tree/limits.json.
+
 Resets
 ~~~~~~
 

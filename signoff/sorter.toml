@@ -141,3 +141,14 @@ reason = "lockup latches of the scan chains, one where a chain passes from one c
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "every flop becomes a scan flop after floorplanning and the chains are stitched after placement, from cam_d[7:0] to the scan output muxes of valve_data[7:0]"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models (make views-commit) against those
+# of the last make views, which must have run on this layout
+[[rebuilt]]
+committed = "views/sorter_chip.lef"
+built = "build/views/sorter_chip.lef"
+
+[[rebuilt]]
+committed = "views/sorter_chip_*.lib"
+built = "build/views/sorter_chip_*.lib"
