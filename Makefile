@@ -88,8 +88,10 @@ timing-report:
 	fi
 
 # Setup, hold and limit misses at every corner from the global route, as the
-# ECO session reads the routed database
-grt-report: grt
+# ECO session reads the routed database. It reads the global route of the
+# last run and starts no stage, since a stage at another thread count would
+# run the flow again.
+grt-report:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_report.tcl RUN_LOG_NAME_STEM=grt_report run
 
 layout-report: final
