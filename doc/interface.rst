@@ -368,7 +368,10 @@ clock, through their BIST ports:
 
 The 256-word line buffers take part at addresses 0 to 255 only. When the run
 ends, ``busy`` clears, ``done`` sets, and each ``fail`` bit is 1 if its macro
-returned a wrong word. A run takes about 5,300 core cycles.
+returned a wrong word. March C- takes 10 cycles a word, 5,120 core cycles on
+the 512-word tables, and the whole run with its start and the TAP's polling
+took 5,682 core cycles from Update-IR to the first capture with ``done`` in
+the BIST simulation on the final netlist (runs/README.rst).
 
 The run destroys every table. Afterwards ``READY`` stays 0 and sorting cannot
 start until ``rst_n`` has been applied and the color tables are loaded again.

@@ -13,14 +13,19 @@ set eco_dir $::env(ECO_RESULTS_DIR)
 set eco_scripts [file dirname [file normalize [info script]]]
 file mkdir $eco_dir
 
-# A second pass starts from the first pass's database, only when a net is
-# over its limits after the first pass's route, and repairs limits only.
+# A second pass runs only when a pin is over its limits after the first
+# pass's route. It starts again from the routed database, with a margin 0.1
+# wider and the first pass's misses repaired from the start, because the
+# resizer stopped on the first pass's database (EST-0104).
 set eco_pass [expr { [info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1 }]
-if { $eco_pass == 1 } {
-  read_db $::env(RESULTS_DIR)/5_route.odb
-} else {
-  read_db $eco_dir/6_1_fill.odb
+set eco_fraction [expr { $::env(ECO_LIMIT_FRACTION) - 0.1 * ($eco_pass - 1) }]
+set eco_pass1_misses {}
+if { $eco_pass > 1 } {
+  set stream [open $eco_dir/eco_pass1_misses.txt]
+  set eco_pass1_misses [split [string trim [read $stream]] "\n"]
+  close $stream
 }
+read_db $::env(RESULTS_DIR)/5_route.odb
 remove_fillers
 
 # Wire estimates for the nets that the repair makes, with the same
@@ -58,11 +63,7 @@ proc eco_extract { odb name } {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 estimate_parasitics -global_routing
-if { $eco_pass == 1 } {
-  eco_extract $::env(RESULTS_DIR)/5_route.odb eco_before
-} else {
-  eco_extract $eco_dir/6_1_fill.odb eco_before_pass2
-}
+eco_extract $::env(RESULTS_DIR)/5_route.odb eco_before
 
 proc eco_report { label } {
   foreach corner $::eco_corners {
@@ -191,9 +192,15 @@ set units [[ord::get_db_block] getDbUnitsPerMicron]
 set eco_limit_buffers 0
 proc eco_fix_limits { label rounds } {
   for { set round 0 } { $round < $rounds } { incr round } {
-    set misses [eco_limit_misses $::env(ECO_LIMIT_FRACTION)]
+    set misses [eco_limit_misses $::eco_fraction]
     if { $label == "first" && $round == 0 } {
       set misses [lsort -unique [concat $misses [eco_heavy_macro_outputs]]]
+      foreach pin_name $::eco_pass1_misses {
+        if { [get_pins -quiet $pin_name] != "" } {
+          lappend misses $pin_name
+        }
+      }
+      set misses [lsort -unique $misses]
     }
     puts "ECO limit round $round ($label): [llength $misses] pins over"
     if { $misses == {} } {
@@ -291,10 +298,8 @@ set eco_rewired_nets {}
 eco_split_fanout
 
 # REPAIR
-if { $eco_pass == 1 } {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # The repair resizes loads too, which can put a net over its limit again
 # (u_split/_155_ at 348 fF of 300 after the first run of this stage).
@@ -399,6 +404,9 @@ if { $routed_misses == {} } {
   puts "ECO limits after the route of pass $eco_pass: no pin over its limits"
 } elseif { $eco_pass == 1 } {
   puts "ECO limits after the route of pass 1: [llength $routed_misses] pins over, second pass"
+  set stream [open $eco_dir/eco_pass1_misses.txt w]
+  puts $stream [join $routed_misses "\n"]
+  close $stream
   exec env ECO_PASS=2 $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     [info script] >@ stdout 2>@ stderr
 } else {
