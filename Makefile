@@ -228,8 +228,11 @@ VIEW_DIR     ?= build/views
 VIEW_GDS     ?= 6_final_sealed.gds
 VIEW_SRAM    ?= $(WORK)/views
 VIEW_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# The timing models list some arcs in another order at another thread count,
+# so the views are always written on one thread
+VIEW_THREADS  = 1
 VIEW_RUN      = env VIEW_RESULTS=$(VIEW_RESULTS) VIEW_DIR=$(VIEW_DIR) VIEW_GDS=$(VIEW_GDS) \
-                VIEW_SRAM=$(VIEW_SRAM) openroad -no_splash -exit -threads $(NUM_CORES) flow/scripts/views.tcl
+                VIEW_SRAM=$(VIEW_SRAM) openroad -no_splash -exit -threads $(VIEW_THREADS) flow/scripts/views.tcl
 
 .PHONY: views views-commit
 

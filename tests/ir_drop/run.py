@@ -27,6 +27,7 @@ VOLTAGE = 1.20
 SCALE = 1.25
 LIMIT = 2.0           # % of the supply, each rail
 SHIFT_CYCLES = 1000   # 40 ns each
+PROTOCOL_LIMIT = 1000000
 ANNOTATED_SHARE = 0.95
 
 # Functional cases are played back from a testbench run, one line period after skipping the
@@ -57,6 +58,9 @@ ACTIVITY_LINES = SIMULATOR + [
 # report the BIST enable protocol. Those lines are counted, not failed.
 SRAM_PROTOCOL = re.compile(r"^\[\d+\] %Error: sram_macros\.sv:\d+: Assertion failed in \S+: "
                            r"\S+: access in the cycle (before|in which) A_BIST_EN changes$")
+SHIFT_LINES = [
+    re.compile(r"^-Info: \S*sram_macros\.sv:\d+: Verilog \$stop, ignored due to \+verilator\+error\+limit$"),
+]
 
 problems = []
 
@@ -340,12 +344,17 @@ def activity(args, libraries, folder):
             opened, closed = records[name]["window"]
             command += [f"+stimulus={folder / name}.stim", f"+window_open={opened}", f"+window_close={closed}"]
         else:
-            command += [f"+shift_cycles={SHIFT_CYCLES}", "+verilator+rand+reset+2", "+verilator+seed+7"]
+            # Verilator stops at the first assertion message unless the limit is raised, and
+            # the SRAM protocol messages of this case are counted below
+            command += [f"+shift_cycles={SHIFT_CYCLES}", "+verilator+rand+reset+2", "+verilator+seed+7",
+                        f"+verilator+error+limit+{PROTOCOL_LIMIT}"]
         jobs[name] = start(command, folder / f"{name}_netlist.log", folder)
     windows = {}
     for name, (code, seconds) in finish_all(jobs, args.timeout).items():
         log = folder / f"{name}_netlist.log"
-        lines, protocol = check_log(log, ACTIVITY_LINES, SRAM_PROTOCOL if name == "shift" else None)
+        shift = name == "shift"
+        lines, protocol = check_log(log, ACTIVITY_LINES + (SHIFT_LINES if shift else []),
+                                    SRAM_PROTOCOL if shift else None)
         if code != 0 or lines is None:
             give_up(f"the netlist run of {name} failed ({code}), see {log}")
         window = field(lines, "ACTIVITY window ")
