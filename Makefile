@@ -228,11 +228,8 @@ VIEW_DIR     ?= build/views
 VIEW_GDS     ?= 6_final_sealed.gds
 VIEW_SRAM    ?= $(WORK)/views
 VIEW_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-# The timing models list some arcs in another order at another thread count,
-# so the views are always written on one thread
-VIEW_THREADS  = 1
 VIEW_RUN      = env VIEW_RESULTS=$(VIEW_RESULTS) VIEW_DIR=$(VIEW_DIR) VIEW_GDS=$(VIEW_GDS) \
-                VIEW_SRAM=$(VIEW_SRAM) openroad -no_splash -exit -threads $(VIEW_THREADS) flow/scripts/views.tcl
+                VIEW_SRAM=$(VIEW_SRAM) openroad -no_splash -exit -threads $(NUM_CORES) flow/scripts/views.tcl
 
 .PHONY: views views-commit
 
@@ -244,6 +241,7 @@ views:
 	  VIEW_STEP=$$step $(VIEW_RUN) > $(VIEW_DIR)/logs/$$step.log 2>&1 || \
 	    { tail -20 $(VIEW_DIR)/logs/$$step.log; echo "views: $$step failed"; exit 1; }; \
 	done
+	$(PYTHON) flow/scripts/lib_order.py $(VIEW_DIR)/*.lib
 	VIEW_STEP=list $(VIEW_RUN)
 
 # The abstract and the timing models are committed, and sign-off compares
