@@ -5,8 +5,8 @@ The sorter chip is placed and routed flat by ORFS on IHP SG13G2, from
 flow/config.mk with the hooks in flow/scripts, and streamed to a GDS with the
 kit's seal ring and fill. Each stage is a target of the top Makefile and
 runs again only when the hash of its inputs changed (flow/scripts/stage.py),
-together with every stage after it. Runs from 04:31 on used 8 threads, the
-earlier ones 4.
+together with every stage after it, a change of the thread count included.
+Runs from 04:31 on used 8 threads, the earlier ones 4.
 
 =========== ================================================================
 target      what it does
@@ -77,6 +77,7 @@ run   commit stage     cells   util.  WNS        TNS       hold     overflow  DR
 16:09 74cd670 eco       63,379  59.4%  +0.072 ns  0         +0.017   0         0     1.14 mm2
 18:17 08b97c9 eco       63,392  59.4%  +0.073 ns  0         +0.017   0         0     1.14 mm2
 23:25 d4930cd eco       62,933  59.3%  +0.115 ns  0         +0.007   0         0     1.13 mm2
+07:56 144525d eco       64,422  60.3%  +0.152 ns  0         +0.055   0         0     1.17 mm2
 ===== ====== ========= ======= ====== ========== ========= ======== ========= ===== =========
 
 Utilization counts cells and macros over the core. The grt row is timed with
@@ -91,7 +92,12 @@ size. The row of 18:17 is the clean run (clean_signoff.rst) with the whole
 stage. The row of 23:25 is the layout of the linker change
 (linker_layout.rst), whose hold is read in func mode one corner a session
 (``make views``), because the ECO's own session also times a scan input
-path that no sign-off mode has. runs/routed.png shows that layout.
+path that no sign-off mode has. The row of 07:56 is the closure run
+(closure_layout.rst), read by the ECO at three corners with both scaled SPEF
+files, its hold the worse of slow (+0.082 ns) and fast (+0.055 ns).
+runs/routed.png shows that layout, and runs/final_timing.txt its worst paths
+as ``make timing-report`` reads them, with the flow's extraction and without
+sign-off's capacitance scaling.
 
 Sign-off's own extraction reads the routed design slower. ``signoff run
 signoff/sorter.toml --only routing,antenna,placement,macros,grid,slack,clocks,electrical``
@@ -129,7 +135,8 @@ gds             20.8    stream 0.5, seal ring 0.1, metal fill 4.3, own fill 16
 These are the times of the run of 04:31 and its ECO. In the run of 23:25
 the route needed no antenna round (57 minutes), the ECO took 29 minutes and
 the GDS 42, of which our top-up fill takes 37 since the bars of
-eco_fill_fixes.rst.
+eco_fill_fixes.rst. In the closure run of 07:56 the route took 87 minutes
+with four antenna rounds, the ECO 17 and the GDS 29 (closure_layout.rst).
 
 Records
 -------
@@ -147,6 +154,8 @@ Records
 - linker_gaps.rst: the linker changes for the ``gaps`` run.
 - eco_fill_fixes.rst: the SRAM output load and the fill density.
 - linker_layout.rst: layout and sign-off of the linker change.
+- closure_layout.rst: the closure run, each class of miss fixed at its cause.
+- production_test.rst: scan shift and memory BIST on the closure run's netlist.
 
 Problems seen
 -------------
@@ -183,9 +192,6 @@ Problems seen
 Open items
 ----------
 
-- The static IR drop of the grid has not been computed.
 - The pad order along each side follows the index from west to east and from
   south to north. flow/pads.tsv does not say which way it counts.
-- The event queue has no fence yet.
-- ``make test`` of .ci/run does not call the flow yet. ``make flow-test``
-  runs check-floorplan-bad and ci-flow.
+- The event queue has no fence.
