@@ -10,12 +10,11 @@ around it. The behaviour at the pins is specified in the Interface of the
 sorter chip, and the views for the package and for timing are described in
 Hand-off views.
 
-The figures below name their run. Most come from the layout of the linker
-change (Layout and sign-off of the linker change), either from its sign-off
-at commit 04c0128 ("layout run") or from the ECO rerun of commit 8c75856 on
-the same routed database ("ECO rerun"), whose views are the committed ones.
-The design is not signed off. The rerun's sign-off fails on one net at
-347.1 fF against its 300 fF limit.
+The figures below name their run. They come from the layout recorded in
+Closure layout ("closure run"). Its flow ran at commits 889ca0a to 144525d,
+our own scripts ran on it at commit c402672 and the sign-off command at
+423da8e. The committed views are those of this layout. The sign-off of the
+closure run is reported in the README.
 
 Die and pads
 ------------
@@ -205,7 +204,8 @@ The 10 pF loads are charged from IOVDD. At 3.3 V ``valve_clk`` takes 3.2 mW,
 a lane that changes in every period 1.6 mW and ``valve_latch`` 0.4 mW, so the
 port draws at most about 16 mW. The sign-off power counts the pads at the
 activity of its workload, in which the lanes rarely change (5.2 mW for all
-pads, 3.2 mW of it in ``valve_clk``, in the sign-off of the ECO rerun).
+pads, 4.6 mW of it in the ``valve_clk`` pad, in the sign-off of the closure
+run).
 
 In the timing models ``valve_clk`` is an output with an arc from ``clk``. A
 package or module that times the chip with them creates the generated clock
@@ -259,21 +259,21 @@ Timing at the pins
 ------------------
 
 ``make views`` reports the worst path of each port group in func mode, one
-corner a session, with the corner's SPEF. On the layout of the ECO rerun:
+corner a session, with the corner's SPEF. In the closure run:
 
 ============================= ======= ============ ============ ============
 port                          check   slow (ns)    typical (ns) fast (ns)
 ============================= ======= ============ ============ ============
-camera, captured by cam_clk   setup   +2.525       +3.779       +4.481
-camera, captured by cam_clk   hold    +0.167       +0.203       +0.266
-valve lanes and latch         setup   +2.698       +4.044       +4.777
-valve lanes and latch         hold    +1.442       +0.687       +0.320
-``spi_miso``                  setup   +0.337       +3.299       +4.777
-``jtag_tdo``                  setup   +21.691      +24.785      +26.412
+camera, captured by cam_clk   setup   +3.392       +4.291       +4.810
+camera, captured by cam_clk   hold    +0.082       +0.210       +0.272
+valve lanes and latch         setup   +2.392       +3.870       +4.682
+valve lanes and latch         hold    +1.460       +0.704       +0.332
+``spi_miso``                  setup   +0.562       +3.453       +4.883
+``jtag_tdo``                  setup   +22.511      +25.262      +26.659
 ============================= ======= ============ ============ ============
 
 These slacks are against the budgets above. The camera's latest change may
-therefore come up to 2.5 ns after the 4.0 ns, and its earliest up to 0.17 ns
+therefore come up to 3.3 ns after the 4.0 ns, and its earliest up to 0.08 ns
 before the 0.5 ns.
 
 Power and IR drop
@@ -282,18 +282,18 @@ Power and IR drop
 ======================================== ========= ============================= =================================
 figure                                   limit     value                         run
 ======================================== ========= ============================= =================================
-power at the workload, typical corner    reported  71.1 mW, clock network 40.9   layout run, sign-off ``power``
-static IR drop at the workload           1.6%      0.89% (10.7 mV)               layout run, sign-off ``ir``
-static IR drop at 1.25 x the worst case  2%        1.82% (21.8 mV) on VDD,       layout run, ``make ir-drop``
+power at the workload, typical corner    reported  72.4 mW, clock network 41.4   closure run, sign-off ``power``
+static IR drop at the workload           1.6%      0.92% (11.1 mV)               closure run, sign-off ``ir``
+static IR drop at 1.25 x the worst case  2%        1.58% (18.9 mV) on VDD,       closure run, ``make ir-drop``
                                                    dense-object case
 ======================================== ========= ============================= =================================
 
-The sign-off of the ECO rerun found the same power and workload drop, with
-5.2 mW of the power in the pads. Without the pads the core draws about 55 mA
-from VDD at the workload, spread over five pads. The worst case of the last
-row is the worse of the functional peak, scan shift and the densest object
-pattern, each with every toggle rate and clock frequency raised by 1.25
-(Optical sorter controller: specification, Power grid).
+Of the power in the sign-off of the closure run, 5.2 mW is in the pads.
+Without the pads the core draws about 56 mA from VDD at the workload, spread
+over five pads. The worst case of the last row is the worse of the
+functional peak, scan shift and the densest object pattern, each with every
+toggle rate and clock frequency raised by 1.25 (Optical sorter controller:
+specification, Power grid).
 
 Functional limits
 -----------------
@@ -357,7 +357,7 @@ rises. It holds each status change for 256 cycles so that the TAP never
 reads a changing word, and in between come 10 x 512 March operations, with
 16 cycles of synchronization, setup and drain. ``busy`` shows after the
 first hold. The TAP then needs two TCK periods to take the new status. In
-the netlist simulation of the layout run (``make bist-netlist``) the first
+the netlist simulation of the closure run (``make bist-netlist``) the first
 read with ``done`` was captured 5,682 core cycles (48.4 us) after Update-IR,
 with TCK at 10 MHz and a status read every 16 TCK. TCK must run at 1.4 MHz or
 more for the status to be read reliably. A run that shows no ``done`` within
@@ -412,24 +412,24 @@ The chains were stitched in location order after placement. A lockup latch
 (``sg13g2_dllrq_1``) stands at every change of clock domain or clock edge
 along a chain. The chain map of the Production test files
 (doc/production/chain_map.tsv) lists every flop and lockup in shift order,
-with its clock domain and edge. In the layout run:
+with its clock domain and edge. In the closure run:
 
 ===== ====== ======= ============ =============================================
 chain flops  lockups shift cycles clock domains along the chain, in shift order
 ===== ====== ======= ============ =============================================
-0     1,103  0       1,103        clk
-1     1,103  4       1,104        jtag_tck rising and falling, cam_clk falling
-                                  and rising, clk
-2     1,103  2       1,103        cam_clk, jtag_tck, clk
-3     1,104  2       1,104        cam_clk falling and rising, clk
-4     1,103  2       1,103        cam_clk falling and rising, clk
-5     1,103  0       1,103        clk
-6     1,103  0       1,103        clk
-7     1,103  0       1,103        clk
+0     1,124  1       1,124        jtag_tck rising, clk
+1     1,125  2       1,125        jtag_tck falling and rising, clk
+2     1,124  3       1,124        cam_clk falling and rising, jtag_tck rising,
+                                  clk
+3     1,124  2       1,124        cam_clk falling and rising, clk
+4     1,124  2       1,124        cam_clk falling and rising, clk
+5     1,125  0       1,125        clk
+6     1,124  0       1,124        clk
+7     1,124  0       1,124        clk
 ===== ====== ======= ============ =============================================
 
-A load takes 1,104 shift cycles (44.2 us). The shift cycles are those with
-which the shift test of the layout run (``make scan-shift``) passed on every
+A load takes 1,125 shift cycles (45.0 us). The shift cycles are those with
+which the shift test of the closure run (``make scan-shift``) passed on every
 chain.
 
 The capture rules follow from what the constraints of the shift mode time:

@@ -9,126 +9,148 @@ queue. The chip is one flat block, `sorter_chip`, with an 80-pad ring, eight
 SRAM macros, a 117.5 MHz core clock, full scan and memory BIST behind a JTAG
 TAP.
 
-![routed chip](runs/routed.png)
+<img src="runs/routed.png" alt="routed chip" width="360">
 
-The picture is the routed layout after the timing ECO of the current RTL:
-`make layout` and `make signoff NUM_CORES=8` in a clean clone with an empty
-build folder, flow at commit d4930cd, GDS at 716ba41, sign-off at 04c0128
-(runs/linker_layout.rst). The design is **not signed off**. That run ends
-SIGNOFF FAIL on `electrical` alone: one net at 348.2 fF against 300 fF and
-one clock tree root with 16 loads against 8. Every other check of sign-off
-passes, DRC and LVS included. The ECO of commit 8c75856, run again on the
-same routed database, removed the fanout miss (slack and clocks still pass),
-and the 347.1 fF net stays, listed in signoff/pending
-(runs/linker_layout.rst).
+The picture is the routed layout of the closure run (runs/closure_layout.rst):
+`make layout NUM_CORES=8` in a clean clone with an empty build folder, our
+scripts in `make signoff NUM_CORES=8` at commit c402672, and the sign-off
+command at commit 423da8e. The sign-off command ends **SIGNOFF PASS** in all
+three modes at all three corners, with DRC (fill density included), LVS, the
+electrical limits and every goal, die area included, passing. Our own
+scripts pass, apart from one listed item of our clock tree check (below).
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given; runs/README.rst keeps
-the run table. "Layout run" is the run of runs/linker_layout.rst, whose
-sign-off ran at commit 04c0128.
+Every figure comes from the closure run, whose sign-off ran at commit
+423da8e (runs/closure_layout.rst, runs/signoff.csv), unless the row
+names another run.
 
-| target | limit | measured | run | commit |
-|---|---|---|---|---|
-| pixel rate, both views | >= 50 Mpixel/s | 50.000 | layout run, bench `workload` | 04c0128 |
-| pixel latency, FIFO to run encoder | <= 7 cycles | 4 | layout run, bench | 04c0128 |
-| BIST run, MBIST_RUN to done | < 50,000 cycles | 6,069 (upper bound, TAP polling) | layout run, bench `bist` | 04c0128 |
-| testbench runs | all pass | 12 of 12 | layout run, `bench`; runs/linker_gaps.rst | 04c0128 |
-| coverage, lines and branches | 90% | 98.60%, 96.85% | layout run, `coverage`; also in CI | 04c0128 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 30 and 101) | layout run, `mutants`; also in CI | 04c0128 |
-| synthesized cells, size check | at most 1.5 x 64,000 | 52,014 (47,255 without buffers and ties), pass | layout run, `size` | 04c0128 |
-| planned size | about 32,000 placed cells | 58,035 placed at depth 32 (corrected plan: about 55,000) | `make ci-flow`, runs/synthesis_size.rst | bade78c |
-| core utilization | 52% | 54.6% placed, 59.3% routed (cells and macros) | layout run, check-floorplan and layout report | 04c0128 |
-| scan | 8 chains within 2% | 1,103 to 1,104 flops (0.09%), 10 lockups; shift passes on every chain | layout run, `check-scan scan-shift` | 04c0128 |
-| four-state reset | no control output unknown | pass with `jtag_trst_n`; `jtag_tdo` unknown with a TMS reset (listed) | layout run, `reset-x reset-x-tms` | 04c0128 |
-| setup and hold, three modes, three corners | >= 0 | pass, 57 of 57 items; setup +0.115 ns, hold +0.007 ns at slow | layout run, `slack` | 04c0128 |
-| clocks (latency, skew, slew) | the locked limits | pass, 33 of 33 | layout run, `clocks` | 04c0128 |
-| electrical | Liberty and SDC limits | 1 net at 348.2 fF against 300 fF, 1 clock buffer with fanout 16 against 8; slew passes | layout run, `electrical` | 04c0128 |
-| netlist against synthesis and RTL | proved equal | pass (`equiv` 6 of 6, `rtl` 6 of 6) | layout run | 04c0128 |
-| netlist simulation | bench passes | 24 of 24 | layout run, `gatesim` | 04c0128 |
-| BIST on the final netlist | every macro passes | 8 of 8 in 5,682 cycles; the stuck bit of one macro is found | layout run, `bist-netlist bist-netlist-bad` | 04c0128 |
-| power, workload | reported | 71.1 mW (clock network 40.9 mW) | layout run, `power` | 04c0128 |
-| static IR drop, sign-off | < 1.6% at the workload | 0.89% (10.7 mV), pass | layout run, `ir` | 04c0128 |
-| static IR drop, own | < 2% at 1.25 x the worst case | 1.82% (21.8 mV, VDD, dense objects) | layout run, `ir-drop` | 04c0128 |
-| routing and antenna | no marker, no violation | pass, pass | layout run | 04c0128 |
-| LVS | clean | pass, 23 of 23 | layout run, `lvs` | 04c0128 |
-| DRC | clean | pass, density rules included | layout run, `drc`; runs/eco_fill_fixes.rst | 04c0128 |
-| sign-off in three modes | SIGNOFF PASS | SIGNOFF FAIL (`electrical` only) | layout run | 04c0128 |
+| target | limit | measured | check |
+|---|---|---|---|
+| pixel rate, both views | >= 50 Mpixel/s | 50.000 | `bench` (workload) |
+| pixel latency, FIFO to run encoder | <= 7 cycles | 4 | `bench` |
+| BIST run, MBIST_RUN to done | < 50,000 cycles | 6,069 (upper bound, TAP polling); 5,682 on the final netlist | `bench`, `make bist-netlist` |
+| testbench | every run passes | 17 of 17 items | `bench` |
+| coverage, lines and branches | 90% | 98.61%, 96.90% | `coverage`, also in CI |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 30 and 101) | `mutants`, also in CI |
+| synthesized cells, size check | at most 1.5 x 64,000 | 52,255 (47,608 without buffers and ties), pass | `size` |
+| planned size | about 32,000 placed cells | 64,422 placed standard cells (the corrected plan of runs/synthesis_size.rst is about 55,000 at queue depth 32) | layout report |
+| core utilization | 52% | 51.97% in the floorplan of the frozen netlist; 55.1% placed, 60.3% routed (cells and macros) | runs/README.rst (Outline), `check-floorplan`, layout report |
+| die area (locked goal) | at most 6,580,000 um2 | 6,579,225 um2 (2,565 um square) | `goals` |
+| scan | 8 chains within 2% | 1,124 to 1,125 flops (0.09%), 10 lockups; shift passes on every chain in 1,381 cycles | `make check-scan scan-shift` (runs/production_test.rst) |
+| four-state reset | no control output unknown | pass with `jtag_trst_n` and with five TCK with TMS high | `make reset-x reset-x-tms` |
+| setup and hold, three modes, three corners | >= 0 | pass, 57 of 57 items; setup +0.152 ns at slow, hold +0.082 ns at slow and +0.055 ns at fast | `slack` |
+| clocks (latency, skew, slew) | the locked limits | pass, 33 of 33 | `clocks` |
+| clock tree, own | the limits of doc/spec.rst (Clock tree) | 61 of 62 items; the fast advance of view B's object table, 0.413 ns against 0.41 ns, is the one miss (listed) | `make clock-tree` |
+| electrical | Liberty and SDC limits | pass, 28 of 28; worst capacitance margin 15.5% and slew margin 24.2% at slow | `electrical`, `make eco-limits` |
+| netlist against synthesis and RTL | proved equal | pass (`equiv` 6 of 6, `rtl` 6 of 6) | `equiv`, `rtl` |
+| netlist simulation | bench passes | 24 of 24 | `gatesim` |
+| BIST on the final netlist | every macro passes | 8 of 8 in 5,682 cycles; the stuck bit of one macro is found | `make bist-netlist bist-netlist-bad` |
+| power, workload | reported | 72.4 mW (clock network 41.4 mW) | `power` |
+| static IR drop, sign-off | < 1.6% at the workload | 0.92% (11.1 mV), pass | `ir` |
+| static IR drop, own | < 2% at 1.25 x the worst case | 1.58% (18.9 mV, VDD, dense objects) | `make ir-drop` |
+| routing and antenna | no marker, no violation | pass, pass | `routing`, `antenna` |
+| LVS | clean | pass, 23 of 23 | `lvs` |
+| DRC | clean | pass, 3 of 3, density rules included | `drc` |
+| hand-off views | equal to the committed LEF and Liberty models | pass, 4 of 4 | `rebuilt`, `make views` |
+| sign-off in three modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (levels, faults and record not applicable) | `signoff run signoff/sorter.toml` |
+
+## Release 1.0
+
+The release is made from the closure run. Its layout ran at commit 889ca0a
+(ECO script of 144525d), our scripts at c402672, and the sign-off command at
+423da8e, which ends SIGNOFF PASS. Commits after 423da8e change documents and
+run records only, among them runs/signoff.csv as that run recorded it. The
+release record is runs/closure_layout.rst, with the production test results
+in runs/production_test.rst, the hand-off views in views/ and doc/handoff.rst,
+and the integration notes in doc/integration.rst.
+
+`signoff run signoff/sorter.toml --release` has not yet run on this layout.
+
+Closed and open items are listed below. The one open row of signoff/pending
+is our own clock tree item, which sign-off does not judge.
 
 ## RTL freeze
 
-The RTL is frozen at commit 6d5eb4e, its last change. The measured area at 52% utilization
-gives this outline, which tests/check_floorplan.py holds the placed design
-to:
+The RTL was frozen at commit 6d5eb4e. The floorplan of that netlist, with
+every flop counted as its scan twin and the eight SRAMs, fills 51.97% of the
+core, which meets the 52% target of the requirements: 883,996 um2 of cells
+and 883,809 um2 of macros in a core of 1,844.16 x 1,844.64 um (runs/README.rst,
+Outline). Repair, the clock tree and the later RTL changes add to that. In
+the closure run the placed design fills 55.1% of the core and the
+routed one 60.3% (cells and macros, check-floorplan and the layout
+report). The outline is set in flow/config.mk (DIE_AREA, CORE_AREA), so it
+stays when the netlist changes, and the locked goal holds the die to
+6,580,000 um2:
 
 | outline | lower left (um) | upper right (um) |
 |---|---|---|
 | die | 0, 0 | 2,565, 2,565 |
 | core | 360.0, 359.1 | 2,204.16, 2,203.74 |
 
+The requirements estimate about 32,000 placed cells. The design places
+58,035 at the lowest accepted queue depth of 32, and the sizing parameter is
+at the end of its range. The corrected plan, about 55,000 placed cells, and
+its reason stand in runs/synthesis_size.rst. The locked planned size (64,000
+cells) is met.
+
 A later RTL change needs a reason from a report, a review or a failing test.
-The outline is set in flow/config.mk (DIE_AREA, CORE_AREA), so it stays
-when the netlist changes. Changes after the freeze:
+Changes after the freeze:
 
 | commit | change | reason |
 |---|---|---|
 | c2c56f7 | an empty line that ends during the walk of the line before it takes no line buffer (run_linker, run_encoder, view_pipe) | the failing `gaps` run (runs/linker_gaps.rst) |
 | d4930cd | every empty line takes no line buffer (run_linker) | the review table's open burst of closes at an empty line, now a phase of `gaps` that fails on c2c56f7 |
+| 62441d6 | each view registers the line time beside its run encoder at a strobe from the splitter (pixel_split, view_pipe, sorter_core) | electrical: one splitter mux drove `line_time[15]` to both encoders at 348.2 fF against 300 fF (runs/linker_layout.rst) |
+| 62441d6 | a color table write is taken into a write register beside each table (classifier) | the worst routed path, from the SPI address through the write decode to the table write data by the tables (runs/closure_layout.rst) |
+| 62441d6 | five TCK with TMS high set Test-Logic-Reset from any state, unknown included (jtag_tap) | the failing four-state reset case with a TMS reset (`reset-x-tms`) |
+
+The bench, coverage and mutants pass on the changed RTL (`make function`, in
+CI and in the closure sign-off).
 
 ## What is closed and what is open
 
 Closed: the specification (doc/spec.rst), the interface (doc/interface.rst),
 the review table (doc/design_review.rst), the constraints note
-(doc/constraints.rst), the full-size RTL, the reference model, the testbench,
-the SDC of the three modes, the whole flow to a sealed and filled GDS with
-scan stitching, clock trees with the SRAM clock advance, a scripted timing
-ECO on the routed database, and our own checks, each shown failing on a bad
-input. In the layout run every check of sign-off passes except
-`electrical`. CI (`.ci/run`) runs `make test`, which includes the bench,
-coverage and mutants, and passed on a clean clone of commit 04c0128 in 17
-minutes. `make signoff` has run end to end from an empty build folder on
-the current RTL.
+(doc/constraints.rst), the integration notes (doc/integration.rst), the
+hand-off views (doc/handoff.rst, views/), the production test files
+(doc/production), the full-size RTL, the reference model, the testbench, the
+SDC of the three modes, the whole flow to a sealed and filled GDS with scan
+stitching, clock trees with the SRAM clock advance, a scripted timing ECO on
+the routed database that holds the extracted database to the electrical
+limits after its own route, and our own checks, each shown failing on a bad
+input. CI (`.ci/run`) runs `make test`, which includes the bench, coverage
+and mutants, and passed on a clean clone of commit c402672.
 
-Open (each stands in signoff/pending with its figure):
+Open:
 
-- Two electrical misses of the layout run: `u_core/u_split/_155_` drives
-  `line_time[15]` over about 1.5 mm to both run encoders (348.2 fF against
-  300 fF at slow), and the clock tree root `clkbuf_0_core_jtag_tck` drives
-  16 loads against 8. The ECO did not check fanout, and its last limit check
-  reads global-route estimates, while this net was routed again after it.
-  Commit 8c75856 splits a driver over its fanout limit and checks the
-  limits after repair, which removed the fanout miss in a second ECO run. A
-  check of the routed loads after the ECO's own route is still missing, so
-  the net stays at 347.1 fF.
-- A short line that holds runs, between a line whose walk closes many
-  objects and the next line, still loses that next line's runs, as the
-  interface states. A burst of object closes in both views at the end of a
-  line that holds runs, followed by a dense line, can drop runs of that
-  line, because a view B close takes up to 27 cycles (doc/design_review.rst).
-  At an empty line, where such a burst usually comes, nothing is dropped.
+- Our clock tree check misses one of its 62 items: the SRAM clock of view
+  B's object table (`u_core/u_view_b/u_ot/u_macro`) leads the registers
+  around it by 0.413 ns at the fast corner, against the window's upper edge
+  of 0.41 ns (0.887 of 0.90 ns at slow). Its tap, the best of the four that
+  the tap step tried, sits about two tree stages early. Sign-off's slack
+  check passes, since a larger advance takes only from the macro input
+  setup. It stands in signoff/pending as our own row, so `make signoff`
+  exits non-zero while the command itself ends SIGNOFF PASS.
+- A burst of object closes in both views at the end of a line that holds
+  runs, followed by a dense line, can drop runs of that line, and a short
+  non-empty line in place of the empty one can lose the next line's runs,
+  as the interface states with the counters that show it
+  (doc/design_review.rst, doc/integration.rst, Functional limits).
 - Mutant 30 (the match-sweep condition of a pairing slot's matched flag
   stuck at 1) survives. The flags load only when their clock gate opens, and
   the gate's enable holds the same condition, so the mutant shows only when
   the gate's test pin (`scan_en`) rises, which normal operation forbids.
-  Sign-off sets such a mutant aside only when its analysis ends, and on this
-  design it was cut off by its time limit. Mutant 101 (the BIST's seen-low
-  flag never reset) survives because no pin shows the difference: a request
-  is latched about two cycles after reset, and the decision waits for READY,
-  which rises after the 512-cycle initialization.
-- The size is about 1.8 times the requirement's 32,000 placed cells at the
-  lowest accepted queue depth. The locked limit (64,000 planned cells) is met.
-- The four-state reset check leaves `jtag_tdo` unknown when the TAP is reset
-  by TMS alone, because its state stays unknown in three-valued simulation.
-- The own IR-drop figure rose from 1.25% to 1.82% of the 2% limit with this
-  layout. Its weaknesses are listed in doc/spec.rst (Power grid).
-- The ECO's own session reports a hold miss of 0.608 ns on the scan input
-  `cam_d[5]`, a path that only the flow's constraints (scan enable free)
-  hold and that no sign-off mode has (runs/linker_layout.rst).
+  Mutant 101 (the BIST's seen-low flag never reset) survives because no pin
+  shows the difference.
+- The ECO's second pass has run only on the routed database of the earlier
+  layout (runs/closure_layout.rst), since this layout needed none.
+- The detailed route of this layout needed four antenna rounds (87 minutes).
 - The SDC sets no clock-path slew limit, so the own check of clock tree slew
   at every pin does not apply. Sign-off's `clocks` check judges clock slew
   against the locked limit.
-- The timing model of the hand-off views (`make views`) has no arc for
-  `valve_clk`, a generated clock on an output port.
+- Dynamic IR drop, decoupling and electromigration were not analysed
+  (doc/integration.rst, Not analysed).
 
 ## Building and testing
 
@@ -143,17 +165,21 @@ Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, ..., `gds` | flow stages; each reruns only when its inputs' content changed |
+| `make synth`, `floorplan`, `place`, ..., `gds` | flow stages; each reruns only when its inputs' content changed, thread count included |
 | `make ci-flow` | the flow through global placement with its checks |
 | `make test` | sign-off of function (lock, design, bench, coverage, mutants), the flow to placement, the early sign-off and our own checks |
 | `make layout` | the flow through the sealed and filled GDS, with the timing ECO (`make eco`, `make final`) |
-| `make signoff` | the layout, our own scripts on the final database and netlist, then `signoff run signoff/sorter.toml` |
-| `make views` | the hand-off views of the final layout (doc/handoff.rst) |
+| `make grt-report` | setup, hold and limit misses of the last global route, as the ECO reads them |
+| `make signoff` | the layout, our own scripts on the final database and netlist, the hand-off views, then `signoff run signoff/sorter.toml` |
+| `make views`, `make views-commit` | the hand-off views of the final layout (doc/handoff.rst), and the copy of the LEF and Liberty models into views/ |
+| `make chain-map`, `make pin-list-file` | the production test files of the final database (doc/production) |
 
-The stage times are in runs/README.rst. At 8 threads (`make signoff
-NUM_CORES=8`) the layout run took 2 hours 50 minutes to the GDS (detailed
-route 57 minutes, ECO 29, GDS 42) and the sign-off 78 minutes more. A route
-that needs antenna rounds took two hours alone.
+Each stage reruns when the thread count changes, so every target that starts
+a stage (`make signoff` included) must be given the `NUM_CORES` of the
+layout. At 8 threads the closure run took 2 hours 25 minutes to the GDS
+(detailed route 87 minutes with four antenna rounds, ECO 17, GDS 29), our
+scripts about 25 minutes and the sign-off command 70 minutes
+(runs/closure_layout.rst).
 
 Only `signoff`'s SIGNOFF PASS counts as signed off. Our own scripts cover
 what it does not measure, and each has a `-bad` target that shows it failing:
@@ -161,12 +187,14 @@ what it does not measure, and each has a `-bad` target that shows it failing:
 | script | what it checks |
 |---|---|
 | tests/check_floorplan.py | utilization, outline, macros, halos, pads, routing layers, scan replacement |
-| tests/check_scan.py | 8 chains within 2%, lockups, synchronizer ends, placement order |
+| tests/check_scan.py | 8 chains within 2%, lockups, synchronizer ends, placement order, and the database against the committed chain map |
 | tests/scan_shift | shift through every chain on the netlist |
-| tests/reset_x | no control output unknown after reset, four-state |
+| tests/reset_x | no control output unknown after reset, four-state, with `jtag_trst_n` and with a TMS reset |
 | tests/bist_netlist | the memory BIST through the TAP on the final netlist |
 | tests/ir_drop | static IR drop at 1.25 times the worst activity (doc/spec.rst, power grid) |
-| tests/pin_list.py | the pads of the final database against the pin list |
+| tests/pin_list.py | the pads of the final database against the pads table, the interface and the committed pin list |
+| tests/eco_limits | slew, capacitance and fanout of the extracted final database at every corner (also the ECO's own check) |
+| tests/clock_tree | insertion delay and skew per clock domain and the SRAM clock advance at every corner (doc/spec.rst, clock tree) |
 
 ## Layout of the repository
 
@@ -178,6 +206,8 @@ what it does not measure, and each has a `-bad` target that shows it failing:
 | tests/ | case generator, generated cases, own checks |
 | constraints/ | SDC by mode |
 | flow/ | ORFS configuration and hook scripts |
-| signoff/ | sign-off configuration and the locked limits |
-| doc/ | specification, interface, review, constraints |
+| mk/ | make targets of the production test files and the clock tree check |
+| signoff/ | sign-off configuration, the locked limits and the pending list |
+| doc/ | specification, interface, review, constraints, integration notes, hand-off views, production test files |
+| views/ | the committed LEF and Liberty models (generated by `make views`) |
 | runs/ | run table, run records, pictures and report excerpts |
