@@ -186,3 +186,36 @@ now get their timing groups sorted (flow/scripts/lib_order.py, commit
 and then the sign-off command ran again at 423da8e, which differs from
 c402672 only in that script, the views target and the committed views, so
 our scripts were not run again.
+
+Sign-off
+--------
+
+``signoff run signoff/sorter.toml --record -j 8`` at commit 423da8e, with
+the lock compared (some of its lines):
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  electrical   28 of 28 items passed, 167 s
+    PASS  slack        57 of 57 items passed, 172 s
+    PASS  clocks       33 of 33 items passed, 233 s
+    PASS  gatesim      24 of 24 items passed, 496 s
+    PASS  power        5 of 5 items passed, 556 s
+    PASS  ir           2 of 2 items passed, 678 s
+    PASS  lvs          23 of 23 items passed, 1345 s
+    PASS  drc          3 of 3 items passed, 3843 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS sorter: 31 passed; not applicable: levels, faults, record
+
+Every other check passes too: lock, design, size, bench (17 items),
+structure, placement, antenna, grid, crossings, equiv, parasitics, corners,
+constrained, exceptions, sdc, coverage (98.61% of lines, 96.90% of
+branches), frozen, macros, routing, mutants (29 of 30 and 19 of 20) and rtl.
+The run took 70 minutes, DRC alone 64. Its figures are in runs/signoff.csv:
+setup +0.152 ns and hold +0.055 ns (fast; +0.082 ns at slow), 72.4 mW at the
+workload (clock network 41.4 mW), an IR drop of 0.92% (11.1 mV), 52,255
+synthesized cells and a routed utilization of 60.3%.
+
+Not checked in this run: the ``--release`` bars, run separately (README),
+dynamic IR drop, decoupling and electromigration (doc/integration.rst, Not
+analysed).
