@@ -35,7 +35,7 @@ names another run.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 30 and 101) | `mutants`, also in CI |
 | synthesized cells, size check | at most 1.5 x 64,000 | 52,255 (47,608 without buffers and ties), pass | `size` |
 | planned size | about 32,000 placed cells | 64,422 placed standard cells (the corrected plan of runs/synthesis_size.rst is about 55,000 at queue depth 32) | layout report |
-| core utilization | 52% | 51.97% in the floorplan of the frozen netlist; 55.1% placed, 60.3% routed (cells and macros) | runs/README.rst (Outline), `check-floorplan`, layout report |
+| core utilization | 52% | 51.97% in the floorplan of the frozen netlist; 55.3% placed, 60.3% routed (cells and macros) | runs/README.rst (Outline), `check-floorplan`, layout report |
 | die area (locked goal) | at most 6,580,000 um2 | 6,579,225 um2 (2,565 um square) | `goals` |
 | scan | 8 chains within 2% | 1,124 to 1,125 flops (0.09%), 10 lockups; shift passes on every chain in 1,381 cycles | `make check-scan scan-shift` (runs/production_test.rst) |
 | four-state reset | no control output unknown | pass with `jtag_trst_n` and with five TCK with TMS high | `make reset-x reset-x-tms` |
@@ -77,7 +77,7 @@ every flop counted as its scan twin and the eight SRAMs, fills 51.97% of the
 core, which meets the 52% target of the requirements: 883,996 um2 of cells
 and 883,809 um2 of macros in a core of 1,844.16 x 1,844.64 um (runs/README.rst,
 Outline). Repair, the clock tree and the later RTL changes add to that. In
-the closure run the placed design fills 55.1% of the core and the
+the closure run the placed design fills 55.3% of the core and the
 routed one 60.3% (cells and macros, check-floorplan and the layout
 report). The outline is set in flow/config.mk (DIE_AREA, CORE_AREA), so it
 stays when the netlist changes, and the locked goal holds the die to
