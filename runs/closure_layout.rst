@@ -216,6 +216,17 @@ setup +0.152 ns and hold +0.055 ns (fast; +0.082 ns at slow), 72.4 mW at the
 workload (clock network 41.4 mW), an IR drop of 0.92% (11.1 mV), 52,255
 synthesized cells and a routed utilization of 60.3%.
 
-Not checked in this run: the ``--release`` bars, run separately (README),
-dynamic IR drop, decoupling and electromigration (doc/integration.rst, Not
+``signoff run signoff/sorter.toml --release -j 8`` followed at commit
+570ba45 (documents and runs/signoff.csv changed since 423da8e), in the same
+clone:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1533 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sorter: 32 passed; not applicable: levels, faults
+
+A release leaves the kit's extra DRC rules out at over 10,000 cells, which
+the run at 423da8e checked and passed. Not analysed in either run: dynamic
+IR drop, decoupling and electromigration (doc/integration.rst, Not
 analysed).

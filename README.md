@@ -65,7 +65,12 @@ release record is runs/closure_layout.rst, with the production test results
 in runs/production_test.rst, the hand-off views in views/ and doc/handoff.rst,
 and the integration notes in doc/integration.rst.
 
-`signoff run signoff/sorter.toml --release` has not yet run on this layout.
+`signoff run signoff/sorter.toml --release -j 8` ran on this layout at commit
+570ba45, in the same clone, and ended `SIGNOFF PASS sorter: 32 passed; not
+applicable: levels, faults`, with nothing open, the recorded figures
+compared (`record`, 18 of 18) and DRC without the extra rules that a release
+of over 10,000 cells leaves out (runs/closure_layout.rst). CI passed on a
+clean clone of commit a22619b.
 
 Closed and open items are listed below. The one open row of signoff/pending
 is our own clock tree item, which sign-off does not judge.
@@ -120,7 +125,7 @@ stitching, clock trees with the SRAM clock advance, a scripted timing ECO on
 the routed database that holds the extracted database to the electrical
 limits after its own route, and our own checks, each shown failing on a bad
 input. CI (`.ci/run`) runs `make test`, which includes the bench, coverage
-and mutants, and passed on a clean clone of commit c402672.
+and mutants, and passed on clean clones of commits c402672 and a22619b.
 
 Open:
 
