@@ -226,6 +226,12 @@ clone:
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS sorter: 32 passed; not applicable: levels, faults
 
+At commit 6983d41 the whole ``make signoff NUM_CORES=8 SIGNOFF_ARGS="--release
+-j 8"`` ran once more in that clone. Every layout stage was up to date by the
+content of its inputs, our scripts gave the results of the table above
+(the clock tree item the only miss, so the target exits 2), and the command
+ended ``SIGNOFF PASS sorter: 32 passed; not applicable: levels, faults``.
+
 A release leaves the kit's extra DRC rules out at over 10,000 cells, which
 the run at 423da8e checked and passed. Not analysed in either run: dynamic
 IR drop, decoupling and electromigration (doc/integration.rst, Not

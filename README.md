@@ -72,6 +72,13 @@ compared (`record`, 18 of 18) and DRC without the extra rules that a release
 of over 10,000 cells leaves out (runs/closure_layout.rst). CI passed on a
 clean clone of commit a22619b.
 
+At commit 6983d41, in the same clone, `make signoff NUM_CORES=8
+SIGNOFF_ARGS="--release -j 8"` found every layout stage up to date by the
+content of its inputs, ran all our scripts and the views, and the sign-off
+command again ended `SIGNOFF PASS sorter: 32 passed`. The target exits
+non-zero because of the listed clock tree item alone, and every other own
+script and `-bad` case passed.
+
 Closed and open items are listed below. The one open row of signoff/pending
 is our own clock tree item, which sign-off does not judge.
 
