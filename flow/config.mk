@@ -108,6 +108,11 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_ADVANCE   ?= 0.7
+# Where no tree net brings a macro's pins within 0.05 ns of that, the tap step
+# measures each of these cells in front of the tap buffer and keeps the best
+# (a tree stage is about 0.2 ns at slow; the closure run's view B object
+# table was left 0.17 ns early without one).
+export MACRO_CLOCK_DELAY_CELLS ?= sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export PRE_CTS_TCL            = $(FLOW_DIR)/macro_clock_detach.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl

@@ -3,6 +3,12 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set advance $::env(MACRO_CLOCK_ADVANCE)
 set tap_master [$db findMaster sg13g2_buf_4]
+set ::macro_clock_delay_cells $::env(MACRO_CLOCK_DELAY_CELLS)
+foreach name $::macro_clock_delay_cells {
+  if { [$db findMaster $name] == "NULL" } {
+    utl::error FLW 844 "MACRO_CLOCK_DELAY_CELLS names $name, which the libraries do not have."
+  }
+}
 
 if { ![info exists ::macro_clock_pins] || [llength $::macro_clock_pins] == 0 } {
   utl::error FLW 842 "No macro clock pins were taken off before the tree."
@@ -189,12 +195,58 @@ dict for {inst_name pin_names} $by_macro {
     estimate_parasitics -placement
     set measured [macro_tap_arrival $first_pin]
   }
+  # DELAY IN FRONT OF THE TAP
+  # The tree nets give arrivals a tree stage apart. Where the best of them
+  # still brings the pins more than 0.05 ns early, a delay cell between that
+  # net and the tap buffer takes up the rest: each cell of
+  # MACRO_CLOCK_DELAY_CELLS is measured there, and the one that brings the
+  # pins closest to the target stays, or none if none is closer.
+  set delay_name none
+  if { $error < -0.05 } {
+    set delay_masters [lmap name $::macro_clock_delay_cells { $db findMaster $name }]
+    set delay [odb::dbInst_create $block [lindex $delay_masters 0] "macro_clock_tap_${index}_delay"]
+    $delay setLocation [expr { $x - [$tap_master getWidth] / 2 - [[lindex $delay_masters end] getWidth] }] $y
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block "macro_clock_tap_${index}_delay_net"]
+    $delay_net setSigType CLOCK
+    $input disconnect
+    $input connect $delay_net
+    [$delay findITerm X] connect $delay_net
+    [$delay findITerm A] connect $net
+    set best_delay [list none $error $measured]
+    foreach master $delay_masters {
+      $delay swapMaster $master
+      estimate_parasitics -placement
+      set delayed [macro_tap_arrival $first_pin]
+      set delayed_error [expr { $delayed - $target }]
+      puts [format "Macro clock tap: %s with %s in front of the tap, pin at %.3f ns (error %.3f ns)" \
+        $inst_name [$master getName] $delayed $delayed_error]
+      if { abs($delayed_error) < abs([lindex $best_delay 1]) } {
+        set best_delay [list $master $delayed_error $delayed]
+      }
+    }
+    lassign $best_delay master error measured
+    if { $master == "none" } {
+      [$delay findITerm A] disconnect
+      [$delay findITerm X] disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      $input connect $net
+    } else {
+      $delay swapMaster $master
+      $delay setDoNotTouch 1
+      $delay_net setDoNotTouch 1
+      set delay_name [$master getName]
+    }
+    estimate_parasitics -placement
+    set measured [macro_tap_arrival $first_pin]
+  }
   # Repair after the tree would otherwise size or remove the tap
   $buffer setDoNotTouch 1
   $tap_net setDoNotTouch 1
-  lappend report_rows [format "%-32s registers %3d at %.3f ns, macro at %.3f ns, advance %.3f ns, tap %s (%d tried)" \
+  lappend report_rows [format "%-32s registers %3d at %.3f ns, macro at %.3f ns, advance %.3f ns, tap %s (%d tried), delay %s" \
     $inst_name [llength $clock_pins] $register_arrival $measured \
-    [expr { $register_arrival - $measured }] [$net getName] [llength $tried]]
+    [expr { $register_arrival - $measured }] [$net getName] [llength $tried] $delay_name]
   incr index
 }
 global_connect

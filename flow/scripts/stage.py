@@ -84,6 +84,7 @@ OWN_STAGES = {
     "MACRO_CHANNEL_MAX": ["floorplan"],
     "FLOW_SDC_FILE": ["cts"],
     "MACRO_CLOCK_ADVANCE": ["cts"],
+    "MACRO_CLOCK_DELAY_CELLS": ["cts"],
     "ECO_SETUP_MARGIN": ["eco"],
     "ECO_HOLD_MARGIN": ["eco"],
     "ECO_MACRO_LOAD_FF": ["eco"],
