@@ -535,8 +535,10 @@ register tree reads about 0 ns. The timing would allow an advance up to about
 present 0.34 ns. An advance well above the plan means that the tap took the
 wrong level of the tree, though, so the window is the plan and two stages
 either way, 0.5 to 0.9 ns. The tap comes within 0.05 ns of its target at
-placement, and routing and the ECO moved the final advances to 0.66 to
-0.84 ns.
+placement. Where the nearest level of the tree still leaves the pins more
+than 0.05 ns early, a buffer or delay cell is placed in front of the tap
+(both object tables need one). Routing and the ECO moved the final advances
+to 0.68 to 0.78 ns in the layout of runs/clean_build.rst.
 
 The taps are the same nets at every corner, so the advance stays the same share
 of the tree, and every stage is faster at typ and fast. On the final layout the

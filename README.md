@@ -152,9 +152,19 @@ Open:
 - Mutant 30 (the match-sweep condition of a pairing slot's matched flag
   stuck at 1) survives. The flags load only when their clock gate opens, and
   the gate's enable holds the same condition, so the mutant shows only when
-  the gate's test pin (`scan_en`) rises, which normal operation forbids.
-  Mutant 101 (the BIST's seen-low flag never reset) survives because no pin
-  shows the difference.
+  the gate's test pin (`scan_en`) is high. That is no defined function: a
+  pairing run of the unmutated RTL with `scan_en` held high fails with 33
+  errors, because the gates are the only hold of those registers, and in
+  shift mode every flop is a scan flop.
+  Mutant 101 (the BIST's seen-low flag never reset) survives. With the
+  mutant, a request held high by the TAP across a core reset is taken as
+  fresh, but the sequencer decides on it 258 cycles after the reset and the
+  core raises READY only 517 cycles after it (the linker clears its 512
+  records first), so the request is refused as in the original and
+  MBIST_STATUS reads the same. A scratch run with the mutation applied by
+  hand showed this. The flag is a second guard behind READY, and no bench
+  test of the specified behaviour separates them while the linker clear
+  outlasts the decision.
 - The ECO's second pass has run only on the routed database of the earlier
   layout (runs/closure_layout.rst), since this layout needed none.
 - The detailed route of this layout needed four antenna rounds (87 minutes).
