@@ -4,10 +4,9 @@ Hand-off views
 The hand-off views describe the routed chip ``sorter_chip`` for whoever
 places the die in a package or a larger assembly. We build them from the
 flow's final database and its sealed GDS, so every view describes that one
-layout, at present that of the closure run (Closure layout). The sign-off
-of that run is reported in the README (README.md), and the views are those of
-a routed layout with one listed miss of our own clock tree check, not of a
-released chip.
+layout, at present that of the clean build (Clean build), committed at
+d31fdf9. The sign-off of that layout is reported in the README
+(README.md).
 
 Building
 --------
@@ -18,8 +17,8 @@ step runs in an OpenROAD session of its own with its log in
 build/views/logs/, and the last step prints the files with their sizes. A
 missing input, a tool error or a GDS older than the database stops the target
 with a non-zero exit. The target does not run the flow itself, so a results
-folder of another run can be given. On the layout of the closure run it
-took 1 minute 26 seconds at ``NUM_CORES=8``.
+folder of another run can be given. On the layout of the clean build it
+took about 75 seconds at ``NUM_CORES=8``.
 
 ==================== ====================== ==========================================
 variable             default                what it names
@@ -102,7 +101,7 @@ Parasitics
 Sign-off extracts the routed database with the kit's OpenRCX rules and
 reads the result with 1.12 times the capacitance at the slow corner and 0.88
 times at the fast one. The flow's extraction (6_final.spef) uses the same
-rules, and on the closure layout its values equal those of
+rules, and on the closure layout (Closure layout) its values equal those of
 sign-off's extraction, the files differing only in the hierarchy divider. Each
 corner's SPEF is therefore 6_final.spef with its ``*C_UNIT`` line changed to
 1.12, 1 or 0.88 PF, so every capacitance in the file scales, coupling
@@ -139,16 +138,16 @@ fast_1p32V_m40C   fast_1p32V_m40C        fast_1p32V_3p6V_m40C    fast_1p32V_m55C
 The cell Liberty is the platform's in ``$FLOW_HOME``, which the flow and
 sign-off both read, and the pad Liberty is the kit's. Each session reports
 the worst slack, and the worst path of each clock at the camera inputs and
-at the outputs, before it writes the model. For the layout of the closure
-run, ``make views`` found these figures, the same as the func mode figures
-of that run's sign-off.
+at the outputs, before it writes the model. For the layout of the clean
+build, ``make views`` found these figures, the same as the func mode figures
+of that layout's sign-off.
 
 ================= ============= ============
 corner            setup (ns)    hold (ns)
 ================= ============= ============
-slow_1p08V_125C   +0.152        +0.082
-typ_1p20V_25C     +1.016        +0.077
-fast_1p32V_m40C   +1.354        +0.055
+slow_1p08V_125C   +0.160        +0.114
+typ_1p20V_25C     +1.024        +0.076
+fast_1p32V_m40C   +1.359        +0.055
 ================= ============= ============
 
 Valve clock
@@ -201,7 +200,7 @@ Limits
   alone, so wire resistance does not follow the corner.
 - The SRAM macros have no Liberty view at -40 C and are modeled at -55 C in
   the fast corner.
-- The GDS is the one that sign-off's DRC and LVS passed in the closure run.
+- The GDS is the one that sign-off's DRC and LVS passed in the clean build.
 - bist.sdc reads constraints/func.sdc by a path relative to the working
   directory, so the SDC must be read from build/views or from the project's
   root. ``SCAN_EN_FREE`` must not be set in the environment, as in sign-off.

@@ -11,10 +11,10 @@ sorter chip, and the views for the package and for timing are described in
 Hand-off views.
 
 The figures below name their run. They come from the layout recorded in
-Closure layout ("closure run"). Its flow ran at commits 889ca0a to 144525d,
-our own scripts ran on it at commit c402672 and the sign-off command at
-423da8e. The committed views are those of this layout. The sign-off of the
-closure run is reported in the README.
+Clean build ("clean build"), which ``make signoff`` built and checked in a
+fresh clone at commit e606b9b. The committed views are those of this layout
+(commit d31fdf9). The sign-off of the clean build is reported in the
+README.
 
 Die and pads
 ------------
@@ -204,8 +204,8 @@ The 10 pF loads are charged from IOVDD. At 3.3 V ``valve_clk`` takes 3.2 mW,
 a lane that changes in every period 1.6 mW and ``valve_latch`` 0.4 mW, so the
 port draws at most about 16 mW. The sign-off power counts the pads at the
 activity of its workload, in which the lanes rarely change (5.2 mW for all
-pads, 4.6 mW of it in the ``valve_clk`` pad, in the sign-off of the closure
-run).
+pads, 4.6 mW of it in the ``valve_clk`` pad, in the sign-off of the clean
+build).
 
 In the timing models ``valve_clk`` is an output with an arc from ``clk``. A
 package or module that times the chip with them creates the generated clock
@@ -259,21 +259,21 @@ Timing at the pins
 ------------------
 
 ``make views`` reports the worst path of each port group in func mode, one
-corner a session, with the corner's SPEF. In the closure run:
+corner a session, with the corner's SPEF. In the clean build:
 
 ============================= ======= ============ ============ ============
 port                          check   slow (ns)    typical (ns) fast (ns)
 ============================= ======= ============ ============ ============
-camera, captured by cam_clk   setup   +3.392       +4.291       +4.810
-camera, captured by cam_clk   hold    +0.082       +0.210       +0.272
-valve lanes and latch         setup   +2.392       +3.870       +4.682
-valve lanes and latch         hold    +1.460       +0.704       +0.332
-``spi_miso``                  setup   +0.562       +3.453       +4.883
-``jtag_tdo``                  setup   +22.511      +25.262      +26.659
+camera, captured by cam_clk   setup   +3.316       +4.249       +4.786
+camera, captured by cam_clk   hold    +0.197       +0.225       +0.295
+valve lanes and latch         setup   +2.465       +3.909       +4.703
+valve lanes and latch         hold    +1.446       +0.693       +0.325
+``spi_miso``                  setup   +0.593       +3.479       +4.904
+``jtag_tdo``                  setup   +22.479      +25.239      +26.641
 ============================= ======= ============ ============ ============
 
 These slacks are against the budgets above. The camera's latest change may
-therefore come up to 3.3 ns after the 4.0 ns, and its earliest up to 0.08 ns
+therefore come up to 3.3 ns after the 4.0 ns, and its earliest up to 0.19 ns
 before the 0.5 ns.
 
 Power and IR drop
@@ -282,13 +282,13 @@ Power and IR drop
 ======================================== ========= ============================= =================================
 figure                                   limit     value                         run
 ======================================== ========= ============================= =================================
-power at the workload, typical corner    reported  72.4 mW, clock network 41.4   closure run, sign-off ``power``
-static IR drop at the workload           1.6%      0.92% (11.1 mV)               closure run, sign-off ``ir``
-static IR drop at 1.25 x the worst case  2%        1.58% (18.9 mV) on VDD,       closure run, ``make ir-drop``
+power at the workload, typical corner    reported  72.5 mW, clock network 41.4   clean build, sign-off ``power``
+static IR drop at the workload           1.6%      0.93% (11.1 mV)               clean build, sign-off ``ir``
+static IR drop at 1.25 x the worst case  2%        1.68% (20.2 mV) on VSS,       clean build, ``make ir-drop``
                                                    dense-object case
 ======================================== ========= ============================= =================================
 
-Of the power in the sign-off of the closure run, 5.2 mW is in the pads.
+Of the power in the sign-off of the clean build, 5.2 mW is in the pads.
 Without the pads the core draws about 56 mA from VDD at the workload, spread
 over five pads. The worst case of the last row is the worse of the
 functional peak, scan shift and the densest object pattern, each with every
@@ -357,7 +357,7 @@ rises. It holds each status change for 256 cycles so that the TAP never
 reads a changing word, and in between come 10 x 512 March operations, with
 16 cycles of synchronization, setup and drain. ``busy`` shows after the
 first hold. The TAP then needs two TCK periods to take the new status. In
-the netlist simulation of the closure run (``make bist-netlist``) the first
+the netlist simulation of the clean build (``make bist-netlist``) the first
 read with ``done`` was captured 5,682 core cycles (48.4 us) after Update-IR,
 with TCK at 10 MHz and a status read every 16 TCK. TCK must run at 1.4 MHz or
 more for the status to be read reliably. A run that shows no ``done`` within
@@ -412,7 +412,7 @@ The chains were stitched in location order after placement. A lockup latch
 (``sg13g2_dllrq_1``) stands at every change of clock domain or clock edge
 along a chain. The chain map of the Production test files
 (doc/production/chain_map.tsv) lists every flop and lockup in shift order,
-with its clock domain and edge. In the closure run:
+with its clock domain and edge. In the clean build:
 
 ===== ====== ======= ============ =============================================
 chain flops  lockups shift cycles clock domains along the chain, in shift order
@@ -429,7 +429,7 @@ chain flops  lockups shift cycles clock domains along the chain, in shift order
 ===== ====== ======= ============ =============================================
 
 A load takes 1,125 shift cycles (45.0 us). The shift cycles are those with
-which the shift test of the closure run (``make scan-shift``) passed on every
+which the shift test of the clean build (``make scan-shift``) passed on every
 chain.
 
 The capture rules follow from what the constraints of the shift mode time:

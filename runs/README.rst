@@ -78,6 +78,7 @@ run   commit stage     cells   util.  WNS        TNS       hold     overflow  DR
 18:17 08b97c9 eco       63,392  59.4%  +0.073 ns  0         +0.017   0         0     1.14 mm2
 23:25 d4930cd eco       62,933  59.3%  +0.115 ns  0         +0.007   0         0     1.13 mm2
 07:56 144525d eco       64,422  60.3%  +0.152 ns  0         +0.055   0         0     1.17 mm2
+14:39 e606b9b eco       64,268  60.3%  +0.160 ns  0         +0.055   0         0     1.17 mm2
 ===== ====== ========= ======= ====== ========== ========= ======== ========= ===== =========
 
 Utilization counts cells and macros over the core. The grt row is timed with
@@ -94,8 +95,10 @@ stage. The row of 23:25 is the layout of the linker change
 (``make views``), because the ECO's own session also times a scan input
 path that no sign-off mode has. The row of 07:56 is the closure run
 (closure_layout.rst), read by the ECO at three corners with both scaled SPEF
-files, its hold the worse of slow (+0.082 ns) and fast (+0.055 ns).
-runs/routed.png shows that layout, and runs/final_timing.txt its worst paths
+files, its hold the worse of slow (+0.082 ns) and fast (+0.055 ns). The row
+of 14:39 is the clean build (clean_build.rst), read the same way, with a
+delay cell in front of two SRAM clock taps. runs/routed.png shows that
+layout, and runs/final_timing.txt its worst paths
 as ``make timing-report`` reads them, with the flow's extraction and without
 sign-off's capacitance scaling.
 
@@ -137,6 +140,8 @@ the route needed no antenna round (57 minutes), the ECO took 29 minutes and
 the GDS 42, of which our top-up fill takes 37 since the bars of
 eco_fill_fixes.rst. In the closure run of 07:56 the route took 87 minutes
 with four antenna rounds, the ECO 17 and the GDS 29 (closure_layout.rst).
+In the clean build of 14:39 the route took 69 minutes with two antenna
+rounds, the ECO 21 and the GDS 38 beside another run (clean_build.rst).
 
 Records
 -------
@@ -156,6 +161,8 @@ Records
 - linker_layout.rst: layout and sign-off of the linker change.
 - closure_layout.rst: the closure run, each class of miss fixed at its cause.
 - production_test.rst: scan shift and memory BIST on the closure run's netlist.
+- clean_build.rst: ``make signoff`` at one commit from an empty build folder,
+  with the SRAM clock taps that our clock tree check passes.
 
 Problems seen
 -------------

@@ -11,19 +11,20 @@ TAP.
 
 <img src="runs/routed.png" alt="routed chip" width="360">
 
-The picture is the routed layout of the closure run (runs/closure_layout.rst):
-`make layout NUM_CORES=8` in a clean clone with an empty build folder, our
-scripts in `make signoff NUM_CORES=8` at commit c402672, and the sign-off
-command at commit 423da8e. The sign-off command ends **SIGNOFF PASS** in all
-three modes at all three corners, with DRC (fill density included), LVS, the
-electrical limits and every goal, die area included, passing. Our own
-scripts pass, apart from one listed item of our clock tree check (below).
+The picture is the routed layout of the clean build (runs/clean_build.rst):
+`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` in a fresh clone
+with an empty build folder at commit e606b9b, from synthesis through our
+own scripts to the sign-off command. Every own script passes on it, and the
+sign-off command passes every check but `rebuilt` in all three modes at all
+three corners, with DRC (fill density included), LVS, the electrical limits
+and every goal, die area included. `rebuilt` failed because the committed
+timing models were those of the earlier layout. Commit d31fdf9 commits the
+models that `make views` wrote from this layout, byte for byte.
 
 ## Targets and results
 
-Every figure comes from the closure run, whose sign-off ran at commit
-423da8e (runs/closure_layout.rst, runs/signoff.csv), unless the row
-names another run.
+Every figure comes from the clean build at commit e606b9b
+(runs/clean_build.rst, runs/signoff.csv), unless the row names another run.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -34,53 +35,41 @@ names another run.
 | coverage, lines and branches | 90% | 98.61%, 96.90% | `coverage`, also in CI |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 30 and 101) | `mutants`, also in CI |
 | synthesized cells, size check | at most 1.5 x 64,000 | 52,255 (47,608 without buffers and ties), pass | `size` |
-| planned size | about 32,000 placed cells | 64,422 placed standard cells (the corrected plan of runs/synthesis_size.rst is about 55,000 at queue depth 32) | layout report |
+| planned size | about 32,000 placed cells | 64,268 placed standard cells (the corrected plan of runs/synthesis_size.rst is about 55,000 at queue depth 32) | layout report |
 | core utilization | 52% | 51.97% in the floorplan of the frozen netlist; 55.3% placed, 60.3% routed (cells and macros) | runs/README.rst (Outline), `check-floorplan`, layout report |
 | die area (locked goal) | at most 6,580,000 um2 | 6,579,225 um2 (2,565 um square) | `goals` |
 | scan | 8 chains within 2% | 1,124 to 1,125 flops (0.09%), 10 lockups; shift passes on every chain in 1,381 cycles | `make check-scan scan-shift` (runs/production_test.rst) |
 | four-state reset | no control output unknown | pass with `jtag_trst_n` and with five TCK with TMS high | `make reset-x reset-x-tms` |
-| setup and hold, three modes, three corners | >= 0 | pass, 57 of 57 items; setup +0.152 ns at slow, hold +0.082 ns at slow and +0.055 ns at fast | `slack` |
+| setup and hold, three modes, three corners | >= 0 | pass, 57 of 57 items; setup +0.160 ns at slow, hold +0.114 ns at slow and +0.055 ns at fast | `slack` |
 | clocks (latency, skew, slew) | the locked limits | pass, 33 of 33 | `clocks` |
-| clock tree, own | the limits of doc/spec.rst (Clock tree) | 61 of 62 items; the fast advance of view B's object table, 0.413 ns against 0.41 ns, is the one miss (listed) | `make clock-tree` |
-| electrical | Liberty and SDC limits | pass, 28 of 28; worst capacitance margin 15.5% and slew margin 24.2% at slow | `electrical`, `make eco-limits` |
+| clock tree, own | the limits of doc/spec.rst (Clock tree) | 62 of 62 items; SRAM advance 0.68 to 0.78 ns at slow, 0.32 to 0.36 ns at fast | `make clock-tree` |
+| electrical | Liberty and SDC limits | pass, 28 of 28; worst capacitance margin 20.2% and slew margin 24.5% at slow | `electrical`, `make eco-limits` |
 | netlist against synthesis and RTL | proved equal | pass (`equiv` 6 of 6, `rtl` 6 of 6) | `equiv`, `rtl` |
 | netlist simulation | bench passes | 24 of 24 | `gatesim` |
 | BIST on the final netlist | every macro passes | 8 of 8 in 5,682 cycles; the stuck bit of one macro is found | `make bist-netlist bist-netlist-bad` |
-| power, workload | reported | 72.4 mW (clock network 41.4 mW) | `power` |
-| static IR drop, sign-off | < 1.6% at the workload | 0.92% (11.1 mV), pass | `ir` |
-| static IR drop, own | < 2% at 1.25 x the worst case | 1.58% (18.9 mV, VDD, dense objects) | `make ir-drop` |
+| power, workload | reported | 72.5 mW (clock network 41.4 mW) | `power` |
+| static IR drop, sign-off | < 1.6% at the workload | 0.93% (11.1 mV), pass | `ir` |
+| static IR drop, own | < 2% at 1.25 x the worst case | 1.68% (20.2 mV, VSS, dense objects) | `make ir-drop` |
 | routing and antenna | no marker, no violation | pass, pass | `routing`, `antenna` |
 | LVS | clean | pass, 23 of 23 | `lvs` |
 | DRC | clean | pass, 3 of 3, density rules included | `drc` |
-| hand-off views | equal to the committed LEF and Liberty models | pass, 4 of 4 | `rebuilt`, `make views` |
-| sign-off in three modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (levels, faults and record not applicable) | `signoff run signoff/sorter.toml` |
+| hand-off views | equal to the committed LEF and Liberty models | fail at e606b9b, 1 of 4 (models of the earlier layout); the models committed at d31fdf9 equal those written from this layout | `rebuilt`, `make views` |
+| sign-off in three modes | SIGNOFF PASS | SIGNOFF FAIL on `rebuilt` alone, 30 checks passed (levels, faults and record not applicable) | `signoff run signoff/sorter.toml` |
 
 ## Release 1.0
 
-The release is made from the closure run. Its layout ran at commit 889ca0a
-(ECO script of 144525d), our scripts at c402672, and the sign-off command at
-423da8e, which ends SIGNOFF PASS. Commits after 423da8e change documents and
-run records only, among them runs/signoff.csv as that run recorded it. The
-release record is runs/closure_layout.rst, with the production test results
-in runs/production_test.rst, the hand-off views in views/ and doc/handoff.rst,
-and the integration notes in doc/integration.rst.
+Release 1.0 was made from the closure run (runs/closure_layout.rst), whose
+sign-off command ended SIGNOFF PASS at commit 423da8e and again with
+`--release` at 570ba45 (32 checks, the recorded figures compared), while
+our own clock tree check missed one item there. The clean build replaces
+that layout. Its figures, run records, routed picture and worst paths are
+those in this README, runs/clean_build.rst, runs/signoff.csv,
+runs/routed.png and runs/final_timing.txt. No `--release` run has been made
+on it. The production test results are in runs/production_test.rst, the
+hand-off views in views/ and doc/handoff.rst, and the integration notes in
+doc/integration.rst.
 
-`signoff run signoff/sorter.toml --release -j 8` ran on this layout at commit
-570ba45, in the same clone, and ended `SIGNOFF PASS sorter: 32 passed; not
-applicable: levels, faults`, with nothing open, the recorded figures
-compared (`record`, 18 of 18) and DRC without the extra rules that a release
-of over 10,000 cells leaves out (runs/closure_layout.rst). CI passed on a
-clean clone of commit a22619b.
-
-At commit 6983d41, in the same clone, `make signoff NUM_CORES=8
-SIGNOFF_ARGS="--release -j 8"` found every layout stage up to date by the
-content of its inputs, ran all our scripts and the views, and the sign-off
-command again ended `SIGNOFF PASS sorter: 32 passed`. The target exits
-non-zero because of the listed clock tree item alone, and every other own
-script and `-bad` case passed.
-
-Closed and open items are listed below. The one open row of signoff/pending
-is our own clock tree item, which sign-off does not judge.
+signoff/pending is empty.
 
 ## RTL freeze
 
@@ -89,7 +78,7 @@ every flop counted as its scan twin and the eight SRAMs, fills 51.97% of the
 core, which meets the 52% target of the requirements: 883,996 um2 of cells
 and 883,809 um2 of macros in a core of 1,844.16 x 1,844.64 um (runs/README.rst,
 Outline). Repair, the clock tree and the later RTL changes add to that. In
-the closure run the placed design fills 55.3% of the core and the
+the clean build the placed design fills 55.3% of the core and the
 routed one 60.3% (cells and macros, check-floorplan and the layout
 report). The outline is set in flow/config.mk (DIE_AREA, CORE_AREA), so it
 stays when the netlist changes, and the locked goal holds the die to
@@ -118,7 +107,7 @@ Changes after the freeze:
 | 62441d6 | five TCK with TMS high set Test-Logic-Reset from any state, unknown included (jtag_tap) | the failing four-state reset case with a TMS reset (`reset-x-tms`) |
 
 The bench, coverage and mutants pass on the changed RTL (`make function`, in
-CI and in the closure sign-off).
+CI and in the sign-off of the clean build).
 
 ## What is closed and what is open
 
@@ -136,14 +125,11 @@ and mutants, and passed on clean clones of commits c402672 and a22619b.
 
 Open:
 
-- Our clock tree check misses one of its 62 items: the SRAM clock of view
-  B's object table (`u_core/u_view_b/u_ot/u_macro`) leads the registers
-  around it by 0.413 ns at the fast corner, against the window's upper edge
-  of 0.41 ns (0.887 of 0.90 ns at slow). Its tap, the best of the four that
-  the tap step tried, sits about two tree stages early. Sign-off's slack
-  check passes, since a larger advance takes only from the macro input
-  setup. It stands in signoff/pending as our own row, so `make signoff`
-  exits non-zero while the command itself ends SIGNOFF PASS.
+- The sign-off command of the clean build at e606b9b failed `rebuilt`
+  alone, since the committed timing models were those of the closure
+  layout. The models committed at d31fdf9 are those that `make views` wrote
+  from the clean build, but no sign-off command has compared them at that
+  commit yet.
 - A burst of object closes in both views at the end of a line that holds
   runs, followed by a dense line, can drop runs of that line, and a short
   non-empty line in place of the empty one can lose the next line's runs,
@@ -165,9 +151,10 @@ Open:
   hand showed this. The flag is a second guard behind READY, and no bench
   test of the specified behaviour separates them while the linker clear
   outlasts the decision.
-- The ECO's second pass has run only on the routed database of the earlier
-  layout (runs/closure_layout.rst), since this layout needed none.
-- The detailed route of this layout needed four antenna rounds (87 minutes).
+- The ECO's second pass has run only on the routed database of an earlier
+  layout (runs/closure_layout.rst), since the later layouts needed none.
+- The detailed route of the clean build needed two antenna rounds after its
+  first route, and the ECO's route two more.
 - The SDC sets no clock-path slew limit, so the own check of clock tree slew
   at every pin does not apply. Sign-off's `clocks` check judges clock slew
   against the locked limit.
@@ -198,10 +185,9 @@ Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 Each stage reruns when the thread count changes, so every target that starts
 a stage (`make signoff` included) must be given the `NUM_CORES` of the
-layout. At 8 threads the closure run took 2 hours 25 minutes to the GDS
-(detailed route 87 minutes with four antenna rounds, ECO 17, GDS 29), our
-scripts about 25 minutes and the sign-off command 70 minutes
-(runs/closure_layout.rst).
+layout. At 8 threads the clean build took about 2 hours 30 minutes to the
+GDS (detailed route 69 minutes, ECO 21, GDS about 30), our scripts about 25
+minutes and the sign-off command 70 minutes (runs/clean_build.rst).
 
 Only `signoff`'s SIGNOFF PASS counts as signed off. Our own scripts cover
 what it does not measure, and each has a `-bad` target that shows it failing:
