@@ -177,5 +177,23 @@ color table's data inputs of view B. Power at the workload is 72.5 mW (clock
 network 41.4 mW), the IR drop 0.93% (11.1 mV), the routed utilization
 60.3%. The run recorded its figures in runs/signoff.csv.
 
+Release
+-------
+
+After d31fdf9 and the records of this run, ``signoff run
+signoff/sorter.toml --release -j 6`` ran at commit 29745c4 in the same
+clone, on this layout and the views that its ``make views`` wrote:
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1326 s
+    PASS  lvs          23 of 23 items passed, 1498 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sorter: 32 passed; not applicable: levels, faults
+
+It took 25 minutes beside another run of the flow.
+
 Not analysed: dynamic IR drop, decoupling and electromigration
 (doc/integration.rst, Not analysed).

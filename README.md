@@ -19,7 +19,10 @@ sign-off command passes every check but `rebuilt` in all three modes at all
 three corners, with DRC (fill density included), LVS, the electrical limits
 and every goal, die area included. `rebuilt` failed because the committed
 timing models were those of the earlier layout. Commit d31fdf9 commits the
-models that `make views` wrote from this layout, byte for byte.
+models that `make views` wrote from this layout, byte for byte, and at
+commit 29745c4 `signoff run signoff/sorter.toml --release -j 6` on the same
+layout ends **SIGNOFF PASS** with 32 checks, `rebuilt` and the recorded
+figures included.
 
 ## Targets and results
 
@@ -53,21 +56,27 @@ Every figure comes from the clean build at commit e606b9b
 | routing and antenna | no marker, no violation | pass, pass | `routing`, `antenna` |
 | LVS | clean | pass, 23 of 23 | `lvs` |
 | DRC | clean | pass, 3 of 3, density rules included | `drc` |
-| hand-off views | equal to the committed LEF and Liberty models | fail at e606b9b, 1 of 4 (models of the earlier layout); the models committed at d31fdf9 equal those written from this layout | `rebuilt`, `make views` |
-| sign-off in three modes | SIGNOFF PASS | SIGNOFF FAIL on `rebuilt` alone, 30 checks passed (levels, faults and record not applicable) | `signoff run signoff/sorter.toml` |
+| hand-off views | equal to the committed LEF and Liberty models | pass, 4 of 4, at 29745c4 (at e606b9b 1 of 4, with the models of the earlier layout) | `rebuilt`, `make views` |
+| sign-off in three modes | SIGNOFF PASS | SIGNOFF PASS, 32 checks, with `--release` at 29745c4; at e606b9b inside `make signoff` 30 checks passed and `rebuilt` failed | `signoff run signoff/sorter.toml` |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 was made from the closure run (runs/closure_layout.rst), whose
-sign-off command ended SIGNOFF PASS at commit 423da8e and again with
-`--release` at 570ba45 (32 checks, the recorded figures compared), while
-our own clock tree check missed one item there. The clean build replaces
-that layout. Its figures, run records, routed picture and worst paths are
-those in this README, runs/clean_build.rst, runs/signoff.csv,
-runs/routed.png and runs/final_timing.txt. No `--release` run has been made
-on it. The production test results are in runs/production_test.rst, the
-hand-off views in views/ and doc/handoff.rst, and the integration notes in
-doc/integration.rst.
+Release 1.1 is made from the clean build (runs/clean_build.rst). Its layout,
+our scripts and a first sign-off ran in `make signoff` at commit e606b9b in
+a fresh clone with an empty build folder. `signoff run signoff/sorter.toml
+--release -j 6` then ran on that layout at commit 29745c4, in the same
+clone, and ended `SIGNOFF PASS sorter: 32 passed; not applicable: levels,
+faults`, with nothing open, the committed views rebuilt (`rebuilt`, 4 of 4)
+and the recorded figures compared (`record`, 18 of 18), in 25 minutes. A
+release leaves the kit's extra DRC rules out at over 10,000 cells, and the
+run at e606b9b checked them and passed. Commits after e606b9b change no
+input of the layout.
+
+The production test results are in runs/production_test.rst, the hand-off
+views in views/ and doc/handoff.rst, and the integration notes in
+doc/integration.rst. Release 1.0 was made from the closure run
+(runs/closure_layout.rst), on which our own clock tree check missed one
+item.
 
 signoff/pending is empty.
 
@@ -121,15 +130,14 @@ stitching, clock trees with the SRAM clock advance, a scripted timing ECO on
 the routed database that holds the extracted database to the electrical
 limits after its own route, and our own checks, each shown failing on a bad
 input. CI (`.ci/run`) runs `make test`, which includes the bench, coverage
-and mutants, and passed on clean clones of commits c402672 and a22619b.
+and mutants, and passed on clean clones of commits c402672, a22619b and d31fdf9.
 
 Open:
 
-- The sign-off command of the clean build at e606b9b failed `rebuilt`
-  alone, since the committed timing models were those of the closure
-  layout. The models committed at d31fdf9 are those that `make views` wrote
-  from the clean build, but no sign-off command has compared them at that
-  commit yet.
+- `make signoff` from an empty build folder has not yet ended SIGNOFF PASS
+  at one commit. At e606b9b it failed `rebuilt` alone, on the committed
+  models of the earlier layout, and the passing release run at 29745c4 used
+  the layout that run built.
 - A burst of object closes in both views at the end of a line that holds
   runs, followed by a dense line, can drop runs of that line, and a short
   non-empty line in place of the empty one can lose the next line's runs,
