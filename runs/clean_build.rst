@@ -11,7 +11,10 @@ only, because the committed timing models were still those of the closure
 layout and this layout moves some of their figures by more than 1%.
 Commit d31fdf9 commits the three models that this run's ``make views``
 wrote (``cmp`` finds them equal byte for byte) and removes the clock tree
-row from signoff/pending.
+row from signoff/pending. The same ``make signoff`` in a second fresh clone
+with an empty build folder at d31fdf9 built the same layout, ran every own
+script and the views, and its sign-off command ended SIGNOFF PASS. The
+target exited 0 after 3 hours 55 minutes, part of it beside the first run.
 
 Cause and fix
 -------------
@@ -74,10 +77,12 @@ final        3.4
 gds          38.2    beside another run of the flow
 ============ ======= ==================================================
 
-A second clean clone at d31fdf9 ran the same flow at 8 threads. Its
+The second clean clone at d31fdf9 ran the same flow at 8 threads. Its
 databases after placement, after the tree, after the detailed route and
-after the ECO have the same SHA-1 as those of this run, since no layout
-input changed and the flow repeats exactly at a fixed thread count.
+after the ECO, and 6_final.odb, have the same SHA-1 as those of the run at
+e606b9b, since no layout input changed and the flow repeats exactly at a
+fixed thread count. Its SPEF differs only in the date line, and its sealed
+GDS has the same size. Its views equal the committed ones byte for byte.
 
 Estimates against sign-off
 --------------------------
@@ -176,6 +181,30 @@ ns at slow), the same in func and bist, and the worst hold paths are the
 color table's data inputs of view B. Power at the workload is 72.5 mW (clock
 network 41.4 mW), the IR drop 0.93% (11.1 mV), the routed utilization
 60.3%. The run recorded its figures in runs/signoff.csv.
+
+Sign-off at d31fdf9
+-------------------
+
+``signoff run signoff/sorter.toml --record -j 8`` inside ``make signoff``
+at d31fdf9 (some of its lines):
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  electrical   28 of 28 items passed, 130 s
+    PASS  slack        57 of 57 items passed, 136 s
+    PASS  clocks       33 of 33 items passed, 195 s
+    PASS  gatesim      24 of 24 items passed, 479 s
+    PASS  ir           2 of 2 items passed, 610 s
+    PASS  mutants      2 of 2 items passed, 766 s
+    PASS  lvs          23 of 23 items passed, 1172 s
+    PASS  drc          3 of 3 items passed, 3055 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS sorter: 31 passed; not applicable: levels, faults, record
+
+Our scripts gave the results of the table above, with no failing target.
+The figures it recorded are those of the run at e606b9b, so
+runs/signoff.csv is unchanged.
 
 Release
 -------

@@ -11,23 +11,25 @@ TAP.
 
 <img src="runs/routed.png" alt="routed chip" width="360">
 
-The picture is the routed layout of the clean build (runs/clean_build.rst):
+The picture is the routed layout of the clean build (runs/clean_build.rst).
 `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` in a fresh clone
-with an empty build folder at commit e606b9b, from synthesis through our
-own scripts to the sign-off command. Every own script passes on it, and the
-sign-off command passes every check but `rebuilt` in all three modes at all
-three corners, with DRC (fill density included), LVS, the electrical limits
-and every goal, die area included. `rebuilt` failed because the committed
-timing models were those of the earlier layout. Commit d31fdf9 commits the
-models that `make views` wrote from this layout, byte for byte, and at
-commit 29745c4 `signoff run signoff/sorter.toml --release -j 6` on the same
-layout ends **SIGNOFF PASS** with 32 checks, `rebuilt` and the recorded
-figures included.
+with an empty build folder at commit d31fdf9 ran from synthesis through our
+own scripts and the hand-off views to the sign-off command, which ends
+**SIGNOFF PASS** in all three modes at all three corners, with DRC (fill
+density included), LVS, the electrical limits, the rebuilt views and every
+goal, die area included. Every own script and every `-bad` case passes, and
+the target exits 0. The same run at commit e606b9b, which built the same
+layout, failed `rebuilt` alone, on the timing models of the earlier layout,
+and d31fdf9 commits the models that its `make views` wrote. At commit
+29745c4 `signoff run signoff/sorter.toml --release -j 6` on the layout of
+e606b9b also ends SIGNOFF PASS, with 32 checks.
 
 ## Targets and results
 
-Every figure comes from the clean build at commit e606b9b
+Every figure comes from the clean build, `make signoff` at commit d31fdf9
 (runs/clean_build.rst, runs/signoff.csv), unless the row names another run.
+Its layout is the same as that of the run at e606b9b, database for
+database.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -56,20 +58,21 @@ Every figure comes from the clean build at commit e606b9b
 | routing and antenna | no marker, no violation | pass, pass | `routing`, `antenna` |
 | LVS | clean | pass, 23 of 23 | `lvs` |
 | DRC | clean | pass, 3 of 3, density rules included | `drc` |
-| hand-off views | equal to the committed LEF and Liberty models | pass, 4 of 4, at 29745c4 (at e606b9b 1 of 4, with the models of the earlier layout) | `rebuilt`, `make views` |
-| sign-off in three modes | SIGNOFF PASS | SIGNOFF PASS, 32 checks, with `--release` at 29745c4; at e606b9b inside `make signoff` 30 checks passed and `rebuilt` failed | `signoff run signoff/sorter.toml` |
+| hand-off views | equal to the committed LEF and Liberty models | pass, 4 of 4 (at e606b9b 1 of 4, with the models of the earlier layout) | `rebuilt`, `make views` |
+| sign-off in three modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels, faults and record not applicable); with `--release` at 29745c4, 32 checks | `make signoff`, `signoff run signoff/sorter.toml` |
 
 ## Release 1.1
 
-Release 1.1 is made from the clean build (runs/clean_build.rst). Its layout,
-our scripts and a first sign-off ran in `make signoff` at commit e606b9b in
-a fresh clone with an empty build folder. `signoff run signoff/sorter.toml
---release -j 6` then ran on that layout at commit 29745c4, in the same
-clone, and ended `SIGNOFF PASS sorter: 32 passed; not applicable: levels,
+Release 1.1 is made from the clean build (runs/clean_build.rst). `make
+signoff` in a fresh clone with an empty build folder ends SIGNOFF PASS at
+commit d31fdf9, and built the same layout as at e606b9b, where it failed
+`rebuilt` alone. `signoff run signoff/sorter.toml
+--release -j 6` ran at commit 29745c4 in the clone of e606b9b, on its
+layout, and ended `SIGNOFF PASS sorter: 32 passed; not applicable: levels,
 faults`, with nothing open, the committed views rebuilt (`rebuilt`, 4 of 4)
 and the recorded figures compared (`record`, 18 of 18), in 25 minutes. A
 release leaves the kit's extra DRC rules out at over 10,000 cells, and the
-run at e606b9b checked them and passed. Commits after e606b9b change no
+runs at e606b9b and d31fdf9 checked them and passed. Commits after e606b9b change no
 input of the layout.
 
 The production test results are in runs/production_test.rst, the hand-off
@@ -134,10 +137,6 @@ and mutants, and passed on clean clones of commits c402672, a22619b and d31fdf9.
 
 Open:
 
-- `make signoff` from an empty build folder has not yet ended SIGNOFF PASS
-  at one commit. At e606b9b it failed `rebuilt` alone, on the committed
-  models of the earlier layout, and the passing release run at 29745c4 used
-  the layout that run built.
 - A burst of object closes in both views at the end of a line that holds
   runs, followed by a dense line, can drop runs of that line, and a short
   non-empty line in place of the empty one can lose the next line's runs,
