@@ -133,7 +133,7 @@ stitching, clock trees with the SRAM clock advance, a scripted timing ECO on
 the routed database that holds the extracted database to the electrical
 limits after its own route, and our own checks, each shown failing on a bad
 input. CI (`.ci/run`) runs `make test`, which includes the bench, coverage
-and mutants, and passed on clean clones of commits c402672, a22619b and d31fdf9.
+and mutants, and passed on clean clones of commits c402672, a22619b, d31fdf9 and 8bf8166.
 
 Open:
 
