@@ -54,20 +54,21 @@ with the first half of the pixel that they qualify.
 The chip captures the first half on the falling edge that follows its launch,
 and the second half, ``cam_lval`` and ``cam_fval`` on the next rising edge. A
 pixel belongs to the line when ``cam_lval`` and ``cam_fval`` were both high at
-its launch.
+its launch, so an edge of ``cam_fval`` while ``cam_lval`` is high starts or
+ends the line at that pixel.
 
-- The first pixel after ``cam_lval`` rises belongs to view A at x = 0, the
-  second to view B at x = 0, the third to view A at x = 1, and so on. A line
-  pair holds at most 4,096 pixels; pixels after the 4,096th are ignored.
-  Shorter lines are processed as they are.
+- The first pixel of a line belongs to view A at x = 0, the second to view B
+  at x = 0, the third to view A at x = 1, and so on. A line pair holds at
+  most 4,096 pixels; pixels after the 4,096th are ignored. Shorter lines are
+  processed as they are.
 - The linker works at most one line behind the camera. An empty line takes
   no line buffer, and the next line is written where the empty line would
   have been. A line whose runs arrive while the linker still works on the
   line two before it, with a line that holds runs between them, loses those
   runs, which ``RUNS_DROPPED`` counts. Lines of the full 4,096 pixels always
-  leave enough time. A shorter line that holds runs needs 30 core cycles for
-  each object that closes in the line before it and 2 for each of its runs
-  and merges.
+  leave enough time. A shorter line that holds runs needs, in each view, 30
+  core cycles for each object of that view that closes in the line before
+  it, and 2 for each of its own runs and merges in that view.
 - ``cam_lval`` must stay low for at least 2 ``cam_clk`` periods between lines,
   and ``cam_fval`` for at least 2,500 ``cam_clk`` periods (50 us) between
   frames, so that the objects of a frame's last line are closed before the
@@ -124,10 +125,10 @@ Pairing and prediction
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every closed view A object is stored as a sighting ``{t_first, x_min, x_max,
-rejects}``. The store holds ``QUEUE_DEPTH`` sightings; a close that finds it
-full is dropped and counted (``SIGHTINGS_DROPPED``). A sighting is removed and
-counted as aged (``SIGHTINGS_AGED``) once the time passes
-``t_first + AGE_LIMIT``.
+rejects}`` in the lowest free slot of the store. The store holds
+``QUEUE_DEPTH`` sightings; a close that finds it full is dropped and counted
+(``SIGHTINGS_DROPPED``). A sighting is removed and counted as aged
+(``SIGHTINGS_AGED``) once the time passes ``t_first + AGE_LIMIT``.
 
 Every closed view B object (``tB = t_first``, ``xb_min``, ``xb_max``,
 ``rb = rejects``, ``tB_last = t_last``) is compared with every stored
@@ -156,6 +157,12 @@ Otherwise:
 When closes of both views are ready in one cycle, the view A close is handled
 first.
 
+Each parameter applies as it stands when it is used: ``X_TOL``, ``WIN_MIN``,
+``WIN_MAX``, ``NOMINAL``, ``RATIO`` and ``THRESHOLD`` while a view B close is
+handled, ``AGE_LIMIT`` at every ageing test and ``PULSE_LEN`` when an event
+fires. A view B close that is handled while one of its parameters is written
+may use the old value, the new one or a mix of the two.
+
 Fire queue and valves
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -169,11 +176,12 @@ a removal in one cycle both take effect; the result equals the removal
 followed by the insert.
 
 A fired event turns on valves ``first`` to ``last`` for ``PULSE_LEN`` ticks; a
-valve that is already on restarts its count. A valve turns on at most 64 core
-cycles after its event fired and turns off between ``PULSE_LEN`` ticks and
-``PULSE_LEN`` ticks plus 64 core cycles after it. Valve v serves pixels 32v to
-32v + 31. While sorting is disabled every valve is off, and the sighting store
-and the queue are empty.
+valve that is already on restarts its count. A valve turns on 2 core cycles
+after its event fired, and turns off within 64 core cycles after ``TIME`` has
+advanced ``PULSE_LEN`` ticks past its value at the turn-on. Valve v serves
+pixels 32v to 32v + 31. While sorting is disabled every valve is off and the
+sighting store and the queue are empty. Objects that close then are counted in
+``OBJECTS_A`` and ``OBJECTS_B`` and go no further.
 
 Valve frames
 ~~~~~~~~~~~~
@@ -197,9 +205,16 @@ SPI port
 --------
 
 SPI mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sclk`` and
-``spi_miso`` changes after the falling edge, within 4 core cycles. ``spi_sclk``
-must be high and low for at least 4 core cycles each (10 MHz at most). The
-three inputs are synchronized to ``clk``.
+``spi_miso`` changes after the falling edge, within 4 core cycles. The three
+inputs are synchronized to ``clk``, so their timing is given in core cycles:
+
+- ``spi_sclk`` is high and low for at least 4 core cycles each (10 MHz at
+  most).
+- ``spi_cs_n`` falls at least 4 core cycles before the first rise of
+  ``spi_sclk``, rises no earlier than the last fall of ``spi_sclk``, and stays
+  high for at least 4 core cycles between transactions.
+- ``spi_mosi`` is stable from 4 core cycles before to 4 core cycles after each
+  rise of ``spi_sclk``.
 
 A transaction starts with the fall of ``spi_cs_n``, then a command byte, MSB
 first: bit 7 is 1 for a write and 0 for a read, bits 6:0 are the register
@@ -357,11 +372,12 @@ Memory BIST
 ~~~~~~~~~~~
 
 Loading ``MBIST_RUN`` raises a request to the core. The core accepts it only
-when sorting is disabled, ``READY`` is 1, no line is active, and the request
-arrived after the core's last reset; otherwise it refuses it. Either way the
-request is acknowledged, and a new ``MBIST_RUN`` is needed for another
-attempt. An accepted run sets ``busy``, clears ``done``, ``refused`` and
-``fail``, then runs March C- on all eight macros in parallel at the core
+when sorting is disabled, ``READY`` is 1, no line is active (``STATUS.ACTIVE``
+reads 0, and a line discarded while sorting is off does not count), and the
+request arrived after the core's last reset; otherwise it refuses it. Either
+way the request is acknowledged, and a new ``MBIST_RUN`` is needed for
+another attempt. An accepted run sets ``busy``, clears ``done``, ``refused``
+and ``fail``, then runs March C- on all eight macros in parallel at the core
 clock, through their BIST ports:
 
   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
@@ -386,8 +402,13 @@ reset           clears                         minimum       ports held
 =============== ============================== ============= ================
 ``rst_n``       every register of the core in  100 ns, with  camera, SPI,
                 the ``clk`` and ``cam_clk``    ``clk``       valves (off)
-                domains; not the SRAM contents running
-                and not the TAP
+                domains, the BIST status       running
+                included (``MBIST_STATUS``
+                reads 0 from 260 core cycles
+                and three TCK periods after
+                the release until a request
+                is answered), but not the SRAM
+                contents or the TAP
 ``jtag_trst_n`` the TAP alone                  100 ns        JTAG
 =============== ============================== ============= ================
 
