@@ -279,7 +279,7 @@ class Chip:
 
     # registers
 
-    def write(self, name, value, now):
+    def write(self, name, value, now, walks_done=False):
         self.advance(now)
         if name == "CONTROL":
             if value & 2:
@@ -289,7 +289,7 @@ class Chip:
             was = self.regs["CONTROL"] & 1
             self.regs["CONTROL"] = value & 1
             if was and not value & 1:
-                self.stop_sorting(now)
+                self.stop_sorting(now, walks_done)
         elif name == "CT_ADDR":
             self.regs["CT_ADDR"] = value & 0x3FF
             self.part, self.ct_word = 0, 0
@@ -341,11 +341,13 @@ class Chip:
     def sorting(self):
         return bool(self.regs["CONTROL"] & 1) and self.ready
 
-    def stop_sorting(self, now):
-        """The store and the queue empty without counting, and every valve turns off."""
-        if any(linker.records for linker in self.linkers):
-            raise CaseError(f"sorting stops at {now} with objects open")
-        if self.closes_until is not None and not later(now - 3, self.closes_until):
+    def stop_sorting(self, now, walks_done=False):
+        """The store and the queue empty without counting, and every valve turns off.
+
+        Open objects stay open. walks_done says that the case has placed the stop after the last
+        close of every walk, closer than the tick windows of the lines can show.
+        """
+        if not walks_done and self.closes_until is not None and not later(now - 3, self.closes_until):
             raise CaseError(f"sorting stops at {now} while closes up to {self.closes_until} go on")
         if self.timed_between(now - 3, now + 3):
             raise CaseError(f"sorting stops at {now} next to aging or firing")
@@ -432,6 +434,7 @@ class Chip:
         if not self.sorting:
             if change:
                 self.tables.write(*change[1:])
+            self.discard(now)
             return
         pixels = pixels[:LINE_PIXELS]
         self.pixels = (self.pixels + len(pixels)) & 0xFFFFFFFF
@@ -457,9 +460,18 @@ class Chip:
             closes.append(self.walk(view, runs, now))
         self.back_end(closes, now, now + window)
 
+    def discard(self, now):
+        """A line discarded in a frame still ends the line in both views, so open objects close."""
+        closes = [self.walk(view, [], now) for view in (0, 1)]
+        if closes[0] or closes[1]:
+            # These closes reach the back end while the store and the queue are held empty.
+            self.unknown |= {"SIGHTINGS_DROPPED", "UNMATCHED_B", "PAIRED", "REJECTED", "EVENTS_DROPPED"}
+
     def frame_end(self, now, window):
         self.advance(now - 2)
         if not self.sorting:
+            if any(linker.records for linker in self.linkers):
+                raise CaseError(f"a frame ends at {now} with sorting off and objects open")
             return
         self.back_end([self.walk(0, [], now), self.walk(1, [], now)], now, now + window)
 
@@ -594,6 +606,19 @@ def self_test():
     _scene(chip, [[(2 * i, 2 * i) for i in range(42)], [(0, 40)] + [(2 * i, 2 * i) for i in range(21, 42)],
                   [(0, 40), (42, 82)]], [], 0, 10)
     assert chip.counters["MERGES_DROPPED_A"] == 4 + 20 and chip.counters["OBJECTS_A"] == 4 + 20 + 2
+
+    # a line discarded while sorting is off ends the object above it, and the next run opens another
+    chip = _chip()
+    column = [0] * 512
+    for x in range(100, 111):
+        column[2 * x] = color_of(2)
+    chip.line(0, column, 8)
+    chip.write("CONTROL", 0, 10)
+    chip.line(20, column, 8)
+    chip.write("CONTROL", 1, 30)
+    chip.line(40, column, 8)
+    chip.line(60, [0] * 512, 8)
+    assert chip.counters["OBJECTS_A"] == 2 and "UNMATCHED_B" in chip.unknown
 
     # two view B objects that touch pair with both sightings, and the stream stays in step
     chip = _chip(WIN_MIN=1500, WIN_MAX=2500, NOMINAL=2000, THRESHOLD=2, PULSE_LEN=4)

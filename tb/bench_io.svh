@@ -205,6 +205,9 @@ endtask
 localparam real CAM_DELAY_NS = 1.5;
 logic [23:0] line_pixels [0:8191];
 bit cam_busy = 0;
+bit cam_sending = 0;                 // cam_lval not yet dropped
+int cam_serial = 0;
+realtime cam_end_edge = 0;           // cam_clk rise that launched cam_lval low
 realtime cam_launch_time = 0;
 int cam_index = 0;
 bit rate_on = 0;
@@ -214,6 +217,9 @@ realtime cam_rise_time = 0;
 always @(posedge cam_clk) cam_rise_time = $realtime;
 
 task automatic cam_send(input int count);
+  int serial;
+  serial = ++cam_serial;
+  cam_sending = 1;
   cam_launch_time = $realtime;
   for (int index = 0; index < count; index++) begin
     cam_index = index;
@@ -229,8 +235,11 @@ task automatic cam_send(input int count);
   cam_lval = 0;
   cam_d = 0;
   cam_index = count;
+  cam_end_edge = $realtime - CAM_DELAY_NS;
+  cam_sending = 0;
   repeat (3) @(posedge cam_clk);
-  cam_busy = 0;
+  // A line sent after a short gap may have started by now, and cam_busy is then its own.
+  if (serial == cam_serial) cam_busy = 0;
 endtask
 
 realtime fval_fall_time = -1.0e9;

@@ -2,7 +2,7 @@
 localparam int OP_END = 0, OP_WR = 1, OP_RD = 2, OP_WAIT = 3, OP_AT = 4, OP_LINE = 5, OP_FVAL = 6;
 localparam int OP_SYNC = 7, OP_IDLE = 8, OP_VALVES = 9, OP_MARK = 10, OP_RATE = 11, OP_LATENCY = 12;
 localparam int OP_PALETTE = 13, OP_READY = 14, OP_HOOK = 15, OP_CTMID = 16, OP_WRN = 17, OP_TICK = 18;
-localparam int OP_WRCUT = 19, OP_TIMECHK = 20, OP_WAITLO = 21, OP_WRFRAME = 22;
+localparam int OP_WRCUT = 19, OP_TIMECHK = 20, OP_WAITLO = 21, OP_WRFRAME = 22, OP_GAP = 23;
 
 localparam logic [6:0] A_ID = 7'h00, A_CONFIG = 7'h01, A_CONTROL = 7'h02, A_STATUS = 7'h03;
 localparam logic [6:0] A_PRESCALE = 7'h04, A_TIME_LO = 7'h05, A_TIME_HI = 7'h06, A_CT_ADDR = 7'h07;
@@ -23,6 +23,7 @@ realtime base_ns = 0;
 longint abs_base = 0;
 bit synced = 0;
 longint launch_tick = -1;
+int cam_gap = 0;
 
 logic [23:0] palette [0:255];
 int palette_size = 1;
@@ -179,6 +180,17 @@ task automatic launch_locked(input realtime target);
   @(posedge cam_clk);
   if ($realtime > launch + 0.01) fail($sformatf("the line launched at %.3f ns, planned for %.3f ns", $realtime, launch));
   stop_armed = 0;
+endtask
+
+// A line after a gap leaves cam_lval low at exactly cam_gap cam_clk rises after the line before.
+task automatic launch_after_gap();
+  realtime launch;
+  launch = cam_end_edge + (cam_gap - 0.5) * CAM_PERIOD_NS;
+  if ($realtime > launch) fail($sformatf("the bench is late for a line after a gap of %0d by %.1f ns", cam_gap,
+                                         $realtime - launch));
+  wait_until(launch);
+  @(posedge cam_clk);
+  cam_gap = 0;
 endtask
 
 // Lines are launched so that their first pixel reaches the core in the middle of a tick.
@@ -339,16 +351,24 @@ task automatic run_script(input string name);
       end
       OP_WAIT: wait_cycles(longint'(word[31:0]));
       OP_AT: launch_tick = longint'(word[31:0]);
+      OP_GAP: cam_gap = int'(word[15:0]);
       OP_TICK: begin
         if (!synced) fail("a tick wait before SYNC");
         wait_until(tick_start(longint'(word[31:0])));
       end
       OP_LINE: begin
-        wait_camera();
-        build_line(word);
-        launch_at();
+        if (cam_gap > 0) begin
+          wait (!cam_sending);
+          build_line(word);
+          launch_after_gap();
+        end else begin
+          wait_camera();
+          build_line(word);
+          launch_at();
+        end
         cam_launch_time = $realtime;
         cam_busy = 1;
+        cam_sending = 1;
         cam_count = int'(word[28:16]);
         fork
           cam_send(cam_count);

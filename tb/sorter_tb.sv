@@ -170,6 +170,57 @@ module sorter_tb;
     jtag_trst_n = 1;
   endtask
 
+  // SPI ACROSS THE RELEASE
+  localparam int SLOW_HALF_CYCLES = 5;
+  bit miso_watch = 0;
+  bit miso_seen = 0;
+  always @(posedge clk) if (miso_watch && spi_miso !== 1'b0) miso_seen = 1;
+
+  task automatic spi_slow_bit(input logic mosi);
+    spi_mosi = mosi;
+    repeat (SLOW_HALF_CYCLES) @(posedge clk);
+    #1;
+    spi_sclk = 1;
+    repeat (SLOW_HALF_CYCLES) @(posedge clk);
+    #1;
+    spi_sclk = 0;
+  endtask
+
+  // spi_cs_n falls and the command byte is shifted during rst_n; rst_n rises after its last
+  // fall of spi_sclk, and the transaction goes on with the words that follow in the script.
+  task automatic spi_across_release(input int count);
+    logic [7:0] command;
+    logic [15:0] words [0:15];
+    if (count > 16) fail($sformatf("%0d words after the release, the hook holds 16", count));
+    command = script[script_pc][7:0];
+    script_pc++;
+    for (int word = 0; word < count && word < 16; word++) begin
+      words[word] = script[script_pc][15:0];
+      script_pc++;
+    end
+    while (spi_busy) @(posedge clk);
+    spi_busy = 1;
+    rst_n = 0;
+    repeat (12) @(posedge clk);
+    #1;
+    miso_seen = 0;
+    miso_watch = 1;
+    spi_cs_n = 0;
+    repeat (SLOW_HALF_CYCLES) @(posedge clk);
+    for (int index = 7; index >= 0; index--) spi_slow_bit(command[index]);
+    rst_n = 1;
+    for (int word = 0; word < count && word < 16; word++)
+      for (int index = 15; index >= 0; index--) spi_slow_bit(words[word][index]);
+    spi_mosi = 0;
+    repeat (SLOW_HALF_CYCLES) @(posedge clk);
+    #1;
+    spi_cs_n = 1;
+    repeat (8) @(posedge clk);
+    miso_watch = 0;
+    spi_busy = 0;
+    if (miso_seen) fail($sformatf("spi_miso rose in a transaction (command 0x%02h) that began during rst_n", command));
+  endtask
+
   // First accesses after a reset: SPI in the first core cycle after the release, the first
   // camera line at the first cam_clk rise after the release, and a TAP access at the first TCK.
   task automatic first_accesses(input bit tap_too);
@@ -406,6 +457,33 @@ module sorter_tb;
             fail($sformatf("EVENTS_DROPPED reads %0d after %0d events into a queue of %0d, the last of which met the clear",
                            value, made, depth));
         end
+      end
+      21: spi_across_release(int'(argument));
+      // rst_n of 120 ns while the March runs; the run stops and the core comes back READY.
+      22: begin
+        fork
+          ir_scan(IR_MBIST_RUN, captured, update);
+          begin
+            @(ir_update);
+            repeat (argument) @(posedge clk);
+            #1;
+            pulse_reset(120.0);
+          end
+        join
+        poll_status(0, 1, 50, "READY after rst_n in a BIST run");
+        ir_load(IR_MBIST_STATUS);
+        begin
+          int poll;
+          for (poll = 0; poll < 40; poll++) begin
+            read_bist(status, capture);
+            if (status[0] !== 1'b1) break;
+          end
+          if (status[0] !== 1'b0 || status[10:3] != 0)
+            fail($sformatf("rst_n %0d cycles into a BIST run left %s after %0d reads", argument, bist_text(status),
+                           poll + 1));
+        end
+        $display("[%.1f ns] rst_n %0d cycles after Update-IR of an accepted run: %s", $realtime, argument,
+                 bist_text(status));
       end
       default: fail($sformatf("unknown hook %0d", number));
     endcase

@@ -14,13 +14,13 @@ HEADER = "// tests/gen_cases.py generated this file\n"
 # SCRIPT OPCODES (tb/sorter_tb.sv reads the same numbers)
 OP_END, OP_WR, OP_RD, OP_WAIT, OP_AT, OP_LINE, OP_FVAL, OP_SYNC = range(8)
 OP_IDLE, OP_VALVES, OP_MARK, OP_RATE, OP_LATENCY, OP_PALETTE, OP_READY, OP_HOOK = range(8, 16)
-OP_CTMID, OP_WRN, OP_TICK, OP_WRCUT, OP_TIMECHK, OP_WAITLO, OP_WRFRAME = range(16, 23)
+OP_CTMID, OP_WRN, OP_TICK, OP_WRCUT, OP_TIMECHK, OP_WAITLO, OP_WRFRAME, OP_GAP = range(16, 24)
 
 # HOOKS (test-specific steps of the testbench)
 HOOK_TAP_BASICS, HOOK_BIST_REFUSED, HOOK_BIST_RUN, HOOK_BIST_PENDING_RESET, HOOK_BIST_LINE_ACTIVE = 1, 2, 3, 4, 5
 HOOK_RESET_MIDLINE, HOOK_RESET_SPI, HOOK_RESET_FIRST_ACCESS, HOOK_TRST_HANDSHAKE = 10, 11, 12, 13
 HOOK_RESET_HANDSHAKE, HOOK_BOTH_RESETS, HOOK_COUNT_CLEAR, HOOK_STOP_IN_BURST = 14, 15, 16, 17
-HOOK_STOP_CHECK, HOOK_STOP_ON_CYCLE, HOOK_STOP_RESULT = 18, 19, 20
+HOOK_STOP_CHECK, HOOK_STOP_ON_CYCLE, HOOK_STOP_RESULT, HOOK_SPI_RELEASE, HOOK_RESET_IN_BIST = 18, 19, 20, 21, 22
 
 # BENCH TIMING (the same numbers as the testbench)
 SPI_BIT_NS = 104
@@ -41,6 +41,9 @@ STOP_DELAY_NS = 3400
 STOP_SEARCH_ROUNDS = 8
 STOP_LATEST = 256
 LOCK_NS = 1300
+# A line after a gap is timed from the line before it; its first pixel must reach the core this far
+# from a tick boundary, so that its line time is certain.
+GAP_MARGIN_NS = 100
 
 
 class Case:
@@ -59,6 +62,7 @@ class Case:
         self.change = None
         self.epoch = 0
         self.fall = None
+        self.last_line = None
 
     # time
 
@@ -84,10 +88,10 @@ class Case:
 
     # registers
 
-    def write(self, name, value):
+    def write(self, name, value, walks_done=False):
         self.op(OP_WR, sm.REGISTERS[name] << 48 | value & 0xFFFF)
         self.spend(24 * SPI_BIT_NS + SPI_FRAME_NS)
-        self.chip.write(name, value, self.tick() if self.now is not None else 0)
+        self.chip.write(name, value, self.tick() if self.now is not None else 0, walks_done)
         if name == "PRESCALE":
             self.prescale = value & 0xFFFF
             self.now = None
@@ -192,6 +196,7 @@ class Case:
         self.now = 1.0
         self.cam_free = 0.0
         self.window_end = 0
+        self.last_line = None
         self.chip.timed_log = []
 
     def earliest(self):
@@ -213,18 +218,34 @@ class Case:
                     pixels[index] = self.palette[(x + color[1]) % len(self.palette)] if isinstance(color, tuple) else color
         return pixels
 
-    def line(self, segments, count, at=None, background=0):
+    def line(self, segments, count, at=None, background=0, gap=None):
+        """gap: cam_lval stays low for exactly gap cam_clk periods after the line before."""
         if self.now is None:
             if self.chip.sorting:
                 raise sm.CaseError(f"{self.name}: an untimed line while sorting")
+            if gap is not None:
+                self.op(OP_GAP, gap)
             self.op(OP_LINE, background << 32 | count << 16 | len(segments))
             self.words += [view << 62 | a << 48 | b << 32 | color for view, a, b, color in segments]
             return None
-        tick = self.tick() if at is None else at
-        tick = max(tick, math.ceil(self.cam_free), self.earliest())
-        if tick < self.now or tick < self.cam_free:
-            raise sm.CaseError(f"{self.name}: line at {tick} while the bench is at {self.now:.1f}")
-        self.op(OP_AT, tick)
+        if gap is not None:
+            if self.last_line is None:
+                raise sm.CaseError(f"{self.name}: a line after a gap with no line before it in the frame")
+            arrival = self.last_line[0] + (self.last_line[1] + gap) * CAM_NS / self.tick_ns
+            margin = GAP_MARGIN_NS / self.tick_ns
+            if self.now > arrival - CAM_NS / self.tick_ns:
+                raise sm.CaseError(f"{self.name}: a line after a gap due at {arrival:.2f} while the bench is at {self.now:.2f}")
+            tick = math.floor(arrival)
+            if arrival - tick < margin or tick + 1 - arrival < margin:
+                raise sm.CaseError(f"{self.name}: a line after a gap reaches the core at {arrival:.3f}, next to a tick boundary")
+            self.op(OP_GAP, gap)
+        else:
+            tick = self.tick() if at is None else at
+            tick = max(tick, math.ceil(self.cam_free), self.earliest())
+            if tick < self.now or tick < self.cam_free:
+                raise sm.CaseError(f"{self.name}: line at {tick} while the bench is at {self.now:.1f}")
+            arrival = tick + 0.5
+            self.op(OP_AT, tick)
         self.op(OP_LINE, background << 32 | count << 16 | len(segments))
         for view, x_start, x_end, color in segments:
             pattern = isinstance(color, tuple)
@@ -242,8 +263,9 @@ class Case:
         self.chip.line(tick, pixels, window, self.change)
         self.change = None
         self.window_end = max(self.window_end, tick + window)
-        self.now = tick + 0.5
-        self.cam_free = tick + 0.5 + (LAUNCH_NS + count * CAM_NS + 3 * CAM_NS + 40) / self.tick_ns
+        self.now = arrival
+        self.cam_free = arrival + (LAUNCH_NS + count * CAM_NS + 3 * CAM_NS + 40) / self.tick_ns
+        self.last_line = (arrival, count)
         return tick
 
     def table_during_line(self, view, word, value, pixel):
@@ -276,6 +298,7 @@ class Case:
             tick = max(tick, math.ceil(self.fall[1] + FRAME_GAP_NS / self.tick_ns))
         self.op(OP_AT, tick)
         self.op(OP_FVAL, level)
+        self.last_line = None
         if not level:
             previous = sum(len(linker.prev) for linker in self.chip.linkers)
             window = math.ceil((60 + (64 + 10 * previous) * sm.CLK_NS) / self.tick_ns) + 2
@@ -676,7 +699,53 @@ def linker():
     case.line([(1, 14, 24, case.color(1, 3))], 1024)
     case.frame(0)
     finish(case, start + 700)
+
+    # Lines follow each other with cam_lval low for 2 periods, and no window matches, so every view A
+    # close is stored until the store is full.
+    case.mark(8)
+    case.write("CONTROL", 0)
+    case.write("PRESCALE", 999)
+    for name, value in {"WIN_MIN": 1, "WIN_MAX": 0, "AGE_LIMIT": 0xFFFF}.items():
+        case.write(name, value)
+    case.write("CONTROL", 3)
+    case.sync()
+
+    # Three empty lines after a line of closes, then a line of 256 objects. A short line closes 156
+    # of them at its end, and two empty lines and a full line follow.
+    case.frame(1)
+    case.line(dots(case, range(0, 32, 2)), 4096)
+    for _ in range(3):
+        case.line([], 2, gap=2)
+    case.line(dots(case, range(0, 512, 2)), 4096, gap=2)
+    case.line(dots(case, range(1, 200, 2)), 3709, gap=2)
+    for _ in range(2):
+        case.line([], 2, gap=2)
+    case.line(dots(case, range(0, 8 * 171, 8)), 4096, gap=2)
+    case.frame(0)
+    case.idle()
+    case.check(LINKED)
+
+    # Full lines only: one run continues the first object of the line before, whose other objects
+    # all close at the end of the line while the next full line is written.
+    case.mark(9)
+    case.frame(1)
+    case.line(dots(case, range(0, 1024, 4)), 4096)
+    case.line(dots(case, [0]), 4096, gap=2)
+    case.line(dots(case, range(1, 512, 2)), 4096, gap=2)
+    case.line(dots(case, range(0, 512, 2)), 4096, gap=2)
+    case.frame(0)
+    case.idle()
+    case.check(LINKED)
     return case
+
+
+LINKED = ["OBJECTS_A", "OBJECTS_B", "RUNS_DROPPED_A", "RUNS_DROPPED_B", "SIGHTINGS_DROPPED", "UNMATCHED_B", "PAIRED",
+          "SIGHT_LEVEL"]
+
+
+def dots(case, positions):
+    """One-pixel runs of the good class at the same x in both views."""
+    return [(view, x, x, case.color(view, 1)) for x in positions for view in (0, 1)]
 
 
 def tall(timeline, tick, view, x_start, x_end, lines, rejects):
@@ -1204,6 +1273,20 @@ def resets():
     configure(case)
     grain_traffic(case)
     case.op(OP_LATENCY)
+
+    # A transaction whose spi_cs_n fell during rst_n is ignored as a whole. After the release the
+    # first words would decode as a write of PRESCALE, and in the second form as a read of ID, which
+    # the testbench sees on spi_miso.
+    for number, words in enumerate(([0x84AB, 0xCD00, 0x1234], [0x0012, 0x3400])):
+        case.mark(50 + number)
+        case.reset(HOOK_SPI_RELEASE, len(words))
+        case.words += [0x89] + words
+        case.ready()
+        for name in sm.REGISTERS if number == 0 else sm.WRITABLE:
+            case.read(name)
+        case.write("X_TOL", 0x0155)
+        case.read("X_TOL")
+        case.write("X_TOL", 0)
     return case
 
 
@@ -1237,6 +1320,19 @@ def resets_bist():
     case.sync()
     grain_traffic(case)
     case.op(OP_LATENCY)
+
+    # rst_n of 120 ns at several points of the March operations, then a whole run
+    case.write("CONTROL", 0)
+    case.idle()
+    for number, offset in enumerate((400, 1000, 2600, 5200)):
+        case.mark(30 + number)
+        case.reset(HOOK_RESET_IN_BIST, offset)
+        case.chip.tables.forget()
+    case.mark(3)
+    case.ready()
+    case.hook(HOOK_BIST_RUN, 0)
+    case.chip.bist_done()
+    case.read("STATUS")
     return case
 
 
@@ -1281,6 +1377,33 @@ def gaps():
     case.line([], 2)
     case.frame(0)
     finish(case, stored + 820)
+
+    # Sorting is off for line 5 of ten. The object at x 200 to 210 closes at that line, and its
+    # runs on lines 6 to 8 make a new object.
+    case.mark(4)
+    case.write("PRESCALE", 299)
+    for name, value in {"WIN_MIN": 1, "WIN_MAX": 0}.items():
+        case.write(name, value)
+    case.write("CONTROL", 3)
+    case.sync()
+    spans = {1: [(100, 110)], 2: [(100, 110), (200, 210)], 3: [(100, 110), (200, 210)], 4: [(200, 210)],
+             5: [(200, 210)], 6: [(200, 210)], 7: [(100, 110), (200, 210)], 8: [(100, 110), (200, 210)]}
+    case.frame(1)
+    for number in range(1, 11):
+        segments = [(view, a, b, case.color(view, 1)) for a, b in spans.get(number, []) for view in (0, 1)]
+        case.line(segments, 512, gap=None if number == 1 else 400)
+        # Line 4 makes its one close at its run at x 200, so its walk is over when the line ends.
+        if number == 4:
+            case.wait_tick(math.ceil(case.cam_free))
+            case.write("CONTROL", 0, walks_done=True)
+        if number == 5:
+            case.wait_tick(math.ceil(case.cam_free))
+            case.write("CONTROL", 1)
+    case.frame(0)
+    case.idle()
+    case.read("OBJECTS_A", 4)
+    case.read("OBJECTS_B", 4)
+    case.check(["RUNS_DROPPED_A", "RUNS_DROPPED_B", "MERGES_DROPPED_A", "MERGES_DROPPED_B"])
     return case
 
 
