@@ -81,8 +81,9 @@ set_output_delay -clock jtag_tck -min 0.0 [get_ports jtag_tdo]
 
 # RESETS
 set resets [get_ports {rst_n jtag_trst_n}]
-# Asserted asynchronously. rst_n is released through reset_sync in each domain and jtag_trst_n while TMS is
-# high, so only the delay to the reset pins is bounded.
+# Asynchronous. rst_n reaches only reset_sync, at the reset pins of its flops and at the first stage of the
+# sync_bit behind rst_sync_n, and jtag_trst_n is released while TMS is high. Only the delay to those pins is
+# bounded.
 set_max_delay 8.51 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 

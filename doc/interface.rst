@@ -63,12 +63,22 @@ ends the line at that pixel.
   processed as they are.
 - The linker works at most one line behind the camera. An empty line takes
   no line buffer, and the next line is written where the empty line would
-  have been. A line whose runs arrive while the linker still works on the
-  line two before it, with a line that holds runs between them, loses those
-  runs, which ``RUNS_DROPPED`` counts. Lines of the full 4,096 pixels always
-  leave enough time. A shorter line that holds runs needs, in each view, 30
-  core cycles for each object of that view that closes in the line before
-  it, and 2 for each of its own runs and merges in that view.
+  have been. The runs of the line before are passed as soon as the pixels of
+  the line have gone past them, so the closes follow the camera across the
+  line. A line whose runs arrive while the linker still works on the line two
+  before it, with a line that holds runs between them, loses those runs,
+  which ``RUNS_DROPPED`` counts.
+- A full line of 4,096 pixels after a full line keeps every run while the
+  closes of each view are taken at least every 18.7 core cycles. A view B
+  close that matches a sighting in every row of the store takes up to 27
+  cycles, so a long burst of such closes late in a line can still lose runs
+  of the line after next.
+- A shorter line that holds runs needs, in each view, 30 core cycles for each
+  object of that view that closes in the line before it (in view B, 2 more
+  for each view A object that closes there), and 2 for each of its own runs
+  and merges in that view (4 for an open right after an open). Every object
+  that closes in a shorter line must end within that line's length in its
+  view.
 - ``cam_lval`` must stay low for at least 2 ``cam_clk`` periods between lines,
   and ``cam_fval`` for at least 2,500 ``cam_clk`` periods (50 us) between
   frames, so that the objects of a frame's last line are closed before the
@@ -78,6 +88,9 @@ ends the line at that pixel.
 - A line is processed only if sorting was enabled (``CONTROL.SORT_EN`` = 1 and
   ``STATUS.READY`` = 1) when its first pixel reached the core. A line in
   progress when sorting is disabled is finished.
+- A line discarded while the frame is open reaches both views as an empty
+  line of its own length, so every object still open is closed there and the
+  runs of later lines start new objects with their own ``t_first``.
 
 Classes
 ~~~~~~~
@@ -224,7 +237,10 @@ it was when the command byte (or the previous word) ended. A word cut short by
 the rise of ``spi_cs_n`` is discarded. ``spi_miso`` is 0 outside a read.
 The value of a read is sampled 3 core cycles after the last rising edge of
 the command byte or of the previous word.
-While ``rst_n`` holds the core in reset, SPI transfers are ignored.
+While ``rst_n`` holds the core in reset, SPI transfers are ignored. A
+transaction whose ``spi_cs_n`` fell before the release is ignored to its end,
+so it writes no register and ``spi_miso`` stays 0. The next transaction is
+taken once ``spi_cs_n`` has been high after the release.
 
 Registers
 ~~~~~~~~~
@@ -412,16 +428,19 @@ reset           clears                         minimum       ports held
 ``jtag_trst_n`` the TAP alone                  100 ns        JTAG
 =============== ============================== ============= ================
 
-- ``rst_n`` is asserted asynchronously and released to each domain through a
-  two-stage reset synchronizer, so a domain leaves reset on its second clock
-  edge after ``rst_n`` rises. ``cam_clk`` need not run during reset.
+- ``rst_n`` clears the valve driver, the fire queue and the ``cam_clk``
+  domain at once. The rest of the ``clk`` domain enters reset on the second
+  ``clk`` edge after ``rst_n`` falls, so that no macro input changes between
+  clock edges. Each domain leaves reset on its second clock edge after
+  ``rst_n`` rises. ``cam_clk`` need not run during reset.
 - The first SPI transaction may start in the first core cycle after the
   release. The first line is accepted from the next rise of ``cam_lval``
   after the release; a line already in progress is ignored, because capture
   first waits for ``cam_lval`` low.
 - While ``rst_n`` is low ``valve_clk``, ``valve_data`` and ``valve_latch``
-  are held low, ``spi_miso`` is 0 and SPI transfers are ignored. The first
-  valve frame starts in the first core cycle after the release.
+  are held low. From the second ``clk`` edge after its fall ``spi_miso`` is 0
+  and SPI transfers are ignored. The first valve frame starts in the first
+  core cycle after the release.
 - The color tables keep their contents through ``rst_n``: the registers that
   drive the macro inputs have no reset, and their enables are cleared
   synchronously. A color table load cut by ``rst_n`` must be repeated.

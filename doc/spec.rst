@@ -31,8 +31,8 @@ Units
 -----
 
 Every unit below is one module in one file under rtl/. Reset is active low
-and asynchronous unless a unit says otherwise. ``rst_n`` in a unit is the
-output of the reset synchronizer of its clock domain.
+and asynchronous unless a unit says otherwise. ``rst_n`` in a unit is an
+output of the reset synchronizer of its clock domain (see Resets).
 
 Wrappers
 ~~~~~~~~
@@ -40,9 +40,11 @@ Wrappers
 ================ ===========================================================
 module           ports and function
 ================ ===========================================================
-``reset_sync``   ``clk, rst_in_n, test_mode -> rst_out_n``. Two flops,
-                 asynchronous assertion, synchronous release. In test mode
-                 ``rst_out_n = rst_in_n``.
+``reset_sync``   ``clk, rst_in_n, test_mode -> rst_out_n, rst_sync_n``.
+                 ``rst_out_n`` passes two flops with asynchronous
+                 assertion and synchronous release. ``rst_sync_n`` passes a
+                 ``sync_bit`` on both edges. In test mode both are
+                 ``rst_in_n``.
 ``sync_bit``     ``clk, rst_n, d -> q``, parameter ``STAGES`` (2). A plain
                  flop chain; every stage but the last feeds only the next.
 ``clock_gate``   ``clk, enable, test_enable -> gclk``. One
@@ -102,7 +104,9 @@ FIFO never fills; a word written into a full FIFO would be lost.
 
 ``pixel_split`` reads the FIFO output register. It keeps the x position and
 view of the next pixel, drops pixels after the 4,096th of a line, and
-discards whole lines while sorting is off. When a line's first pixel is
+discards whole lines while sorting is off. A discarded line inside a frame
+still sends its end of line to both views, which close every open object at
+it as at an empty line. When a line's first pixel is
 accepted it raises ``line_start``, at which each view registers the timestamp
 as its line time, beside its own run encoder. The encoder takes it four cycles
 later with the classified first pixel. The splitter's outputs to both views
@@ -298,8 +302,9 @@ For each current run C, in order:
    reach past C and stays for the next run.
 4. C's entry gets the survivor's number.
 
-At the end of the line every remaining P is passed. An end of frame is an
-empty line, so every object closes.
+Every remaining P is passed at the end of the line, or earlier once the
+encoder has gone past it (see Read-ahead bound). An end of frame is an empty
+line, so every object closes.
 
 Passing P (resolved to object O): if O has a run in L, its ``cnt_prev`` falls
 by one. Otherwise O's last unpassed previous-line run has gone if
@@ -360,45 +365,67 @@ Read-ahead bound
 
 The walk of line L may still be running when the encoder starts writing line
 L+1 into the buffer that holds L-1. Before writing entry i of that buffer,
-the linker checks that the walk has read it; a run that must wait is held in
+the linker checks that the walk has read it. A run that must wait is held in
 a one-run register, and a second waiting run is dropped and counted.
 
 Entry i of L+1 is written no earlier than 9.4 (i + 1) cycles after L+1
 starts, because every run and gap takes at least one pixel, and a view pixel
-comes every 4.7 cycles. By then the walk of L has read the first two entries
-of L-1, and every operation that uses up an L-1 entry issues the read of the
-next one in the same slot. The runs of L were linked as they arrived, at 4
-cycles each or less against at least 9.4 between runs, so what is left of the
-walk at the start of L+1 is its backlog of passes and merges, each of which
-uses up one entry. If each of those takes c cycles, the read index is at
-least 2 + t / c at time t, while the highest index written is at most
-t / 9.4 - 1, so every run finds its entry read whenever c is below 9.4.
+comes every 4.7 cycles. The runs of L are linked as they arrive, at 4 cycles
+each or less against at least 9.4 between runs, and every operation that uses
+up an L-1 entry issues the read of the next one in the same slot, so the walk
+reads two entries ahead of its passes. A merge or a pass that closes nothing
+takes 2 cycles. A pass that closes an object waits for the close register, so
+it takes the pairing unit's time per close for that view, c.
 
-- A merge or a pass that closes nothing takes 2 cycles.
-- A pass that closes an object waits for the close register, so c is the
-  pairing unit's time per close for that view. The bound holds while the
-  pairing unit takes a close of each view at least every 9 cycles.
+Previous-line runs are not left for the end of the line. The linker watches the class stream into the encoder and keeps the x of the last
+background pixel of the line being written. While the walk is on that line
+and every run the encoder has sent is linked, a P that ends at or below this
+x is passed at once, because every later run of L starts to its right. The
+passes of L-1 therefore follow the encoder across L, and only the runs that
+reach the last pixel of L wait for its end.
+
+Take K runs of L-1 that all close in the walk of L, in the worst place, at
+the right end of a full line. Entry j then ends at x = 2047 - 2 (K - 1 - j)
+or to its left, so it can be passed about 9.4 (K - 1 - j) cycles before L
+ends. L+1 writes entry j no earlier than 9.4 (j + 1) cycles after L ends.
+Each entry has about 9.4 K cycles between the moment it can be passed and
+the write that needs it, and the entries become passable one every 9.4
+cycles. Every entry is therefore read in time when K c < 9.4 (2 K - 1),
+which is c up to 18.7 cycles for K = 256. Closes further to the left leave
+more time, not less.
+
+At depth 32 a view B close that matches nothing in a full store sweeps 8
+rows and takes about 12 cycles, and a view A close goes in between, so a
+burst in both views gives c of 11 to 14 cycles and a full line after a full
+line loses no run. At depth 52 the sweep has 13 rows and c reaches 16 to 19
+cycles, at the bound. The bound is also exceeded by a burst in which every
+view B close runs both sweeps (27 cycles), which needs a matching sighting
+in every row for every close.
 
 An empty line needs no buffer, so the line after it is written into the
 buffer that the empty line was given, and the walk after the empty line's
 walk stays on that buffer. The walk of an empty line passes every run of the
 line before it and reads only the other buffer, so the runs of the next line
-are written at once, however slowly the closes go. This removes the bound on
-c for the usual burst of closes, which comes at an empty line. An empty line
-that ends before the walk of the line ahead of it is held as a gap flag, and
-the next line's writes wait for that walk's reads exactly as those of L+1
-would. Without it, the runs of L+2 would have nowhere to go while the walk
-of L still runs.
+are written at once, however slowly the closes go. An empty line that ends
+before the walk of the line ahead of it is held as a gap flag, and the next
+line's writes wait for that walk's reads exactly as those of L+1 would.
+Without it, the runs of L+2 would have nowhere to go while the walk of L
+still runs. An empty line that follows a held or walked empty line is
+ignored. It has nothing to pass, and counting it as a line would hold a
+second line ahead and drop the runs of the next one.
+
+A line shorter than the full 4,096 pixels is passed over in the same way up
+to its last pixel, and the bound above holds for the objects of L-1 that
+close inside it. The runs of L-1 that reach its last pixel or lie beyond it
+are passed after it ends, while the next line writes over their entries one
+for one. The next line keeps its runs only if these closes come every 9.4
+cycles or less.
 
 The testbench case ``linker`` runs a dense line, a line whose last run
 merges 255 objects, and a dense line after it, and checks that no run is
 dropped. The case ``gaps`` runs a short empty line after a line that closes
 many objects, and a burst of closes in both views at an empty line before a
-dense line. A line that holds runs and closes many objects at its end in
-both views, followed by a dense line, still exceeds the bound when the
-pairing unit needs more than 9 cycles per close. Runs of the following line
-are then dropped and counted in ``RUNS_DROPPED``. This case is listed as
-open in the review table.
+dense line.
 
 Pairing and prediction
 ----------------------
@@ -463,7 +490,8 @@ BIST acknowledge to tck      sync_bit        one clk period
 BIST status to tck           qualified by a  one clk period
                              synchronized
                              valid flag
-rst_n to clk and cam_clk     reset_sync      asynchronous assertion
+rst_n to clk and cam_clk     reset_sync      one clk period to the
+                                             first stages and reset pins
 ============================ =============== ==========================
 
 The BIST status is changed only while its valid flag is low. The core lowers
@@ -610,13 +638,25 @@ Resets
 ~~~~~~
 
 ``rst_n`` clears the ``clk`` and ``cam_clk`` domains, each through its own
-``reset_sync``. What each domain does alone:
+``reset_sync``. The ``clk`` domain has two reset nets:
 
-- ``clk`` domain in reset: the FIFO read side, the pipelines, the linkers,
-  pairing, the queue, the valves (off), the timebase, the registers and the
-  BIST sequencer are cleared; the color tables keep their words. After the
-  release the linkers initialize both object tables (512 cycles), then
-  ``READY`` rises.
+============== ============================ ===================================
+net            asserted                     clears
+============== ============================ ===================================
+``rst_sync_n`` at the second ``clk`` edge   the FIFO read side, the splitter,
+               after ``rst_n`` falls        the pipelines, the linkers,
+                                            pairing, the timebase, the SPI
+                                            slave, the registers and the BIST
+                                            sequencer
+``rst_clk_n``  at once                      the fire queue and the valves (off)
+============== ============================ ===================================
+
+Both are released at the second ``clk`` edge after ``rst_n`` rises. What each
+domain does alone:
+
+- ``clk`` domain in reset: the units above are cleared and the color tables
+  keep their words. After the release the linkers initialize both object
+  tables (512 cycles), then ``READY`` rises.
 - ``cam_clk`` domain in reset: capture and the FIFO write side are cleared.
   After the release capture waits for the next rise of ``cam_lval``.
 
@@ -625,15 +665,27 @@ FIFO is safe when one side leaves reset before the other, because each side
 only moves its own pointer and compares against the other side's
 synchronized pointer, which both start at 0.
 
-The minimum length of ``rst_n`` is 100 ns with ``clk`` running. It has to
-cover the synchronous clear of the macro enables (3 core cycles, 25.5 ns)
-and the two-stage synchronizers of both domains; the cam_clk side is cleared
-asynchronously, so it needs no running clock.
-
 Macro inputs must never change near a macro clock edge, or the stored words
 are no longer certain. The registers that drive them therefore have no
-reset, and their enables are cleared synchronously by ``hold``, a copy of the
-reset that passes two flops on assertion as well as on release.
+reset, and every register in the logic ahead of them is cleared by
+``rst_sync_n``, so that this logic changes only at ``clk`` edges while the
+reset is asserted. Their enables are then cleared by ``hold``, which passes
+two more flops from ``rst_sync_n`` on assertion as well as on release. The
+valves and the fire queue feed no macro and take ``rst_clk_n``, so the valve
+port is off as soon as ``rst_n`` falls.
+
+The minimum length of ``rst_n`` is 100 ns with ``clk`` running. It covers
+5 core cycles (42.6 ns) of the ``clk`` side, which are two for the
+synchronizer on assertion, two for the flops of ``hold`` and one in which a
+collar keeps A_BIST_EN after its last access (see Memory BIST). The release
+then passes the two-stage synchronizers of both domains. The ``cam_clk`` side
+is cleared asynchronously, so it needs no running clock.
+
+In the SPI slave the ``spi_cs_n`` synchronizer has no reset, so it follows
+the pin during reset. A transaction is taken only after ``spi_cs_n`` has been
+seen high since the release. A transaction that had started before the
+release is therefore ignored to its end, and one that starts in the first
+core cycle after the release is taken.
 
 ``jtag_trst_n`` resets the TAP alone; the BIST handshake is safe against
 either side's reset (see Memory BIST).
@@ -674,7 +726,10 @@ earlier, and compares the A_DOUT register with it one cycle after the macro
 read. The 256-word collars ignore operations at addresses 256 and up. Before
 and after every change of ``bist_en`` the sequencer holds ``bist_men`` low for
 one cycle, as the macro datasheet requires, and the wrapper holds A_MEN low
-while ``bist_en`` is high or changes.
+while ``bist_en`` is high or changes. A reset during a run clears
+``bist_en`` and ``bist_men`` in the same cycle, so a collar keeps A_BIST_EN
+high for one cycle after every cycle with A_BIST_MEN high. A_BIST_MEN is then
+low for a cycle on each side of the change at every reset.
 
 A run is 10 x 512 operations, one a cycle, plus the status updates on each
 side, or about 5,700 cycles, against the limit of 50,000.

@@ -33,9 +33,11 @@ module mbist_collar #(
   assign in_range = {1'b0, bist_addr} < 10'(WORDS);
 
   // MACRO PINS
-  // These registers drive macro inputs, so they have no reset.
+  // These registers drive macro inputs, so they have no reset. A_BIST_EN stays
+  // high for one cycle after an access, because rst_n clears bist_en and
+  // bist_men on the bus in the same cycle.
   always_ff @(posedge clk) begin
-    macro_bist_en   <= bist_en;
+    macro_bist_en   <= bist_en | (macro_bist_en & macro_bist_men);
     macro_bist_men  <= bist_men & in_range;
     macro_bist_wen  <= bist_wen;
     macro_bist_ren  <= bist_ren;

@@ -47,10 +47,12 @@ module pixel_split (
 
   assign start    = is_first & sorting;
   assign take     = is_pixel & ~is_first & line_on & ~line_full;
-  assign send_eol = is_eol & line_on;
+  assign send_eol = is_eol & (line_on | frame_on);
   assign send_eof = is_eof & frame_on;
 
   // The first pixel of a line restarts the count even without an end of line before it.
+  // A line discarded while the frame is open still ends the line in both views, so
+  // that the objects of the line before it close there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_on   <= 1'b0;

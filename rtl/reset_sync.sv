@@ -1,11 +1,13 @@
-// Reset synchronizer with asynchronous assertion and a test mode bypass.
+// Reset synchronizers of one clock domain with a test mode bypass.
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_sync_n
 );
 
+  // ASYNCHRONOUS ASSERTION
   logic [1:0] stage;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -16,7 +18,20 @@ module reset_sync (
     end
   end
 
+  // SYNCHRONOUS ASSERTION
+  // Logic ahead of the macro request registers takes its reset at a clk edge,
+  // so that no request register samples a net that the reset is changing.
+  logic run_sync;
+
+  sync_bit u_assert (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_in_n),
+    .q     (run_sync)
+  );
+
   // Scan needs the resets straight from the pin.
-  assign rst_out_n = test_mode ? rst_in_n : stage[1];
+  assign rst_out_n  = test_mode ? rst_in_n : stage[1];
+  assign rst_sync_n = test_mode ? rst_in_n : run_sync;
 
 endmodule

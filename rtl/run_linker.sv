@@ -14,6 +14,10 @@ module run_linker (
   input  logic        desc_valid,
   input  logic [8:0]  desc_count,
   input  logic        enc_dropped,
+  input  logic        class_valid,
+  input  logic [1:0]  class_kind,
+  input  logic [10:0] class_x,
+  input  logic [1:0]  class_value,
 
   output logic        lb0_en,
   output logic        lb0_we,
@@ -113,6 +117,9 @@ module run_linker (
   // empty line (gap_walk) keeps the buffer parity for the line after it. An
   // empty next line that ends before the walk does is held as a gap until
   // the walk ends.
+  // An empty line right after a walked or held empty line is ignored
+  // (skip), because it has nothing to pass. Counting it would hold a second
+  // line ahead and drop the runs of the next one.
 
   logic [1:0]  ahead;
   logic [1:0]  extra;
@@ -130,10 +137,15 @@ module run_linker (
   logic        gap_walk;
   logic        gap_start;
   logic        walk_empty;
+  logic        empty;
+  logic        skip;
 
-  assign arrive    = desc_valid;
-  assign gap_start = arrive && desc_count == 9'd0 && ahead == 2'd1 && !advance && !gap;
-  assign walk_empty = arrive && desc_count == 9'd0 && ahead == 2'd0;
+  // An empty line that ends as the walk moves onto it is walked at once.
+  assign arrive     = desc_valid;
+  assign empty      = arrive && desc_count == 9'd0;
+  assign skip       = empty && ahead == 2'd1 && (gap || gap_walk);
+  assign gap_start  = empty && ahead == 2'd1 && !advance && !gap && !gap_walk;
+  assign walk_empty = empty && (ahead == 2'd0 || (ahead == 2'd1 && advance && !gap && !gap_walk));
   assign open_time = ahead == 2'd0 ? run_time[15:0] : walk_time[15:0];
 
   // WALK COUNTERS
@@ -196,7 +208,7 @@ module run_linker (
       end else if (held_pop) begin
         held <= 1'b0;
       end
-      if (desc_valid && !gap_start && !walk_empty) begin
+      if (desc_valid && !gap_start && !walk_empty && !skip) begin
         intake_par <= !intake_par;
       end
 
@@ -220,6 +232,24 @@ module run_linker (
 
   always_ff @(posedge held_gclk) begin
     held_run <= {run_x_start, run_x_end, run_rejects};
+  end
+
+  // ENCODER POSITION
+  // No run of the line being written that is still to come starts at or
+  // below the last background pixel that the encoder has taken.
+  logic        front_valid;
+  logic [10:0] front_x;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_valid <= 1'b0;
+      front_x     <= 11'd0;
+    end else if (class_valid && class_kind != 2'd0) begin
+      front_valid <= 1'b0;
+    end else if (class_valid && class_value == 2'd0) begin
+      front_valid <= 1'b1;
+      front_x     <= class_x;
+    end
   end
 
   // LINE BOOKKEEPING
@@ -260,7 +290,7 @@ module run_linker (
         walk_par     <= gap_walk ? walk_par : !walk_par;
         cur_written  <= 9'd0;
         gap          <= 1'b0;
-        if (arrive) begin
+        if (arrive && !skip) begin
           if (ahead == 2'd2) begin
             extra <= (extra == 2'd2) ? 2'd1 : extra + 2'd1;
           end else begin
@@ -277,10 +307,10 @@ module run_linker (
           end else begin
             ahead <= 2'd1;
           end
-        end else if (!arrive) begin
+        end else if (!arrive || skip) begin
           ahead <= 2'd0;
         end
-      end else if (arrive && !gap_start) begin
+      end else if (arrive && !gap_start && !skip) begin
         if (ahead == 2'd2) begin
           extra <= (extra == 2'd2) ? 2'd1 : extra + 2'd1;
         end else begin
@@ -318,7 +348,7 @@ module run_linker (
 
     clock_gate u_time_gate (
       .clk         (clk),
-      .enable      (arrive && ahead != 2'd2 && intake_par == 1'(k)),
+      .enable      (arrive && !skip && ahead != 2'd2 && intake_par == 1'(k)),
       .test_enable (test_enable),
       .gclk        (time_gclk)
     );
@@ -640,6 +670,7 @@ module run_linker (
   logic        close_pop;
   logic [1:0]  label_count;
   logic        p_pass;
+  logic        p_behind;
 
   logic [8:0]  free_head;
   logic [8:0]  free_next;
@@ -652,6 +683,12 @@ module run_linker (
   assign p_none    = p_issued == prev_count && p_tags == 3'b000 && !p_ready;
   assign runs_done = ahead != 2'd0 && !(held && !held_dist) && c_issued == cur_written && c_tags == 3'b000;
   assign slot_ok   = !phase;
+
+  // A previous-line run that ends at or below the encoder's position can
+  // meet no later run, so it is passed while the line is still written. This
+  // spreads the closes over the line instead of leaving them all to its end.
+  assign p_behind = p_ready && front_valid && p_head.x_end <= front_x && ahead == 2'd0
+                 && !run_valid && !held && c_issued == cur_written && c_tags == 3'b000;
 
   // The record that the action two cycles ago writes back from the working
   // register is read only in the next slot.
@@ -762,8 +799,8 @@ module run_linker (
           issue_object = free_head;
           take_c       = 1'b1;
         end
-      end else if (!c_ready && runs_done) begin
-        // End of line
+      end else if (!c_ready && (runs_done || p_behind)) begin
+        // End of line, or the encoder past the previous-line run
         if (p_ready) begin
           if (tag_valid && p_head.object == work_tag) begin
             issue_kind = ACT_PASS_WORK;

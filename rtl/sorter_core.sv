@@ -25,30 +25,36 @@ module sorter_core #(
 );
 
   // RESETS
+  // rst_sync_n is asserted at a clk edge and clears every unit that feeds a macro
+  // input. The valves and the fire queue take rst_clk_n, asserted at once, to keep
+  // the valve port off while rst_n is low.
   logic rst_clk_n;
+  logic rst_sync_n;
   logic rst_cam_n;
   logic run_sync;
   logic hold;
 
   reset_sync u_rst_clk (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_clk_n)
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_clk_n),
+    .rst_sync_n (rst_sync_n)
   );
 
   reset_sync u_rst_cam (
-    .clk       (cam_clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_cam_n)
+    .clk        (cam_clk),
+    .rst_in_n   (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_cam_n),
+    .rst_sync_n ()
   );
 
-  // The macro enables are cleared synchronously, so hold passes two flops on assertion too.
+  // The macro enables are cleared synchronously, two cycles after the logic ahead of them.
   sync_bit u_hold_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (rst_clk_n),
+    .d     (rst_sync_n),
     .q     (run_sync)
   );
 
@@ -76,7 +82,7 @@ module sorter_core #(
     .wr_valid (cam_wr_valid),
     .wr_word  (cam_wr_word),
     .rd_clk   (clk),
-    .rd_rst_n (rst_clk_n),
+    .rd_rst_n (rst_sync_n),
     .rd_ready (1'b1),
     .rd_valid (fifo_valid),
     .rd_word  (fifo_word)
@@ -99,7 +105,7 @@ module sorter_core #(
 
   pixel_split u_split (
     .clk       (clk),
-    .rst_n     (rst_clk_n),
+    .rst_n     (rst_sync_n),
     .in_valid  (fifo_valid),
     .in_word   (fifo_word),
     .sorting   (sorting),
@@ -167,7 +173,7 @@ module sorter_core #(
 
   view_pipe u_view_a (
     .clk              (clk),
-    .rst_n            (rst_clk_n),
+    .rst_n            (rst_sync_n),
     .test_enable      (scan_en),
     .hold             (hold),
     .in_valid         (a_valid),
@@ -208,7 +214,7 @@ module sorter_core #(
 
   view_pipe u_view_b (
     .clk              (clk),
-    .rst_n            (rst_clk_n),
+    .rst_n            (rst_sync_n),
     .test_enable      (scan_en),
     .hold             (hold),
     .in_valid         (b_valid),
@@ -261,7 +267,7 @@ module sorter_core #(
 
   timebase u_timebase (
     .clk      (clk),
-    .rst_n    (rst_clk_n),
+    .rst_n    (rst_sync_n),
     .prescale (prescale),
     .tick     (tick),
     .now      (now)
@@ -283,7 +289,7 @@ module sorter_core #(
     .DEPTH (QUEUE_DEPTH)
   ) u_pairing (
     .clk             (clk),
-    .rst_n           (rst_clk_n),
+    .rst_n           (rst_sync_n),
     .clear           (~sorting),
     .test_enable     (scan_en),
     .close_a_valid   (close_a_valid),
@@ -382,7 +388,7 @@ module sorter_core #(
 
   spi_slave u_spi (
     .clk     (clk),
-    .rst_n   (rst_clk_n),
+    .rst_n   (rst_sync_n),
     .sclk    (spi_sclk),
     .cs_n    (spi_cs_n),
     .mosi    (spi_mosi),
@@ -406,7 +412,7 @@ module sorter_core #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_regs (
     .clk               (clk),
-    .rst_n             (rst_clk_n),
+    .rst_n             (rst_sync_n),
     .test_enable       (scan_en),
     .addr              (bus_addr),
     .wdata             (bus_wdata),
@@ -478,7 +484,7 @@ module sorter_core #(
 
   mbist_ctrl u_mbist (
     .clk          (clk),
-    .rst_n        (rst_clk_n),
+    .rst_n        (rst_sync_n),
     .bist_req     (bist_req),
     .bist_ack     (bist_ack),
     .status_valid (status_valid),

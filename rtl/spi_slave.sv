@@ -26,9 +26,11 @@ module spi_slave (
     .q     (sclk_sync)
   );
 
+  // The reset leaves this chain alone, so that it reads the pin in reset too
+  // instead of a select that the master never gave.
   sync_bit u_sync_cs_n (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (cs_n),
     .q     (cs_n_sync)
   );
@@ -39,6 +41,22 @@ module spi_slave (
     .d     (mosi),
     .q     (mosi_sync)
   );
+
+  // SELECT
+  // A transaction is taken only from a fall of spi_cs_n seen after the reset.
+  // One that began before the release is ignored until spi_cs_n has been high.
+  logic armed;
+  logic selected;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (cs_n_sync) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign selected = armed & ~cs_n_sync;
 
   // EDGES
   logic sclk_last;
@@ -53,8 +71,8 @@ module spi_slave (
     end
   end
 
-  assign rise = ~cs_n_sync & sclk_sync & ~sclk_last;
-  assign fall = ~cs_n_sync & ~sclk_sync & sclk_last;
+  assign rise = selected & sclk_sync & ~sclk_last;
+  assign fall = selected & ~sclk_sync & sclk_last;
 
   // SHIFT AND WORD COUNT
   logic [14:0] shift_in;
@@ -76,7 +94,7 @@ module spi_slave (
       command_done <= 1'b0;
       reading      <= 1'b0;
       addr         <= '0;
-    end else if (cs_n_sync) begin
+    end else if (!selected) begin
       bit_count    <= '0;
       command_done <= 1'b0;
       reading      <= 1'b0;
@@ -123,7 +141,7 @@ module spi_slave (
       miso      <= 1'b0;
     end else begin
       load <= re;
-      if (cs_n_sync) begin
+      if (!selected) begin
         miso <= 1'b0;
       end else if (fall & reading) begin
         miso      <= shift_out[15];
