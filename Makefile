@@ -138,9 +138,10 @@ SCAN_BAD_RULES = "FAIL lengths" "FAIL lockups" "FAIL synchronizer ends" "FAIL sy
                  "FAIL placement order"
 SCAN_ODB      ?= $(RESULTS)/3_place.odb
 RESET_X        = $(PYTHON) tests/reset_x/run.py
+MACRO_RESET    = $(PYTHON) tests/macro_reset/check.py
 
 .PHONY: check-macro-inputs check-macro-inputs-bad check-scan check-scan-bad scan-shift scan-shift-bad reset-x reset-x-tms reset-x-netlist \
-        reset-x-bad function early own-checks test signoff
+        reset-x-bad macro-reset macro-reset-netlist macro-reset-bad function early own-checks test signoff
 
 $(WORK)/chain_map_written.tsv: place
 	$(SCAN_CHECK) --odb $(SCAN_ODB) --write $@
@@ -215,6 +216,28 @@ reset-x-bad:
 	  { echo "run.py did not report spi_miso"; exit 1; }
 	@echo "run.py reports the unknown spi_miso of the bad case"
 
+# Macro request registers against logic that changes when rst_n falls
+macro-reset:
+	$(MACRO_RESET) --build build/macro_reset/rtl
+
+macro-reset-netlist: synth
+	$(MACRO_RESET) --netlist $(RESULTS)/1_2_yosys.v --build build/macro_reset/netlist
+
+# The bad case puts back a reset synchronizer that clears the core at once,
+# and the color table enable of view A must be reported
+MACRO_RESET_BAD      = tests/cases/macro_reset_bad/reset_sync.sv
+MACRO_RESET_OFFENDER = u_core.u_view_a.u_ct.men_q
+macro-reset-bad:
+	@mkdir -p build/macro_reset/bad
+	@if $(MACRO_RESET) --replace $(MACRO_RESET_BAD) --build build/macro_reset/bad \
+	    > build/macro_reset/bad/run.log 2>&1; then \
+	  cat build/macro_reset/bad/run.log; echo "check.py passed a core reset that clears at once"; exit 1; \
+	fi
+	@grep "^rtl:\|^macros\|^FAIL macro requests" build/macro_reset/bad/run.log
+	@grep -q "^FAIL $(MACRO_RESET_OFFENDER): " build/macro_reset/bad/run.log || \
+	  { cat build/macro_reset/bad/run.log; echo "check.py did not report $(MACRO_RESET_OFFENDER)"; exit 1; }
+	@echo "check.py reports $(MACRO_RESET_OFFENDER) in the bad case"
+
 # SIGN-OFF
 # Function on the sources, as every landing runs it
 function:
@@ -225,7 +248,8 @@ early: place
 	signoff run signoff/sorter.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 own-checks: check-floorplan-bad check-scan check-scan-bad scan-shift scan-shift-bad \
-            check-macro-inputs check-macro-inputs-bad reset-x reset-x-tms reset-x-bad chain-map-refuse
+            check-macro-inputs check-macro-inputs-bad reset-x reset-x-tms reset-x-bad macro-reset macro-reset-bad \
+            chain-map-refuse
 
 test: function ci-flow early own-checks
 

@@ -300,12 +300,29 @@ what it does not measure, and each has a `-bad` target that shows it failing:
 | tests/check_scan.py | 8 chains within 2%, lockups, synchronizer ends, placement order, and the database against the committed chain map |
 | tests/scan_shift | shift through every chain on the netlist |
 | tests/reset_x | no control output unknown after reset, four-state, with `jtag_trst_n` and with a TMS reset |
+| tests/macro_reset | the logic in front of every SRAM request register changes only on `clk` edges after `rst_n` falls |
 | tests/bist_netlist | the memory BIST through the TAP on the final netlist |
 | tests/ir_drop | static IR drop at 1.25 times the worst activity (doc/spec.rst, power grid) |
 | tests/pin_list.py | the pads of the final database against the pads table, the interface and the committed pin list |
 | tests/eco_limits | slew, capacitance and fanout of the extracted final database at every corner (also the ECO's own check) |
 | tests/clock_tree | insertion delay and skew per clock domain and the SRAM clock advance at every corner (doc/spec.rst, clock tree) |
 | tests/grid_em | current density of every grid segment and via against the technology LEF, from sign-off's supply currents at the own IR check's scale |
+
+The macro reset check (`make macro-reset`, `make macro-reset-netlist` for the
+synthesized netlist) elaborates the design with Yosys, with `test_mode` and
+`scan_en` held at 0 and the SRAM macros as black boxes. Every flop that drives
+a macro input other than a clock, through wires or buffers alone, is a
+request register. We take as asynchronous the primary inputs other than the
+clocks, the flops on `cam_clk` or `jtag_tck`, latches, and every flop whose
+asynchronous reset or set follows one of these. A request register fails when
+its data or enable logic reaches such a source, and one path back to that
+source is printed. Macro read data counts as aligned to `clk`. The check does
+not judge delays, recovery or metastability, the enables of the clock gates,
+or the scan modes. It passes on the RTL (88 request registers, no offender).
+The bad case asserts the core's synchronous reset at once, as the RTL did
+before rst_sync_n, and 86 of the 88 request registers are reported, because
+that reset clears the BIST sequencer, the camera FIFO's read side, the
+splitter and the run linkers, which drive the request logic combinationally.
 
 ## Layout of the repository
 
