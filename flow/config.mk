@@ -133,6 +133,10 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/macro_clock_detach.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # ROUTING
+# Global routing sees less of Metal4 and TopMetal1 over the SRAMs
+# (flow/scripts/grt_regions.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_regions.tcl
+
 # Decap cells are placed after the global route and before the detailed
 # route, so that the router sees them (flow/scripts/decap_insert.tcl). The
 # target is about four times the capacitance that the workload switches in a
