@@ -246,9 +246,18 @@ proc eco_fix_limits { label rounds } {
       set net [get_nets -of_objects $driver]
       set loads [get_pins -of_objects $net -filter "direction==input"]
       set pin_box [[sta::sta_to_db_pin $driver] getBBox]
-      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
-        -location [list [expr { [$pin_box xCenter] / $::units }] [expr { [$pin_box yCenter] / $::units }]] \
-        -buffer_name eco_limit_$::eco_limit_buffers -net_name eco_limit_net_$::eco_limit_buffers
+      # With a single load pin, insert_buffer ignores -net, buffers in front
+      # of that pin and stops on the extracted parasitics (EST-0104), so such
+      # a net is buffered from its driver.
+      # A pin that still cannot be buffered stays for the limit check at the
+      # end of the stage (tests/eco_limits) and sign-off's electrical check.
+      set load_args [expr { [llength $loads] > 1 ? [list -load_pins $loads] : {} }]
+      if { [catch { insert_buffer -buffer_cell sg13g2_buf_4 -net $net {*}$load_args \
+          -location [list [expr { [$pin_box xCenter] / $::units }] [expr { [$pin_box yCenter] / $::units }]] \
+          -buffer_name eco_limit_$::eco_limit_buffers -net_name eco_limit_net_$::eco_limit_buffers } message] } {
+        puts "ECO buffer refused on $name ([get_property $inst ref_name]): $message"
+        continue
+      }
       puts "ECO buffer on $name ([get_property $inst ref_name])"
       incr ::eco_limit_buffers
     }
