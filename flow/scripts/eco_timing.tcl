@@ -85,10 +85,14 @@ source $eco_scripts/eco_macro_clock.tcl
 
 # The resizer estimates from global routes the nets that it changes or makes,
 # and every other net keeps its extracted parasitics.
+# The extraction reads the database as the tap step left it, because a
+# delay cell and net that the step made are missing from 5_route.odb, and
+# parasitics of the old connection put the resizer out of step (EST-0104).
+write_db $::env(ECO_RESULTS_DIR)/eco_tap.odb
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 estimate_parasitics -global_routing
-eco_extract $::env(RESULTS_DIR)/5_route.odb eco_before
+eco_extract $::env(ECO_RESULTS_DIR)/eco_tap.odb eco_before
 
 proc eco_report { label } {
   foreach corner $::eco_corners {
