@@ -25,7 +25,17 @@ if { $eco_pass > 1 } {
   set eco_pass1_misses [split [string trim [read $stream]] "\n"]
   close $stream
 }
-read_db $::env(RESULTS_DIR)/5_route.odb
+# The SRAM tap step runs in a session of its own and hands its database on,
+# because the resizer refused every net that odb made in its session, the tap
+# step's delay nets included (EST-0104).
+set eco_tap_odb $eco_dir/eco_tap.odb
+if { [info exists ::env(ECO_TAP_SESSION)] } {
+  read_db $::env(RESULTS_DIR)/5_route.odb
+} else {
+  exec env ECO_TAP_SESSION=1 $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [file normalize [info script]] > $eco_dir/eco_tap_session.log 2>@1
+  read_db $eco_tap_odb
+}
 
 # Only the plain fill goes. remove_fillers would take the decap cells too,
 # since their LEF class is CORE SPACER, and they stay where the route saw them.
@@ -77,22 +87,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# The SRAM tap step works on the routed database with its own extraction,
-# ahead of the resizer's session, which refused nets made by odb inside it
-# (EST-0104).
-eco_extract $::env(RESULTS_DIR)/5_route.odb eco_tap
-source $eco_scripts/eco_macro_clock.tcl
+# SRAM TAP SESSION
+if { [info exists ::env(ECO_TAP_SESSION)] } {
+  eco_extract $::env(RESULTS_DIR)/5_route.odb eco_tap
+  source $eco_scripts/eco_macro_clock.tcl
+  write_db $eco_tap_odb
+  exit
+}
 
 # The resizer estimates from global routes the nets that it changes or makes,
 # and every other net keeps its extracted parasitics.
-# The extraction reads the database as the tap step left it, because a
-# delay cell and net that the step made are missing from 5_route.odb, and
-# parasitics of the old connection put the resizer out of step (EST-0104).
-write_db $::env(ECO_RESULTS_DIR)/eco_tap.odb
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 estimate_parasitics -global_routing
-eco_extract $::env(ECO_RESULTS_DIR)/eco_tap.odb eco_before
+eco_extract $eco_tap_odb eco_before
 
 proc eco_report { label } {
   foreach corner $::eco_corners {
