@@ -102,17 +102,6 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 eco_extract $eco_tap_odb eco_before
 
-# A cell that replace_cell or odb changes leaves its nets' parasitics
-# invalid, and the resizer's next command then stops (EST-0104). Estimating
-# again and reading the extraction back clears that state, and every net that
-# kept its wires keeps its extracted parasitics.
-proc eco_refresh_parasitics {} {
-  estimate_parasitics -global_routing
-  foreach corner $::eco_corners {
-    read_spef -corner $corner $::env(ECO_RESULTS_DIR)/eco_before_$corner.spef
-  }
-}
-
 proc eco_report { label } {
   foreach corner $::eco_corners {
     set scene [sta::find_scene $corner]
@@ -275,7 +264,6 @@ proc eco_fix_limits { label rounds } {
       # A pin that still cannot be buffered stays for the limit check at the
       # end of the stage (tests/eco_limits) and sign-off's electrical check.
       set load_args [expr { [llength $loads] > 1 ? [list -load_pins $loads] : {} }]
-      eco_refresh_parasitics
       if { [catch { insert_buffer -buffer_cell sg13g2_buf_4 -net $net {*}$load_args \
           -location [list [expr { [$pin_box xCenter] / $::units }] [expr { [$pin_box yCenter] / $::units }]] \
           -buffer_name eco_limit_$::eco_limit_buffers -net_name eco_limit_net_$::eco_limit_buffers } message] } {
@@ -287,7 +275,6 @@ proc eco_fix_limits { label rounds } {
     }
   }
 }
-eco_fix_limits first 3
 
 # FANOUT
 # The tree builder can leave a clock buffer with more loads than the
@@ -345,13 +332,17 @@ proc eco_split_fanout {} {
     puts "ECO fanout $pin_name [llength $loads] loads: [llength $moved] moved to ${name}_twin"
   }
 }
-set eco_rewired_nets {}
-eco_split_fanout
 
 # REPAIR
-eco_refresh_parasitics
+# The repair runs before the limit rounds, because the resizer refuses any
+# command after replace_cell or odb have changed nets in its session
+# (EST-0104). A limit buffer that it then refuses is reported and left to the
+# limit check at the end of the stage.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_fix_limits first 3
+set eco_rewired_nets {}
+eco_split_fanout
 
 # The repair resizes loads too, which can put a net over its limit again
 # (u_split/_155_ at 348 fF of 300 after the first run of this stage).
