@@ -191,14 +191,16 @@ was worked through the same way as the plan.
      - serious
      - An empty line takes no buffer, so the dense line is written into
        the buffer that the empty line was given, which the closing walk
-       never reads (specification, Read-ahead bound). The same burst at the
-       end of a line that holds runs still needs a close of each view every
-       9 cycles. The planned fix for that case passes previous-line runs
-       during the line, as soon as the encoder's position shows that no run
-       can reach them.
+       never reads (specification, Read-ahead bound). The walk passes
+       previous-line runs during the line, as soon as the encoder's position
+       shows that no run can reach them, so the closes at the end of a line
+       that holds runs are spread over it. A full line after a full line
+       then needs a close of each view every 18.7 cycles; a long run of view
+       B closes that each match a sighting in every store row (27 cycles)
+       can still drop runs.
      - ``gaps``: closes in both views at an empty line, then a dense line,
-       compared with the model. The burst after a line with runs is open,
-       and its dropped runs are counted in ``RUNS_DROPPED``.
+       compared with the model. ``linker`` phase 9: the burst at the end of a
+       full line, nothing dropped. The 27-cycle worst case has no run.
    * - A line of 251 runs, a line with one run whose walk closes 250
        objects, a 2-pixel empty line and a line of three runs: the last
        line's runs arrive while the linker still works on the line two

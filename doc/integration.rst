@@ -369,25 +369,27 @@ limit                                                what happens               
 16 merges pending in each view                       a further merge is not made, and the     ``MERGES_DROPPED_A`` (0x15),
                                                      objects stay apart                       ``MERGES_DROPPED_B`` (0x16)
 a short line with runs after a line whose walk       the next line's runs are dropped,        ``RUNS_DROPPED_A``, ``_B``
-closes many objects                                  unless the short line lasts 30 core
-                                                     cycles for each object that closes in
-                                                     the line before it and 2 for each of its
-                                                     own runs and merges
-a burst of closes in both views at the end of a      runs of the dense line can be dropped    ``RUNS_DROPPED_A``, ``_B``
-line with runs, then a dense line
+closes many objects                                  unless the short line lasts, in each
+                                                     view, 30 core cycles for each object
+                                                     that closes in the line before it and 2
+                                                     for each of its own runs and merges,
+                                                     and those objects end within it
+a long burst of view B closes late in a full line,   runs of the line after next can be       ``RUNS_DROPPED_B``
+each matching a sighting in every store row          dropped
 no free object record                                the run is dropped                       ``RUNS_DROPPED_A``, ``_B``
 32 stored sightings                                  a view A close is dropped                ``SIGHTINGS_DROPPED`` (0x17)
 32 queued fire events                                the latest event is dropped              ``EVENTS_DROPPED`` (0x1C)
 ==================================================== ======================================== =====================================
 
-Lines of the full 4,096 pixels always leave the linker enough time, and at an
-empty line, where the usual burst of closes comes, nothing is dropped. The
-burst at the end of a line with runs drops runs because a view B close takes
-up to 27 core cycles, and the linker's bound holds only while both views get
-a close every 9 cycles (Optical sorter controller: specification,
-Read-ahead bound). Two further limits are not counted: an object must pass a
-view in fewer than 65,536 ticks, and a predicted fire time must lie within
-2^23 ticks of the current time.
+The linker passes the runs of the line before as soon as the camera has gone
+past them, so the closes of a line follow the camera across it, and at an
+empty line nothing is dropped. A full line after a full line keeps every run
+while each view gets a close every 18.7 core cycles. A view B close takes up
+to 27 cycles when a sighting in every row of the store matches it, so only a
+long run of such closes near the end of a line can drop runs (Optical sorter
+controller: specification, Read-ahead bound). Two further limits are not
+counted: an object must pass a view in fewer than 65,536 ticks, and a
+predicted fire time must lie within 2^23 ticks of the current time.
 
 Test access
 -----------

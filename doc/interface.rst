@@ -405,6 +405,14 @@ the 512-word tables, and the whole run with its start and the TAP's polling
 took 5,682 core cycles from Update-IR to the first capture with ``done`` in
 the BIST simulation on the final netlist (runs/README.rst).
 
+The check at acceptance does not see objects that are still open, and the
+macros pass to the BIST about 258 core cycles after it. ``MBIST_RUN`` must
+therefore be loaded only between frames, with ``cam_fval`` low and the
+frame's closes done (``STATUS.ACTIVE`` reads 0), and ``cam_fval`` must stay
+low until ``done`` is read. A run accepted while objects are open lets the
+linker's closes collide with it: the closes carry wrong positions and the
+object table is left inconsistent.
+
 The run destroys every table. Afterwards ``READY`` stays 0 and sorting cannot
 start until ``rst_n`` has been applied and the color tables are loaded again.
 The status that the TAP captures changes at most once every 256 core cycles,

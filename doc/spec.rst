@@ -351,10 +351,12 @@ each take one read and at most one write, and the linker issues one such
 operation every 2 cycles. Two cases take 4 cycles: an open right after an
 open, because the free-list pop must first read the next link, and an
 operation on the record that the previous operation has just written back
-from the working register, which is not forwarded to save its 64 flops. A
-change to the survivor held in the working register takes one cycle and no
-table access. Reading a line buffer entry and writing a label share the line
-buffer port with the encoder's writes, which take priority.
+from the working register, which is not forwarded to save its 64 flops.
+These two cases miss the requirement of at most two cycles per run and two
+per merge, by 2 cycles each. A change to the survivor held in the working
+register takes one cycle and no table access. Reading a line buffer entry
+and writing a label share the line buffer port with the encoder's writes,
+which take priority.
 
 A close is handed to the pairing unit through a one-deep close register. A
 pass that finds the register full leaves its record live and is repeated in
@@ -377,8 +379,9 @@ reads two entries ahead of its passes. A merge or a pass that closes nothing
 takes 2 cycles. A pass that closes an object waits for the close register, so
 it takes the pairing unit's time per close for that view, c.
 
-Previous-line runs are not left for the end of the line. The linker watches the class stream into the encoder and keeps the x of the last
-background pixel of the line being written. While the walk is on that line
+Previous-line runs are not left for the end of the line. The linker watches
+the class stream into the encoder and keeps the x of the last background
+pixel of the line being written. While the walk is on that line
 and every run the encoder has sent is linked, a P that ends at or below this
 x is passed at once, because every later run of L starts to its right. The
 passes of L-1 therefore follow the encoder across L, and only the runs that

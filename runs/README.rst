@@ -166,6 +166,9 @@ Records
 - production_test.rst: scan shift and memory BIST on the closure run's netlist.
 - clean_build.rst: ``make signoff`` at one commit from an empty build folder,
   with the SRAM clock taps that our clock tree check passes.
+- power_release.rst: the power release (release 1.2).
+- data_loss_release.rst: the data-loss repairs of release 1.3, the route that
+  stalled over the SRAMs and the ECO changes; its layout is not finished.
 
 Problems seen
 -------------

@@ -11,38 +11,57 @@ TAP.
 
 <img src="runs/routed.png" alt="routed chip" width="360">
 
-The picture is the routed layout of release 1.2, the power release
-(runs/power_release.rst). It was built in a fresh clone with an empty build
-folder at 8 threads: synthesis through the detailed route at commit 79e2672,
-and the timing ECO, the final stage and the GDS at commit 6ded495, whose
-inputs to the earlier stages are the same. No later commit changes an input
-of the layout. On that layout, at commit 63d6350 (its chain map and timing
-models committed), our own scripts and `signoff run signoff/sorter.toml
---record -j 8` ran side by side, which is what `make signoff` runs one after
-the other, followed by the grid check.
-The command ends **SIGNOFF PASS** (`sorter: 31 passed; not applicable:
-levels, faults, record`) in all three modes at all three corners, with DRC
-(fill density and the extra rules included), LVS, the electrical limits, the
-rebuilt views and every goal, the new power goal included (34.1 mW of
-45.0). Every own script and every `-bad` case passes but `make ir-drop`,
-which fails at 2.14% against 2% (Open), and the grid check passes.
+The RTL of release 1.3 mends five cases in which the chip lost or corrupted
+data (runs/data_loss_release.rst): runs lost by the linker after several
+short empty lines and after a burst of closes at the end of a full line,
+objects joined across a line discarded while sorting is off, an SPI
+transaction taken up across the release of `rst_n`, and macro requests that
+changed between clock edges when `rst_n` fell. Each case has a testbench
+phase that fails on the release 1.2 RTL, and the last one also the own check
+`make macro-reset`. The bench, coverage and mutants pass on it (`make
+function`, at 3d2a330), and `make test` passed through `.ci/run` with an
+empty HOME on a clean clone of 1f42e56.
+
+**Release 1.3 is neither fully laid out nor signed off.** Its layout was
+started with `make signoff` in a fresh clone with an empty build folder at
+8 threads. Synthesis through the detailed route ran at commit 1f42e56, whose
+global routing derates Metal4 and TopMetal1 over the SRAMs, and the detailed
+route ended with no violation. The timing ECO on that database needed four
+changes to run at all (50bb2d6 to d8d7e66, runs/data_loss_release.rst), and
+at commit d8d7e66 it was still routing its changes when these notes were
+written. No own script that needs the final database and no sign-off run has
+seen this layout.
+
+The picture and the layout figures below are those of release 1.2, the
+power release, with the RTL before these repairs (runs/power_release.rst).
+That layout was built in a fresh clone at 8 threads, synthesis through the
+detailed route at 79e2672 and the ECO, final stage and GDS at 6ded495. On it,
+at 63d6350, `signoff run signoff/sorter.toml --record -j 8` ended **SIGNOFF
+PASS** (`sorter: 31 passed; not applicable: levels, faults, record`) in all
+three modes at all three corners, and every own script passed but `make
+ir-drop`, which failed at 2.14% against 2%. The design is signed off only
+when the command ends SIGNOFF PASS and every own script passes, so release
+1.2 was not signed off either, and tb/pending lists the IR miss.
 
 ## Targets and results
 
-Every figure comes from the sign-off of release 1.2 at commit 63d6350 on the
-layout described above (runs/power_release.rst, runs/signoff.csv), unless the
-row names another run. Release 1.1 figures are in its section below.
+Function figures come from the RTL of release 1.3 (`make function` at
+3d2a330). Layout figures come from the sign-off of release 1.2 at commit
+63d6350 on its layout (runs/power_release.rst, runs/signoff.csv), unless the
+row names another run.
 
 | target | limit | measured | check |
 |---|---|---|---|
 | power at the workload (locked goal) | at most 45.0 mW | 34.1 mW (release 1.1: 72.5 mW); clock tree 11.6 mW, flops 14.3 mW, pads 5.2 mW | `power`, `goals` |
 | pixel rate, both views | >= 50 Mpixel/s | 50.000 | `bench` (workload) |
 | pixel latency, FIFO to run encoder | <= 7 cycles | 4 | `bench` |
-| BIST run, MBIST_RUN to done | < 50,000 cycles | 6,069 (upper bound, TAP polling); 5,682 on the final netlist | `bench`, `make bist-netlist` |
+| linker cost | at most 2 cycles per run and 2 per merge | **misses** in two cases, which take 4 cycles: an open right after an open, and an operation on the record that the previous one has just written back (Open) | doc/spec.rst (Linker cost) |
+| runs kept by the linker | none dropped on full lines and at empty lines | `linker` phases 8 and 9 and `gaps` drop nothing; a long burst of view B closes that each match a sighting in every store row can still drop runs (Open) | `bench`, doc/interface.rst (Camera port) |
+| BIST run, MBIST_RUN to done | < 50,000 cycles | 6,069 (upper bound, TAP polling); 5,682 on the final netlist of release 1.2 | `bench`, `make bist-netlist` |
 | testbench | every run passes | 17 of 17 items | `bench` |
-| coverage, lines and branches | 90% | 98.64%, 96.88% | `coverage`, also in CI |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 101 and 103) | `mutants`, also in CI |
-| synthesized cells, size check | at most 1.5 x 64,000 | 46,646 (42,752 without buffers and ties), pass | `size` |
+| coverage, lines and branches | 90% | 97.92%, 95.74% (release 1.2: 98.64%, 96.88%) | `coverage`, also in CI |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 103 and 105) | `mutants`, also in CI |
+| synthesized cells, size check | at most 1.5 x 64,000 | release 1.2: 46,646 (42,752 without buffers and ties), pass; release 1.3 synthesis adds about 160 cells (not judged by `size`) | `size` |
 | planned size | about 32,000 placed cells | 57,718 placed standard cells and 30,738 decap cells (release 1.1: 64,268 and none); the corrected plan is about 65,000 (RTL freeze) | `make cell-origin` |
 | core utilization | 52% | 51.97% in the floorplan of the frozen netlist; 53.9% placed, 68.1% routed with the decap cells (cells and macros) | runs/README.rst (Outline), `check-floorplan`, layout report |
 | die area (locked goal) | at most 6,580,000 um2 | 6,579,225 um2 (2,565 um square) | `goals` |
@@ -56,14 +75,14 @@ row names another run. Release 1.1 figures are in its section below.
 | netlist simulation | bench passes | 24 of 24 | `gatesim` |
 | BIST on the final netlist | every macro passes | 8 of 8 in 5,682 cycles; the stuck bit of one macro is found | `make bist-netlist bist-netlist-bad` |
 | static IR drop, sign-off | < 1.6% at the workload | 0.39% (4.7 mV), pass (release 1.1: 0.93%) | `ir` |
-| static IR drop, own | < 2% at 1.25 x the worst case | **fails**: 2.14% (25.7 mV) on VDD in the dense-object case, at the Metal1 pin of a decap cell; 0.74% on VDD and 1.44% on VSS with the decap cells left out of the analysis (Open) | `make ir-drop` |
+| static IR drop, own | < 2% at 1.25 x the worst case | **fails**: 2.14% (25.7 mV) on VDD in the dense-object case, at the Metal1 pin of a decap cell; 0.74% on VDD and 1.44% on VSS with the decap cells left out of the analysis; listed in tb/pending (Open) | `make ir-drop` |
 | grid current density, own | under the LEF's DC limits at 1.25 x the worst case | pass; worst margin 52.3% on Metal1 and 93.4% or more on every via layer, at 2.05 times sign-off's currents (scan shift at 1.25 times) | `make grid-em` |
 | decoupling | placed before the detailed route, DRC clean | 30,738 cells, 1.00 nF at typical | doc/integration.rst |
 | routing and antenna | no marker, no violation | pass, pass | `routing`, `antenna` |
 | LVS | clean | pass, 23 of 23 | `lvs` |
 | DRC | clean | pass, 3 of 3, density and the extra rules included | `drc` |
 | hand-off views | equal to the committed LEF and Liberty models | pass, 4 of 4 | `rebuilt`, `make views` |
-| sign-off in three modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels, faults and record not applicable); with `--release` at 8321490, 32 checks, record 18 of 18 | `signoff run signoff/sorter.toml` |
+| sign-off in three modes | SIGNOFF PASS | release 1.2: SIGNOFF PASS, 31 checks (levels, faults and record not applicable); with `--release` at 8321490, 32 checks, record 18 of 18; release 1.3: not run (Open) | `signoff run signoff/sorter.toml` |
 
 ## Release 1.2
 
@@ -98,8 +117,8 @@ which commits the figures that the sign-off of 63d6350 recorded
 (runs/signoff.csv), on the same layout, and ended `SIGNOFF PASS sorter: 32
 passed; not applicable: levels, faults`, with nothing open, the committed
 views rebuilt (`rebuilt`, 4 of 4) and the recorded figures compared
-(`record`, 18 of 18), in 25 minutes. The power goal is met, and tb/pending
-is empty. Our own IR check still fails (Open).
+(`record`, 18 of 18), in 25 minutes. The power goal is met. tb/pending was
+empty then, although our own IR check failed; it now lists that miss.
 
 Release 1.1 stays at commit d31fdf9 (its release run at 29745c4). A
 checkout of it rebuilds its layout with `make signoff`, since every stage
@@ -128,8 +147,8 @@ doc/production are those of release 1.2. Release 1.0 was made from the
 closure run (runs/closure_layout.rst), on which our own clock tree check
 missed one item.
 
-The list of open sign-off items is tb/pending, since the testbench is
-locked, and it is empty.
+The list of open sign-off items is tb/pending. It holds the own IR check's
+miss, under the script's own key.
 
 ## RTL freeze
 
@@ -193,6 +212,11 @@ Changes after the freeze:
 | 62441d6 | five TCK with TMS high set Test-Logic-Reset from any state, unknown included (jtag_tap) | the failing four-state reset case with a TMS reset (`reset-x-tms`) |
 | 7a26907, 79e2672 | clock gates on the register banks that load in few cycles: the register file's parameters, counters, read and table registers (regs), the linkers' records, runs, line times, merge table and labels (run_linker), the line times (view_pipe) and pairing's A, best, target, time and rejects registers (pairing); 129 gates with `scan_en` as test enable | power: the release 1.1 power report (sign-off's power/instances.tsv at 29745c4) gave 23.4 mW to the flops' clock pins, and 5,154 flops were on the free-running clock (runs/power_release.rst) |
 | 79e2672 | pairing's B register and multiplier stay on the free-running clock | their gated branches arrived 0.4 ns after the rest of the tree and spread `clk` over its skew limit at the tree stage (runs/power_release.rst) |
+| a221dd1 | an empty line that follows a held or walked empty line changes nothing (run_linker) | `linker` phase 8: three short empty lines in a row lost 16 runs of view A and 101 of view B |
+| a221dd1 | runs of the line before are passed as soon as the encoder is past them, from the classifier stream (run_linker, view_pipe) | `linker` phase 9: the burst of closes at the end of a full line lost runs of view B of the next full line |
+| a221dd1 | a line discarded while the frame is open sends its end of line to both views (pixel_split) | `gaps` phase 4: objects before and after the discarded line were joined (3 objects for 4) |
+| a221dd1 | the chip-select synchronizer has no reset, and a transaction needs `spi_cs_n` seen high after the reset (spi_slave) | `resets` phases 50 and 51: a transaction that began during `rst_n` wrote PRESCALE and drove `spi_miso` |
+| a221dd1 | `rst_sync_n`, asserted and released at `clk` edges, for every unit ahead of a macro input, and A_BIST_EN held a cycle after an access (reset_sync, sorter_core, mbist_collar) | `resets_bist` phases 30 to 33 broke the SRAM model's A_BIST_EN rule, and `make macro-reset` found 86 of 88 request registers fed from the asynchronous reset |
 
 The bench, coverage and mutants pass on the changed RTL (`make function`, in
 CI and in the sign-off of release 1.2). The gates of the camera FIFO words,
@@ -203,7 +227,8 @@ another candidate, were left out: they would put most registers of
 ## What is closed and what is open
 
 Closed: the specification (doc/spec.rst, with the power budget and the tree's
-sizing), the interface (doc/interface.rst), the review table
+sizing), the interface (doc/interface.rst), the verification plan
+(doc/verification.rst), the review table
 (doc/design_review.rst), the constraints note (doc/constraints.rst), the
 integration notes (doc/integration.rst), the hand-off views (doc/handoff.rst,
 views/), the production test files (doc/production), the full-size RTL with
@@ -212,13 +237,25 @@ modes, the whole flow to a sealed and filled GDS with scan stitching, a clock
 tree sized from its sinks with the SRAM clock advance, decap cells before the
 detailed route, a scripted timing ECO on the routed database that centres the
 SRAM advance and holds the extracted database to the electrical limits after
-its own route, the power goal of 45 mW (34.1 mW), and our own checks, each
+its own route, the power goal of 45 mW (34.1 mW, release 1.2), the five
+data-loss repairs of release 1.3 with their tests, and our own checks, each
 shown failing on a bad input. CI (`.ci/run`) runs `make test`, which
 includes the bench, coverage and mutants, and passed on clean clones of
-commits d31fdf9, 8bf8166, f7aa0d4 and 68fe037 (the last two with the flow of release 1.2); the commits after 68fe037 change documents only.
+commits d31fdf9, 8bf8166, f7aa0d4, 68fe037 and 1f42e56; the commits after
+1f42e56 change the ECO script and documents only, and `make test` runs no
+ECO.
 
 Open:
 
+- The layout of release 1.3 is not finished: its timing ECO was still
+  routing at d8d7e66 when these notes were written, so its GDS, its own
+  checks on the final database (IR drop, BIST on the netlist, scan, clock
+  tree, limits, pins), the hand-off views, the chain map and the sign-off
+  command have not run on it. views/, doc/handoff.rst and doc/production are
+  still those of release 1.2, whose netlist predates the repairs.
+- No `make signoff` has run from an empty build folder at one commit to the
+  end: the layout of release 1.3 ran synthesis to the detailed route at
+  1f42e56 and the ECO at d8d7e66, which changes only the ECO script.
 - Our own IR check fails: 2.14% (25.7 mV) on VDD in the dense-object case at
   1.25 times its activity, against 2%. The worst node is the Metal1 pin of a
   decap cell at (478, 1171) um, where the decap step placed its cells first
@@ -227,25 +264,35 @@ Open:
   sign-off's own analysis of the layout with them gives 0.39%. Why the
   decap cells raise the drop at their pins in the grid analysis of OpenROAD
   is not found yet; they carry no current of their own there (the total
-  power is the same with and without them).
-- The layout was built in one clone over several commits, with no input of
-  a stage changing after the stage ran. A `make signoff` from an empty build
-  folder at one commit of release 1.2 was not run; it takes about 4 hours.
-- A burst of object closes in both views at the end of a line that holds
-  runs, followed by a dense line, can drop runs of that line, and a short
-  non-empty line in place of the empty one can lose the next line's runs,
-  as the interface states with the counters that show it
-  (doc/design_review.rst, doc/integration.rst, Functional limits).
-- Control mutants 101 and 103 survive (18 of 20 caught, 70% needed). 101 is
+  power is the same with and without them). The decap cell's supply pins
+  carry Metal1 fingers that hang from the rail and end there, which carry no
+  direct current; the analysis of OpenROAD merges them into the rail's
+  shapes. The miss stands in tb/pending, and the design is not signed off
+  while it does.
+- The linker takes 4 cycles in two cases where the requirements allow 2 per
+  run and per merge: an open right after an open, and an operation on the
+  record that the previous operation has just written back (doc/spec.rst,
+  Linker cost).
+- A full line after a full line keeps every run while each view gets a close
+  every 18.7 core cycles. A view B close that matches a sighting in every row
+  of the store takes up to 27 cycles, so a long run of such closes near the
+  end of a line can still drop runs of the line after next, and a shorter line
+  must end past every object that closes in it (doc/interface.rst, Camera
+  port). No bench run reaches the 27-cycle case.
+- A memory BIST request is accepted while objects of a frame are still open
+  once sorting is off, and the macros pass to the BIST about 258 cycles after
+  the decision. A probe on the repaired RTL showed the linker's closes then
+  colliding with the run (wrong positions, linker assertions, and in one
+  window the SRAM model's A_BIST_EN rule). The interface requires loading
+  `MBIST_RUN` only between frames; the RTL is not changed.
+- Control mutants 103 and 105 survive (18 of 20 caught, 70% needed). 103 is
   the BIST's seen-low flag never reset: with it, a request held high by the
   TAP across a core reset is taken as fresh, but the sequencer decides on it
   258 cycles after the reset and the core raises READY only 517 cycles after
   it (the linker clears its 512 records first), so the request is refused as
-  in the original and MBIST_STATUS reads the same. 103 holds the enable of a
+  in the original and MBIST_STATUS reads the same. 105 holds the enable of a
   merge-table survivor gate in view B (`g_merge[10]`) at
-  `merge_load[i] || 1`; it came with the new gates, and why no bench run
-  sees it was not analysed. The testbench is locked in this release, so no
-  test was added.
+  `merge_load[i] || 1`; why no bench run sees it was not analysed.
 - The gated branches of the clock tree are built of `sg13g2_buf_16`, the
   root buffer, at every level (1,423 cells, about 66,000 um2), where
   `sg13g2_buf_4` would serve. It costs area and little power.
@@ -291,8 +338,9 @@ to the GDS (placement 6 minutes, tree 9, global route 14, detailed route 52,
 ECO 18, GDS 36), our scripts about 25 minutes and the sign-off command
 about 55 minutes (runs/power_release.rst).
 
-Only `signoff`'s SIGNOFF PASS counts as signed off. Our own scripts cover
-what it does not measure, and each has a `-bad` target that shows it failing:
+The design is signed off only when `signoff` ends SIGNOFF PASS and every own
+script passes. Our own scripts cover what the command does not measure, and
+each has a `-bad` target that shows it failing:
 
 | script | what it checks |
 |---|---|
@@ -329,13 +377,13 @@ splitter and the run linkers, which drive the request logic combinationally.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the chip testbench and its SRAM models |
+| tb/ | the chip testbench, its SRAM models and the pending list |
 | model/ | the reference model |
 | tests/ | case generator, generated cases, own checks |
 | constraints/ | SDC by mode |
 | flow/ | ORFS configuration and hook scripts |
 | mk/ | make targets of the production test files and the clock tree check |
-| signoff/ | sign-off configuration, the locked limits and the pending list |
-| doc/ | specification, interface, review, constraints, integration notes, hand-off views, production test files |
+| signoff/ | sign-off configuration and the locked limits |
+| doc/ | specification, interface, verification plan, review, constraints, integration notes, hand-off views, production test files |
 | views/ | the committed LEF and Liberty models (generated by `make views`) |
 | runs/ | run table, run records, pictures and report excerpts |
