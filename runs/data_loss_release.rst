@@ -108,12 +108,74 @@ assertions, closes with x 0, and in one window the SRAM model's A_BIST_EN
 rule. The interface now requires ``MBIST_RUN`` between frames only, and the
 RTL is unchanged.
 
-Not finished
-------------
+Results
+-------
 
-The ECO at d8d7e66 got past its repair (60 hold buffers) and its limit rounds
-(three buffers, then no pin over), and was in the detailed route of its
-changes when this record was written. Its result, the GDS, our own checks on
-the final database, the hand-off views, the chain map and the sign-off run
-are missing, and so is a figure of this layout in any table. The own IR check
-has not run on it, and its release 1.2 miss stands in tb/pending.
+The ECO at d8d7e66 reported, at its end, with the scaled extraction of its
+own route:
+
+::
+
+  ECO before  slow  setup WNS  -0.099 TNS   -0.099, hold WNS  -0.151 TNS  -1.882
+  ECO before  fast  setup WNS   1.289 TNS    0.000, hold WNS  -0.090 TNS  -1.389
+  ECO after   slow  setup WNS   0.126 TNS    0.000, hold WNS   0.040 TNS   0.000
+  ECO after   fast  setup WNS   1.285 TNS    0.000, hold WNS  -0.001 TNS  -0.001
+  ECO limits after the route of pass 1: no pin over its limits
+
+``signoff run signoff/sorter.toml --only layout,timing,logic -j 6`` on the
+final database (the GDS stage was still running):
+
+::
+
+  FAIL  parasitics   0 of 3 items passed
+          fail slow_1p08V_125C: 1 of 58684 loaded nets have no or partial parasitics (unrouted or open?): core_clk_regs
+  FAIL  slack        54 of 57 items passed
+          fail hold/func/fast_1p32V_m40C: -0.000865 ns (at least 0), u_core/u_view_a/u_ot/din_q[12]$_DFF_P_/Q to u_core/u_view_a/u_ot/u_macro/A_DIN[12]
+  FAIL  routing      4 of 5 items passed
+          fail opens: 1 of 58722 signal nets open: core_clk_regs (macro_clock_tap_4_eco_delay/A on Metal1 at 732.538 610.265 um does not reach clkbuf_regs_0_clk/X)
+  figures: synth_cells=46880 power_mw=34.239 setup_slack_ns=0.1262 hold_slack_ns=-0.000865
+  SIGNOFF FAIL sorter (not signed off): 18 passed; failed: routing, parasitics, slack
+
+Both faults come from the ECO changes above. With the tap step in a session
+of its own, the main session lists the delay cell among the cells that were
+there before, so ``core_clk_regs``, which now ends at that cell's input
+instead of at the tap, is not routed again. With the repair ahead of the
+limit round, the round's resize of ``u_view_a/u_ot/din_q[12]`` to
+``sg13g2_sdfrbpq_2`` came after the hold repair and took 0.9 ps from that
+SRAM data input at fast. Neither was mended and run again; tb/pending lists
+the three checks.
+
+Our own IR check on the same database passes, where release 1.2's failed:
+
+::
+
+  case          window us  core mW  pads mW annotated   VDD mV   VDD %   VSS mV   VSS %
+  functional       82.240    37.85     6.54     99.9%     18.5    1.54      7.7    0.64
+  dense            82.240    41.43     6.53     99.9%     19.0    1.58      7.9    0.66
+  shift            40.000    59.33    12.61     99.9%     12.5    1.04      7.2    0.60
+  IR PASS worst drop 19.0 mV, 1.58% of 1.20 V on VDD in dense, limit 2.00% at 1.25 x activity (531 s)
+
+============================== ================= =====================
+figure                         release 1.2       release 1.3 (d8d7e66)
+============================== ================= =====================
+setup slack, slow              +0.339 ns         +0.126 ns
+hold slack, worst corner       +0.049 ns (fast)  -0.0009 ns (fast)
+power at the workload          34.1 mW           34.24 mW
+own IR check, worst rail       2.14% (VDD)       1.58% (VDD)
+routing, parasitics            pass              one open net
+============================== ================= =====================
+
+Not run
+-------
+
+The GDS of this layout, DRC, LVS, the function checks inside the command
+(bench, coverage, mutants ran in ``make function``; gatesim did not), the
+own scripts other than the IR check on the final database, the hand-off
+views and the committed chain map. While the partial sign-off ran, a make
+target started at 4 threads in the same clone found the stage stamps of 8
+threads and ran synthesis and the floorplan again before it was stopped,
+six minutes into the sign-off run. ``size`` and ``equiv`` had read the
+original synthesis by then (after 11 and 78 s), and the final database and
+5_route.odb were not touched, but the clone's early stage results and stamps
+are no longer those of the layout. Why the decap cells raised the IR drop at their pins in
+release 1.2's analysis was not found.
