@@ -88,9 +88,27 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM TAP SESSION
+# The nets of every cell that the tap step made, swapped or moved are listed
+# for the route of changed nets, because the next session reads those cells
+# as old ones.
 if { [info exists ::env(ECO_TAP_SESSION)] } {
   eco_extract $::env(RESULTS_DIR)/5_route.odb eco_tap
   source $eco_scripts/eco_macro_clock.tcl
+  set stream [open $eco_dir/eco_tap_nets.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] == \
+           [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        puts $stream [$net getName]
+      }
+    }
+  }
+  close $stream
   write_db $eco_tap_odb
   exit
 }
@@ -247,7 +265,9 @@ proc eco_fix_limits { label rounds } {
       set inst [get_cells -of_objects $driver]
       set db_inst [sta::sta_to_db_inst $inst]
       set bigger ""
-      if { ![$db_inst isBlock] && ![$db_inst isPad] } {
+      # A register is buffered instead of resized, since the hold repair
+      # has run and a stronger register would reach its loads sooner.
+      if { ![$db_inst isBlock] && ![$db_inst isPad] && ![string match {sg13g2_*df*} [get_property $inst ref_name]] } {
         set bigger [eco_stronger $inst]
       }
       if { $bigger != "" } {
@@ -342,6 +362,14 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ver
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_fix_limits first 3
 set eco_rewired_nets {}
+set stream [open $eco_dir/eco_tap_nets.txt]
+foreach name [lsort -unique [split [string trim [read $stream]] "\n"]] {
+  set net [$block findNet $name]
+  if { $net != "NULL" } {
+    lappend eco_rewired_nets $net
+  }
+}
+close $stream
 eco_split_fanout
 
 # The repair resizes loads too, which can put a net over its limit again
