@@ -77,17 +77,20 @@ wirelength grew from 4,724,805 to 4,798,800 um (1.6%), and the detailed route
 reached 0 violations in its seventh iteration (8,997, 3,322, 2,574, 29, 2, 2,
 0).
 
-The timing ECO then stopped three times with EST-0104 (inconsistent
+The timing ECO then stopped four times with EST-0104 (inconsistent
 parasitics state). This layout needed what release 1.2's did not: the SRAM
 tap step put a delay cell and net in front of the tap of ``u_view_a/u_ot``,
 the limit round had to buffer nets after resizing others, and repair_timing
 had 9 setup endpoints to mend (slow WNS -0.099 ns before the ECO). Release
-1.2's ECO had only resized, and its repair had found nothing to do. Three
-changes of flow/scripts/eco_timing.tcl: a limit net with a single load is
-buffered from its driver (50bb2d6), the tap step runs in an OpenROAD session
-of its own and hands on its database (b29a0f7, 81e4d13), and the parasitics
-are estimated again and the scaled extraction read back before each limit
-buffer and before the repair (ffc3eb5).
+1.2's ECO had only resized, and its repair had found nothing to do. The
+changes of flow/scripts/eco_timing.tcl, in order: a limit net with a single
+load is buffered from its driver (50bb2d6); the extraction reads the
+database after the tap step (b29a0f7); the tap step runs in an OpenROAD
+session of its own and hands on its database (81e4d13); estimating again and
+reading the extraction back before each limit buffer (ffc3eb5) did not clear
+the state and was taken out again; the repair runs before the limit rounds,
+since the resizer refuses its commands once replace_cell has changed a net
+(d8d7e66). That ECO ran to its end.
 
 Function
 --------
@@ -142,10 +145,31 @@ there before, so ``core_clk_regs``, which now ends at that cell's input
 instead of at the tap, is not routed again. With the repair ahead of the
 limit round, the round's resize of ``u_view_a/u_ot/din_q[12]`` to
 ``sg13g2_sdfrbpq_2`` came after the hold repair and took 0.9 ps from that
-SRAM data input at fast. Neither was mended and run again; tb/pending lists
-the three checks.
+SRAM data input at fast.
 
-Our own IR check on the same database passes, where release 1.2's failed:
+29587f1 lists the nets of every cell that the tap session made, swapped or
+moved, for the route of changed nets, and buffers a register over its
+limits instead of resizing it. Its ECO and final stage ran through the ORFS
+commands that stage.py issues (see Not run below):
+
+::
+
+  ECO buffer on u_core/u_view_a/u_ot/din_q[12]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+  ECO after   slow  setup WNS   0.125 TNS    0.000, hold WNS  -0.013 TNS  -0.013
+  ECO after   fast  setup WNS   1.285 TNS    0.000, hold WNS  -0.023 TNS  -0.023
+  figures: synth_cells=46880 power_mw=34.258 setup_slack_ns=0.12546 hold_slack_ns=-0.023482
+  SIGNOFF FAIL sorter (not signed off): 18 passed; failed: routing, parasitics; open: slack
+
+``routing`` and ``parasitics`` failed only on their pending rows, which
+nothing failed under any more, so both pass and the rows are gone. The hold
+miss moved to 23.5 ps at fast, 13.9 at typical and 12.8 at slow, on the same
+path: the buffer drives the long net to the SRAM pin faster than the flop
+did, so it took hold margin instead of adding delay. The hold repair must
+run after the limit round, or see its changes, which the resizer's refusal
+after replace_cell has so far prevented. tb/pending lists ``slack``.
+
+Our own IR check on the layout of d8d7e66 passes, where release 1.2's
+failed, and gives the same figures on that of 29587f1:
 
 ::
 
@@ -155,20 +179,20 @@ Our own IR check on the same database passes, where release 1.2's failed:
   shift            40.000    59.33    12.61     99.9%     12.5    1.04      7.2    0.60
   IR PASS worst drop 19.0 mV, 1.58% of 1.20 V on VDD in dense, limit 2.00% at 1.25 x activity (531 s)
 
-============================== ================= =====================
-figure                         release 1.2       release 1.3 (d8d7e66)
-============================== ================= =====================
-setup slack, slow              +0.339 ns         +0.126 ns
-hold slack, worst corner       +0.049 ns (fast)  -0.0009 ns (fast)
-power at the workload          34.1 mW           34.24 mW
-own IR check, worst rail       2.14% (VDD)       1.58% (VDD)
-routing, parasitics            pass              one open net
-============================== ================= =====================
+============================== ================= ================= =================
+figure                         release 1.2       1.3 at d8d7e66    1.3 at 29587f1
+============================== ================= ================= =================
+setup slack, slow              +0.339 ns         +0.126 ns         +0.125 ns
+hold slack, worst corner       +0.049 ns (fast)  -0.0009 ns (fast) -0.0235 ns (fast)
+power at the workload          34.1 mW           34.24 mW          34.26 mW
+own IR check, worst rail       2.14% (VDD)       1.58% (VDD)       1.58% (VDD)
+routing, parasitics            pass              one open net      pass
+============================== ================= ================= =================
 
 Not run
 -------
 
-The GDS of this layout, DRC, LVS, the function checks inside the command
+The GDS of the layouts of release 1.3, DRC, LVS, the function checks inside the command
 (bench, coverage, mutants ran in ``make function``; gatesim did not), the
 own scripts other than the IR check on the final database, the hand-off
 views and the committed chain map. While the partial sign-off ran, a make
@@ -177,5 +201,6 @@ threads and ran synthesis and the floorplan again before it was stopped,
 six minutes into the sign-off run. ``size`` and ``equiv`` had read the
 original synthesis by then (after 11 and 78 s), and the final database and
 5_route.odb were not touched, but the clone's early stage results and stamps
-are no longer those of the layout. Why the decap cells raised the IR drop at their pins in
+are no longer those of the layout, so the ECO of 29587f1 and its final stage
+were run with the ORFS commands of stage.py directly. Why the decap cells raised the IR drop at their pins in
 release 1.2's analysis was not found.

@@ -26,23 +26,22 @@ empty HOME on a clean clone of 1f42e56.
 `make signoff` in a fresh clone with an empty build folder at 8 threads.
 Synthesis through the detailed route ran at commit 1f42e56, whose global
 routing derates Metal4 and TopMetal1 over the SRAMs, and the detailed route
-ended with no violation. The timing ECO on that database needed four changes
-to run at all (50bb2d6 to d8d7e66, runs/data_loss_release.rst) and ran at
-d8d7e66, followed by the final stage. On that final database `signoff run
-signoff/sorter.toml --only layout,timing,logic -j 6` passed 18 checks (setup
-+0.126 ns at slow, power 34.24 mW, sign-off IR, clocks, electrical, equiv,
-rtl, crossings, frozen, among them) and failed three: `routing` and
-`parasitics`, because the ECO left `core_clk_regs` open at the input of the
-delay cell that its SRAM tap step put in front of `macro_clock_tap_4`, and
-`slack`, because hold misses by 0.9 ps at fast on one SRAM data input after
-the ECO's limit round resized its flop. tb/pending lists the three with their
-causes. Our own IR check passes on this layout (`make ir-drop`: 1.58%, 19.0
-mV, on VDD in the dense case, against 2%). The GDS stage, DRC, LVS, the
-function checks inside the command, the hand-off views and the other own
-scripts on the final database have not run on it. A synthesis at 4 threads
-started by mistake in that clone rewrote its synthesis and floorplan results
-six minutes into that run; `size` and `equiv` had read the original
-synthesis by then, and the final database and 5_route.odb were not touched.
+ended with no violation. The timing ECO on that database needed five changes
+(50bb2d6 to 29587f1, runs/data_loss_release.rst). The last ECO and the final
+stage ran at 29587f1 through the same ORFS commands that flow/scripts/stage.py
+issues, because a make target started at 4 threads in that clone had
+rewritten the stage stamps and the synthesis and floorplan results (the
+routed database was not touched). On the final database `signoff run
+signoff/sorter.toml --only layout,timing,logic -j 10` passed 20 checks
+(routing, parasitics, setup +0.125 ns at slow, power 34.26 mW, sign-off IR,
+clocks, electrical, equiv, rtl, crossings and frozen among them), and
+`slack` stands open in tb/pending: hold misses by 23.5 ps at fast (12.8 ps at
+slow) on one SRAM data input, `u_view_a/u_ot` A_DIN[12], after the ECO's limit
+round, which now follows the hold repair, buffered its flop's output. Our own
+IR check passes on this layout (`make ir-drop`: 1.58%, 19.0 mV, on VDD in the
+dense case, against 2%). The GDS stage, DRC, LVS, the function checks inside
+the command, the hand-off views and the other own scripts on the final
+database have not run on it.
 
 The picture and the layout figures below are those of release 1.2, the
 power release, with the RTL before these repairs (runs/power_release.rst).
@@ -87,14 +86,14 @@ row names another run.
 | netlist simulation | bench passes | 24 of 24 | `gatesim` |
 | BIST on the final netlist | every macro passes | 8 of 8 in 5,682 cycles; the stuck bit of one macro is found | `make bist-netlist bist-netlist-bad` |
 | static IR drop, sign-off | < 1.6% at the workload | 0.39% (4.7 mV), pass (release 1.1: 0.93%) | `ir` |
-| static IR drop, own | < 2% at 1.25 x the worst case | **fails**: 2.14% (25.7 mV) on VDD in the dense-object case, at the Metal1 pin of a decap cell; 0.74% on VDD and 1.44% on VSS with the decap cells left out of the analysis; release 1.3: **passes**, 1.58% (19.0 mV) on VDD in the dense case (`make ir-drop` on the layout of d8d7e66) | `make ir-drop` |
+| static IR drop, own | < 2% at 1.25 x the worst case | **fails**: 2.14% (25.7 mV) on VDD in the dense-object case, at the Metal1 pin of a decap cell; 0.74% on VDD and 1.44% on VSS with the decap cells left out of the analysis; release 1.3: **passes**, 1.58% (19.0 mV) on VDD in the dense case (`make ir-drop` on the layout of 29587f1) | `make ir-drop` |
 | grid current density, own | under the LEF's DC limits at 1.25 x the worst case | pass; worst margin 52.3% on Metal1 and 93.4% or more on every via layer, at 2.05 times sign-off's currents (scan shift at 1.25 times) | `make grid-em` |
 | decoupling | placed before the detailed route, DRC clean | 30,738 cells, 1.00 nF at typical | doc/integration.rst |
 | routing and antenna | no marker, no violation | pass, pass | `routing`, `antenna` |
 | LVS | clean | pass, 23 of 23 | `lvs` |
 | DRC | clean | pass, 3 of 3, density and the extra rules included | `drc` |
 | hand-off views | equal to the committed LEF and Liberty models | pass, 4 of 4 | `rebuilt`, `make views` |
-| sign-off in three modes | SIGNOFF PASS | release 1.2: SIGNOFF PASS, 31 checks (levels, faults and record not applicable); with `--release` at 8321490, 32 checks, record 18 of 18; release 1.3: not signed off; `--only layout,timing,logic` at d8d7e66 passed 18 checks and failed `routing`, `parasitics` and `slack` (tb/pending) (Open) | `signoff run signoff/sorter.toml` |
+| sign-off in three modes | SIGNOFF PASS | release 1.2: SIGNOFF PASS, 31 checks (levels, faults and record not applicable); with `--release` at 8321490, 32 checks, record 18 of 18; release 1.3: not signed off; `--only layout,timing,logic` on the layout of 29587f1 passed 20 checks, `slack` open (hold -23.5 ps at fast, tb/pending), GDS checks not run (Open) | `signoff run signoff/sorter.toml` |
 
 ## Release 1.2
 
@@ -159,8 +158,8 @@ doc/production are those of release 1.2. Release 1.0 was made from the
 closure run (runs/closure_layout.rst), on which our own clock tree check
 missed one item.
 
-The list of open sign-off items is tb/pending. It holds the three checks
-that the layout of release 1.3 fails, with their causes.
+The list of open sign-off items is tb/pending. It holds the hold miss of
+the layout of release 1.3, with its cause.
 
 ## RTL freeze
 
@@ -254,20 +253,19 @@ data-loss repairs of release 1.3 with their tests, and our own checks, each
 shown failing on a bad input. CI (`.ci/run`) runs `make test`, which
 includes the bench, coverage and mutants, and passed on clean clones of
 commits d31fdf9, 8bf8166, f7aa0d4, 68fe037 and 1f42e56; the commits after
-1f42e56 change the ECO script and documents only, and `make test` runs no
-ECO.
+1f42e56 change the ECO script, tb/pending and documents only, and `make
+test` runs no ECO.
 
 Open:
 
-- The layout of release 1.3 fails `routing`, `parasitics` and `slack`
-  (tb/pending). The ECO's SRAM tap step now runs in a session of its own, so
-  the main session takes the tap step's delay cell as an old cell and does
-  not route `core_clk_regs` to it again, and the limit round, which now runs
-  after the hold repair, resized `u_view_a/u_ot/din_q[12]` and took 0.9 ps of
-  hold from A_DIN[12] at fast. Both are flaws of flow/scripts/eco_timing.tcl
-  at d8d7e66: the tap step's nets must join the route of changed nets, and
-  the hold repair must see the limit round's sizes. Neither was mended and
-  run again.
+- The layout of release 1.3 misses hold by 23.5 ps at fast on
+  `u_view_a/u_ot` A_DIN[12] (tb/pending). The ECO's limit round now follows
+  the hold repair, because the resizer refuses its commands after
+  replace_cell (EST-0104), and the buffer that the round put on that flop's
+  output reaches the far SRAM pin sooner than the flop alone. The hold repair
+  must run after the limit round or see its changes. An ECO at d8d7e66 had
+  also left `core_clk_regs` open at the SRAM tap step's delay cell; 29587f1
+  routes the tap step's nets again, and `routing` and `parasitics` pass.
 - On that layout the GDS, DRC, LVS, the function checks inside the command,
   the own scripts other than the IR check, the hand-off views and the chain
   map were not run or not committed. views/, doc/handoff.rst and
@@ -275,11 +273,12 @@ Open:
   repairs.
 - No `make signoff` has run from an empty build folder at one commit to the
   end: the layout of release 1.3 ran synthesis to the detailed route at
-  1f42e56 and the ECO at d8d7e66, which changes only the ECO script.
+  1f42e56 and the ECO at 29587f1, whose changes touch only the ECO script.
 - Our own IR check failed on release 1.2 at 2.14% (25.7 mV) on VDD in the
   dense-object case, with the worst node at a decap cell's Metal1 pin, and
   0.74% and 1.44% with the decap cells taken out; on the layout of release
-  1.3, with its 1f42e56 routing and the same decap step, it passes at 1.58%.
+  1.3 (29587f1), with the 1f42e56 routing and the same decap step, it
+  passes at 1.58%.
   Why the decap cells raised the drop at their pins in release 1.2's
   analysis was not found.
 - The linker takes 4 cycles in two cases where the requirements allow 2 per
