@@ -20,7 +20,7 @@ changed between clock edges when `rst_n` fell. Each case has a testbench
 phase that fails on the release 1.2 RTL, and the last one also the own check
 `make macro-reset`. The bench, coverage and mutants pass on it (`make
 function`, at 3d2a330), and `make test` passed through `.ci/run` with an
-empty HOME on a clean clone of 1f42e56.
+empty HOME on clean clones of 1f42e56 and 308b067.
 
 **Release 1.3 is laid out but not signed off.** Its layout was started with
 `make signoff` in a fresh clone with an empty build folder at 8 threads.
@@ -252,9 +252,8 @@ its own route, the power goal of 45 mW (34.1 mW, release 1.2), the five
 data-loss repairs of release 1.3 with their tests, and our own checks, each
 shown failing on a bad input. CI (`.ci/run`) runs `make test`, which
 includes the bench, coverage and mutants, and passed on clean clones of
-commits d31fdf9, 8bf8166, f7aa0d4, 68fe037 and 1f42e56; the commits after
-1f42e56 change the ECO script, tb/pending and documents only, and `make
-test` runs no ECO.
+commits d31fdf9, 8bf8166, f7aa0d4, 68fe037, 1f42e56 and 308b067; the
+commit after 308b067 changes this sentence only.
 
 Open:
 
