@@ -353,6 +353,90 @@ proc eco_split_fanout {} {
   }
 }
 
+# HOLD AFTER THE LIMIT ROUNDS
+# The limit rounds follow the hold repair (see REPAIR), and a limit buffer
+# next to a register reaches the register's far loads sooner: on the release
+# 1.3 layout, the buffer on u_view_a/u_ot din_q[12] left its SRAM's A_DIN[12]
+# at -23.5 ps of hold at the fast corner in sign-off. So each endpoint whose
+# hold slack fell in the limit rounds below ECO_HOLD_MARGIN gets a delay cell
+# next to it, the smallest that brings back the margin (or its slack before
+# the rounds, if lower) within the endpoint's setup slack.
+# Each cell with its Liberty delay at 0.1 ns input slew: at 1 fF (fast
+# corner, the least hold that it adds) and at 23 fF (slow corner, the most
+# setup that it takes).
+set eco_hold_cells {
+  sg13g2_buf_1         0.060 0.218
+  sg13g2_dlygate4sd1_1 0.103 0.327
+  sg13g2_dlygate4sd2_1 0.144 0.407
+  sg13g2_dlygate4sd3_1 0.273 0.709
+}
+proc eco_hold_slacks {} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if { ![dict exists $slacks $pin] || $slack < [dict get $slacks $pin] } {
+      dict set slacks $pin $slack
+    }
+  }
+  return $slacks
+}
+set eco_hold_buffers 0
+proc eco_fix_hold_after_limits { before } {
+  set margin $::env(ECO_HOLD_MARGIN)
+  set after [eco_hold_slacks]
+  set fixed 0
+  dict for {pin_name slack} $after {
+    set target $margin
+    if { [dict exists $before $pin_name] } {
+      set target [expr { min($margin, [dict get $before $pin_name]) }]
+    }
+    set need [expr { $target - $slack }]
+    if { $need <= 0.001 } {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if { $pin == "" } {
+      puts "ECO hold after limits: $pin_name at [format %.3f $slack] ns is no cell pin, left"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    set cell ""
+    foreach {name hold_add setup_cost} $::eco_hold_cells {
+      if { $setup - $setup_cost < $::env(ECO_SETUP_MARGIN) } {
+        break
+      }
+      set cell $name
+      if { $hold_add >= $need } {
+        break
+      }
+    }
+    if { $cell == "" } {
+      puts "ECO hold after limits: $pin_name at [format %.3f $slack] ns, setup slack [format %.3f $setup] ns leaves no room, left"
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [expr { [$box xCenter] / $::units }] [expr { [$box yCenter] / $::units }]]
+    # A net with one load is buffered from its driver, with the cell placed
+    # at the load (see the limit rounds on insert_buffer).
+    set load_args [expr { [llength $loads] > 1 ? [list -load_pins $pin] : {} }]
+    if { [catch { insert_buffer -buffer_cell $cell -net $net {*}$load_args -location $location \
+        -buffer_name eco_hold_$::eco_hold_buffers -net_name eco_hold_net_$::eco_hold_buffers } message] } {
+      puts "ECO hold after limits: delay cell refused on $pin_name: $message"
+      continue
+    }
+    incr ::eco_hold_buffers
+    incr fixed
+    puts [format "ECO hold after limits: %s %.3f ns (%.3f before the rounds), %s added, now hold %.3f setup %.3f" \
+      $pin_name $slack [expr { [dict exists $before $pin_name] ? [dict get $before $pin_name] : $margin }] \
+      $cell [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  puts "ECO hold after limits: [dict size $after] endpoints under the margin, $fixed delay cells"
+}
+
 # REPAIR
 # The repair runs before the limit rounds, because the resizer refuses any
 # command after replace_cell or odb have changed nets in its session
@@ -360,6 +444,8 @@ proc eco_split_fanout {} {
 # limit check at the end of the stage.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_report repaired
+set hold_before_limits [eco_hold_slacks]
 eco_fix_limits first 3
 set eco_rewired_nets {}
 set stream [open $eco_dir/eco_tap_nets.txt]
@@ -375,6 +461,9 @@ eco_split_fanout
 # The repair resizes loads too, which can put a net over its limit again
 # (u_split/_155_ at 348 fF of 300 after the first run of this stage).
 eco_fix_limits last 2
+eco_report limits
+eco_fix_hold_after_limits $hold_before_limits
+eco_report held
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
