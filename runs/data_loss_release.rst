@@ -168,6 +168,40 @@ did, so it took hold margin instead of adding delay. The hold repair must
 run after the limit round, or see its changes, which the resizer's refusal
 after replace_cell has so far prevented. tb/pending lists ``slack``.
 
+3ba47d3 keeps the order and reads the hold slack of every endpoint under
+ECO_HOLD_MARGIN (0.08 ns) after the repair and again after the limit rounds
+and the fanout split. An endpoint whose slack fell below the margin gets the
+smallest delay cell that brings it back within its setup slack, placed at
+the pin. The same routed database, the ECO of 3ba47d3 at 6 threads:
+
+::
+
+  ECO repaired slow  setup WNS   0.124 TNS    0.000, hold WNS   0.145 TNS   0.000
+  ECO repaired fast  setup WNS   1.289 TNS    0.000, hold WNS   0.081 TNS   0.000
+  ECO limits  fast  setup WNS   1.289 TNS    0.000, hold WNS  -0.028 TNS  -0.028
+  ECO hold after limits: u_core/u_view_a/u_ot/u_macro/A_DIN[12] -0.028 ns (0.080 before the rounds), sg13g2_dlygate4sd2_1 added, now hold 0.099 setup 7.309
+  ECO hold after limits: 12 endpoints under the margin, 12 delay cells
+  ECO after   slow  setup WNS   0.125 TNS    0.000, hold WNS   0.107 TNS   0.000
+  ECO after   fast  setup WNS   1.287 TNS    0.000, hold WNS   0.020 TNS   0.000
+  ECO limits after the route of pass 1: no pin over its limits
+
+The other eleven cells are ``sg13g2_buf_1`` at inputs of valve snapshot
+registers, whose slack had been 0.08 ns or more and read 0.063 to 0.078 ns
+after the rounds. Those registers are in u_valves, whose frame clock root
+buffer the fanout split divided in the same step; the paths were not traced
+further. ``signoff run signoff/sorter.toml
+--only layout,timing,logic -j 6`` on that final database:
+
+::
+
+  figures: synth_cells=46880 power_mw=34.258 setup_slack_ns=0.12501 hold_slack_ns=0.019761
+  SIGNOFF FAIL sorter (not signed off): 18 passed; failed: routing, parasitics, slack
+
+``slack`` passed its 57 items and failed only on the pending row, which
+nothing failed under any more (``routing`` and ``parasitics`` likewise on
+rows that this clone, at 29587f1, still held). tb/pending is empty from
+9a38dca.
+
 Our own IR check on the layout of d8d7e66 passes, where release 1.2's
 failed, and gives the same figures on that of 29587f1:
 
