@@ -156,6 +156,8 @@ def classify(life, synthesis_inverters):
     if step == "eco":
         if re.match(r"hold\d+$", leaf):
             return "eco", "hold"
+        if re.match(r"rebuffer\d+$", leaf):
+            return "eco", "setup"
         if kind == "antenna":
             return "eco", "antenna"
         name = re.match(r"(eco_[a-z_]+?)_\d+$", leaf)
@@ -328,7 +330,7 @@ def main():
         ("hold", f"hold buffers{by_step('hold')}", "``hold*``"),
         ("repair", "repair after CTS and global route", "``rebuffer*``, ``wire*``, ``load_slew*``, ``max_cap*``"),
         ("antenna", f"antenna diodes{by_step('antenna')}", "``ANTENNA_*``"),
-        ("eco", f"ECO{eco_detail}", "``hold*``, ``eco_*``, ``*_twin``, ``ANTENNA_*``"),
+        ("eco", f"ECO{eco_detail}", "``hold*``, ``rebuffer*``, ``eco_*``, ``*_twin``, ``ANTENNA_*``"),
         (None, "unclassified", "any other"),
     ]
     apart = [
