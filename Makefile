@@ -73,16 +73,18 @@ place-report: place
 # for the database of TIMING_STAGE (3_place, 4_cts or 6_final)
 TIMING_STAGE ?= 6_final
 TIMING_MODES  = func bist shift
+# The final database is the ECO variant's
+TIMING_VARIANT = $(if $(filter 6_final,$(TIMING_STAGE)),$(FLOW_VARIANT)_eco,$(FLOW_VARIANT))
 timing-report:
-	rm -f $(WORK)/reports/ihp-sg13g2/sorter/$(FLOW_VARIANT)/timing_$(TIMING_STAGE).txt
+	rm -f $(WORK)/reports/ihp-sg13g2/sorter/$(TIMING_VARIANT)/timing_$(TIMING_STAGE).txt
 	for mode in $(TIMING_MODES); do for corner in slow fast; do \
-	  $(ORFS) CORNERS=$$corner TIMING_MODE=$$mode TIMING_STAGE=$(TIMING_STAGE) \
+	  $(ORFS) FLOW_VARIANT=$(TIMING_VARIANT) CORNERS=$$corner TIMING_MODE=$$mode TIMING_STAGE=$(TIMING_STAGE) \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_timing.tcl \
 	    RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)_$${mode}_$$corner run > /dev/null || exit 1; \
 	done; done
-	cat $(WORK)/reports/ihp-sg13g2/sorter/$(FLOW_VARIANT)/timing_$(TIMING_STAGE).txt
+	cat $(WORK)/reports/ihp-sg13g2/sorter/$(TIMING_VARIANT)/timing_$(TIMING_STAGE).txt
 	if [ "$(TIMING_STAGE)" = 6_final ]; then \
-	  cd $(WORK)/reports/ihp-sg13g2/sorter/$(FLOW_VARIANT) && \
+	  cd $(WORK)/reports/ihp-sg13g2/sorter/$(TIMING_VARIANT) && \
 	  $(PYTHON) $(CURDIR)/flow/scripts/timing_excerpt.py timing_6_final.txt \
 	    timing_6_final_func_slow.rpt timing_6_final_func_fast.rpt $(CURDIR)/$(RUNS)/final_timing.txt; \
 	fi
@@ -125,7 +127,7 @@ grt-report:
 layout-report: final
 	mkdir -p $(RUNS)
 	$(ORFS) RUNS_DIR=$(CURDIR)/$(RUNS) RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_report.tcl \
-	  RUN_LOG_NAME_STEM=layout_report run
+	  LAYOUT_ODB=$(CURDIR)/$(FINAL_ODB) RUN_LOG_NAME_STEM=layout_report run
 
 # OWN CHECKS
 # make signoff holds the final database to the committed chain map; other

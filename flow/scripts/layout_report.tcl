@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+# The final database is the ECO variant's (LAYOUT_ODB from make layout-report)
+read_db [expr { [info exists ::env(LAYOUT_ODB)] ? $::env(LAYOUT_ODB) : "$::env(RESULTS_DIR)/6_final.odb" }]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
