@@ -4,10 +4,11 @@ Hand-off views
 The hand-off views describe the routed chip ``sorter_chip`` for whoever
 places the die in a package or a larger assembly. We build them from the
 flow's final database and its sealed GDS, so every view describes that one
-layout, at present that of release 1.2 (Power release), committed at
-63d6350. The sign-off of that layout is reported in the README
-(README.md). Figures below that name the clean build are those of
-release 1.1 and were not measured again.
+layout, at present that of release 1.3 (Data-loss repairs), whose views
+were written by ``make views`` on the layout run of commit 9a38dca. The
+sign-off of that layout is reported in the README (README.md). Figures below
+that name the clean build are those of release 1.1 and were not measured
+again.
 
 Building
 --------
@@ -201,7 +202,7 @@ Limits
   alone, so wire resistance does not follow the corner.
 - The SRAM macros have no Liberty view at -40 C and are modeled at -55 C in
   the fast corner.
-- The GDS is the one that sign-off's DRC and LVS passed in the sign-off of release 1.2.
+- The GDS is the one that sign-off's DRC and LVS judged in the sign-off of release 1.3.
 - bist.sdc reads constraints/func.sdc by a path relative to the working
   directory, so the SDC must be read from build/views or from the project's
   root. ``SCAN_EN_FREE`` must not be set in the environment, as in sign-off.
