@@ -11,12 +11,13 @@ sorter chip, and the views for the package and for timing are described in
 Hand-off views.
 
 The figures below name their run. Those of the power and IR drop, the
-decoupling, the grid and the clocks come from the layout of release 1.2
-("power release", runs/power_release.rst), whose sign-off ran at commit
-63d6350 and whose views are committed. The others come from the layout
-recorded in Clean build ("clean build"), release 1.1. The pins and their
-budgets are the same in both releases, and the sign-off of each passes the
-same port checks, but delays at the pins of release 1.2 were not tabled
+decoupling and the grid come from the layout of release 1.3 ("data-loss
+release", runs/data_loss_release.rst), whose views are committed. Those of
+the clocks come from the layout of release 1.2 ("power release",
+runs/power_release.rst). The others come from the layout recorded
+in Clean build ("clean build"), release 1.1. The pins and their budgets are
+the same in all three releases, and the sign-off of each passes the same
+port checks, but delays at the pins of the later releases were not tabled
 again here. The sign-off of each release is reported in the
 README.
 
@@ -283,20 +284,20 @@ before the 0.5 ns.
 Power and IR drop
 -----------------
 
-======================================== ========= ============================= =================================
+======================================== ========= ============================= =====================================
 figure                                   limit     value                         run
-======================================== ========= ============================= =================================
-power at the workload, typical corner    45 mW     34.1 mW, clock tree 11.6      power release, sign-off ``power``
-static IR drop at the workload           1.6%      0.39% (4.7 mV)                power release, sign-off ``ir``
-static IR drop at 1.25 x the worst case  2%        2.14% (25.7 mV) on VDD,       power release, ``make ir-drop``
-                                                   dense-object case, fails
-======================================== ========= ============================= =================================
+======================================== ========= ============================= =====================================
+power at the workload, typical corner    45 mW     34.26 mW, clock tree 11.5     data-loss release, sign-off ``power``
+static IR drop at the workload           1.6%      0.40% (4.7 mV)                data-loss release, sign-off ``ir``
+static IR drop at 1.25 x the worst case  2%        1.58% (19.0 mV) on VDD,       data-loss release, ``make ir-drop``
+                                                   dense-object case
+======================================== ========= ============================= =====================================
 
-Of the power in the sign-off of the power release, 5.2 mW is in the pads.
-Without the pads the core draws about 24 mA from VDD at the workload, spread
-over five pads. The own analysis of the last row fails at the Metal1 pin of
-a decap cell; without the decap cells it reads 0.74% on VDD and 1.44% on VSS
-(README, Open). The worst case of the last row is the worse of the
+Of the power in the sign-off of the data-loss release, 5.2 mW is in the
+pads. Without the pads the core draws about 24 mA from VDD at the workload,
+spread over five pads. On the power release the own analysis of the last
+row failed at 2.14% at the Metal1 pin of a decap cell (README, Open). The
+worst case of the last row is the worse of the
 functional peak, scan shift and the densest object pattern, each with every
 toggle rate and clock frequency raised by 1.25 (Optical sorter controller:
 specification, Power grid).
@@ -304,8 +305,9 @@ specification, Power grid).
 Decoupling and current density
 ------------------------------
 
-The core holds 30,738 decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``)
-with 1.00 nF between VDD and VSS at the typical corner. They are placed
+The core of the data-loss release holds 30,812 decap cells (25,518
+``sg13g2_decap_8`` and 5,294 ``sg13g2_decap_4``) with 1.00 nF between VDD and
+VSS at the typical corner. They are placed
 after the global route and before the detailed route, where the static drop
 is worst, and take about a third of the room that placement leaves. Each
 cell's capacitance comes from an ngspice AC analysis of the kit's schematic
@@ -332,23 +334,23 @@ width and each via's cuts from the final database, and compares the current
 density with the DCCURRENTDENSITY of each layer and cut layer in the
 technology LEF. Cut limits are read as mA per cut. ``make signoff`` fails on
 a miss, and ``make grid-em-bad`` shows the check failing on Metal1 at four
-times the current. On the power release, scan shift at 1.25 times its
-activity is the worst case (59.2 mW of core power, 2.05 times the currents
+times the current. On the data-loss release, scan shift at 1.25 times its
+activity is the worst case (59.3 mW of core power, 2.05 times the currents
 of sign-off's workload), and the worst margins are:
 
 =========== ========== =========== =========
 layer       worst      limit       margin
 =========== ========== =========== =========
-Metal1      0.48 mA/um 1.0 mA/um   52.3%
-Metal2      0.02 mA/um 2.0 mA/um   99.0%
+Metal1      0.41 mA/um 1.0 mA/um   58.7%
+Metal2      0.02 mA/um 2.0 mA/um   98.9%
 Metal3      0.00 mA/um 2.0 mA/um   99.9%
-Metal4      0.07 mA/um 2.0 mA/um   96.4%
+Metal4      0.07 mA/um 2.0 mA/um   96.3%
 Metal5      0.06 mA/um 2.0 mA/um   97.1%
-TopMetal1   0.81 mA/um 15.0 mA/um  94.6%
-TopMetal2   0.59 mA/um 16.0 mA/um  96.3%
-Via1 to 4   0.02 mA    0.4 mA      93.9%
-TopVia1     0.09 mA    1.4 mA      93.4%
-TopVia2     0.65 mA    10.0 mA     93.5%
+TopMetal1   0.82 mA/um 15.0 mA/um  94.5%
+TopMetal2   0.60 mA/um 16.0 mA/um  96.3%
+Via1 to 4   0.02 mA    0.4 mA      94.4%
+TopVia1     0.09 mA    1.4 mA      93.5%
+TopVia2     0.66 mA    10.0 mA     93.4%
 =========== ========== =========== =========
 
 Via currents are per cut. The metal of the cells' own pins, the pad cells

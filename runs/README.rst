@@ -80,6 +80,7 @@ run   commit  stage     cells   util.  WNS        TNS       hold     overflow  D
 07:56 144525d eco       64,422  60.3%  +0.152 ns  0         +0.055   0         0     1.17 mm2
 14:39 e606b9b eco       64,268  60.3%  +0.160 ns  0         +0.055   0         0     1.17 mm2
 04:35 6ded495 eco       57,718  68.1%  +0.339 ns  0         +0.049   0         0     1.07 mm2
+00:54 9a38dca eco       58,315  68.4%  +0.125 ns  0         +0.020   0         0     1.08 mm2
 ===== ======= ========= ======= ====== ========== ========= ======== ========= ===== =========
 
 Utilization counts cells and macros over the core. The grt row is timed with
@@ -100,10 +101,11 @@ files, its hold the worse of slow (+0.082 ns) and fast (+0.055 ns). The row
 of 14:39 is the clean build (clean_build.rst), read the same way, with a
 delay cell in front of two SRAM clock taps. The row of 04:35 (next day) is
 the power release (power_release.rst), read the same way; its utilization
-counts the 30,738 decap cells, and its cells do not. runs/routed.png shows
-that layout, and runs/final_timing.txt its worst paths as ``make
-timing-report`` reads them, with the capacitance scaled as sign-off scales
-it.
+counts the 30,738 decap cells, and its cells do not. The row of 00:54 (a
+later day) is the data-loss release (data_loss_release.rst), read the same
+way, with 30,812 decap cells. runs/routed.png shows that layout, and
+runs/final_timing.txt its worst paths as ``make timing-report`` reads them,
+with the capacitance scaled as sign-off scales it.
 
 Sign-off's own extraction reads the routed design slower. ``signoff run
 signoff/sorter.toml --only routing,antenna,placement,macros,grid,slack,clocks,electrical``
@@ -168,7 +170,7 @@ Records
   with the SRAM clock taps that our clock tree check passes.
 - power_release.rst: the power release (release 1.2).
 - data_loss_release.rst: the data-loss repairs of release 1.3, the route that
-  stalled over the SRAMs and the ECO changes; its layout is not finished.
+  stalled over the SRAMs, the ECO changes and the signed-off release layout.
 
 Problems seen
 -------------

@@ -213,28 +213,80 @@ failed, and gives the same figures on that of 29587f1:
   shift            40.000    59.33    12.61     99.9%     12.5    1.04      7.2    0.60
   IR PASS worst drop 19.0 mV, 1.58% of 1.20 V on VDD in dense, limit 2.00% at 1.25 x activity (531 s)
 
-============================== ================= ================= =================
-figure                         release 1.2       1.3 at d8d7e66    1.3 at 29587f1
-============================== ================= ================= =================
-setup slack, slow              +0.339 ns         +0.126 ns         +0.125 ns
-hold slack, worst corner       +0.049 ns (fast)  -0.0009 ns (fast) -0.0235 ns (fast)
-power at the workload          34.1 mW           34.24 mW          34.26 mW
-own IR check, worst rail       2.14% (VDD)       1.58% (VDD)       1.58% (VDD)
-routing, parasitics            pass              one open net      pass
-============================== ================= ================= =================
+Release run
+-----------
 
-Not run
--------
+The release layout was built again by the stage targets at 8 threads in a
+fresh clone with an empty build folder: synthesis to the detailed route at
+002995a, and the ECO, final stage and GDS at 9a38dca (``make route``, then
+``make gds``, which found the earlier stages up to date). The detailed route
+repeated the iterations above (15,615, 3,322, 2,574, 29, 2, 2, 0), and the
+ECO repeated the figures of the trial on the release 1.3 routed database to
+the picosecond. Stage times: synthesis 1.6 min, floorplan 0.8, placement
+8.7, tree 12.0, global route 35.9, detailed route 68.7, ECO 36.1, final 6.9,
+GDS 65.3 (the own front-end fill and write 58.5 minutes of it).
 
-The GDS of the layouts of release 1.3, DRC, LVS, the function checks inside the command
-(bench, coverage, mutants ran in ``make function``; gatesim did not), the
-own scripts other than the IR check on the final database, the hand-off
-views and the committed chain map. While the partial sign-off ran, a make
-target started at 4 threads in the same clone found the stage stamps of 8
-threads and ran synthesis and the floorplan again before it was stopped,
-six minutes into the sign-off run. ``size`` and ``equiv`` had read the
-original synthesis by then (after 11 and 78 s), and the final database and
-5_route.odb were not touched, but the clone's early stage results and stamps
-are no longer those of the layout, so the ECO of 29587f1 and its final stage
-were run with the ORFS commands of stage.py directly. Why the decap cells raised the IR drop at their pins in
-release 1.2's analysis was not found.
+On the final database, at 2191399 while the GDS stage ran, every script of
+``make signoff``'s list passed (33 minutes in all): the floorplan check
+(54.0% placed), the own checks of ``make test`` (scan, shift in 1,384
+cycles, four-state reset, macro reset), the BIST on the final netlist (8 of
+8 in 5,682 cycles) and its bad case, the pin list, the own IR check (1.58%,
+19.0 mV on VDD in the dense case), the limit check (worst margin 15.3% on
+slew and 15.7% on capacitance at slow), the chain map and pin list bad cases
+and the clock tree check (62 of 62). The chain map (2191399) and the hand-off
+views (a324e08) were written from this layout and committed before the
+sign-off run. ``signoff run signoff/sorter.toml --record -j 10`` at a324e08
+took 93 minutes, nearly all of it in DRC, while the other checks ran beside
+it. All ECO scripts are part of the flow and ran in this layout, so no
+separate patch was needed.
+
+::
+
+  PASS  slack        57 of 57 items passed, 196 s
+  PASS  lvs          23 of 23 items passed, 2067 s
+  PASS  drc          3 of 3 items passed, 5566 s
+  figures: synth_cells=46880 power_mw=34.258 setup_slack_ns=0.12501 hold_slack_ns=0.019761 timed_endpoints=70581
+  SIGNOFF PASS sorter: 31 passed; not applicable: levels, faults, record
+
+The worst hold path moved to A_DIN[7] of the same SRAM, with +19.8 ps at
+fast in every mode. Power by cell kind (``make power-table``): clock tree
+buffers 11.54 mW, flops 14.44 mW, pads 5.24 mW, other logic and buffers
+2.33 mW. ``make grid-em`` on that run's supply currents, and ``make
+grid-em-bad`` then failing on Metal1 at four times the current:
+
+::
+
+  current factor 2.045: shift at 1.25 x activity draws 59.34 mW of core power, sign-off's workload 29.02 mW
+  Metal1      919232 217169     0.182     0.440   0.413   1.00   58.7%  VDD (486.910, 1912.680) to (487.865, 1912.680)
+  TopVia2       3193    166     1.314      2.00   0.657  10.00   93.4%  VDD (346.000, 410.500) via6_7_5000_2200_1_2_1960_1960
+  GRID PASS 1022001 segments and vias judged at 2.045 x sign-off's currents, smallest margin 58.7% on Metal1, 101544 on cell pins not judged, 0 failures (39 s)
+
+============================== ================= ================= ================= =================
+figure                         release 1.2       1.3 at d8d7e66    1.3 at 29587f1    1.3 release
+============================== ================= ================= ================= =================
+setup slack, slow              +0.339 ns         +0.126 ns         +0.125 ns         +0.125 ns
+hold slack, worst corner       +0.049 ns (fast)  -0.0009 ns (fast) -0.0235 ns (fast) +0.0198 ns (fast)
+power at the workload          34.1 mW           34.24 mW          34.26 mW          34.26 mW
+own IR check, worst rail       2.14% (VDD)       1.58% (VDD)       1.58% (VDD)       1.58% (VDD)
+routing, parasitics            pass              one open net      pass              pass
+placed standard cells          57,718            not counted       not counted       58,315
+sign-off                       PASS, own IR fail partial, 3 fail   partial, 1 open   PASS, all own pass
+============================== ================= ================= ================= =================
+
+Trial layout and what was not run
+---------------------------------
+
+The trials of the ECO ran in an earlier clone on the routed database of
+1f42e56. While a partial sign-off ran there, a make target started at 4
+threads found the stage stamps of 8 threads and ran synthesis and the
+floorplan again before it was stopped. The final database and 5_route.odb
+were not touched, but that clone's early results were no longer those of the
+layout, so its ECO runs (29587f1, and 3ba47d3 at 6 threads) and final stages
+ran through the ORFS commands of stage.py directly. A full sign-off on the
+trial of 3ba47d3 at 49e67a1 (``-j 6``) passed 30 checks, DRC among them in 91
+minutes, and failed ``rebuilt`` and ``record`` alone, because the committed
+views and recorded figures were still those of release 1.2.
+
+``make signoff`` did not run as one sequence for the release layout. Its
+steps ran separately, as above. Why the decap cells raised the IR drop at
+their pins in release 1.2's analysis was not found.

@@ -18,82 +18,67 @@ objects joined across a line discarded while sorting is off, an SPI
 transaction taken up across the release of `rst_n`, and macro requests that
 changed between clock edges when `rst_n` fell. Each case has a testbench
 phase that fails on the release 1.2 RTL, and the last one also the own check
-`make macro-reset`. The bench, coverage and mutants pass on it (`make
-function`, at 3d2a330), and `make test` passed through `.ci/run` with an
-empty HOME on clean clones of 1f42e56 and 308b067.
+`make macro-reset`.
 
-**Release 1.3 is laid out but not signed off.** Its layout was started with
-`make signoff` in a fresh clone with an empty build folder at 8 threads.
-Synthesis through the detailed route ran at commit 1f42e56, whose global
-routing derates Metal4 and TopMetal1 over the SRAMs, and the detailed route
-ended with no violation. The timing ECO on that database needed five changes
-(50bb2d6 to 29587f1, runs/data_loss_release.rst). The last ECO and the final
-stage ran at 29587f1 through the same ORFS commands that flow/scripts/stage.py
-issues, because a make target started at 4 threads in that clone had
-rewritten the stage stamps and the synthesis and floorplan results (the
-routed database was not touched). On the final database `signoff run
-signoff/sorter.toml --only layout,timing,logic -j 10` passed 20 checks
-(routing, parasitics, setup +0.125 ns at slow, power 34.26 mW, sign-off IR,
-clocks, electrical, equiv, rtl, crossings and frozen among them), and
-`slack` stands open in tb/pending: hold misses by 23.5 ps at fast (12.8 ps at
-slow) on one SRAM data input, `u_view_a/u_ot` A_DIN[12], after the ECO's limit
-round, which now follows the hold repair, buffered its flop's output. Our own
-IR check passes on this layout (`make ir-drop`: 1.58%, 19.0 mV, on VDD in the
-dense case, against 2%). The GDS stage, DRC, LVS, the function checks inside
-the command, the hand-off views and the other own scripts on the final
-database have not run on it.
-
-The picture and the layout figures below are those of release 1.2, the
-power release, with the RTL before these repairs (runs/power_release.rst).
-That layout was built in a fresh clone at 8 threads, synthesis through the
-detailed route at 79e2672 and the ECO, final stage and GDS at 6ded495. On it,
-at 63d6350, `signoff run signoff/sorter.toml --record -j 8` ended **SIGNOFF
-PASS** (`sorter: 31 passed; not applicable: levels, faults, record`) in all
-three modes at all three corners, and every own script passed but `make
-ir-drop`, which failed at 2.14% against 2%. The design is signed off only
-when the command ends SIGNOFF PASS and every own script passes, so release
-1.2 was not signed off either.
+**Release 1.3 is signed off.** Its layout was built by the stage targets
+at 8 threads in a fresh clone with an empty build folder. Synthesis through
+the detailed route ran at 002995a and the timing ECO, the final stage and
+the GDS at 9a38dca; the commits between them change the ECO script,
+tb/pending and documents only, so the earlier stages found their inputs
+unchanged. Global routing derates Metal4 and TopMetal1 over the SRAMs
+(1f42e56), and the detailed route ended with no violation. The ECO repairs
+setup and hold first, then upsizes or buffers the driver of every pin above
+85% of its slew or capacitance limit, and then puts a delay cell at each endpoint whose hold
+slack those buffers took below the margin (3ba47d3). On that layout, at
+commit a324e08, `signoff run signoff/sorter.toml --record -j 10`
+ended **SIGNOFF PASS** (`sorter: 31 passed; not applicable: levels, faults, record`) in all three modes at all three
+corners, and every own script of `make signoff` passed on the final database
+and netlist, `make grid-em` on that run's supply currents included. The own
+scripts ran at 2191399 while the GDS stage ran, and the command after the
+hand-off views were committed, instead of in the single sequence of `make signoff`.
+The picture, the worst paths (runs/final_timing.txt) and the figures below
+come from this run.
 
 ## Targets and results
 
-Function figures come from the RTL of release 1.3 (`make function` at
-3d2a330). Layout figures come from the sign-off of release 1.2 at commit
-63d6350 on its layout (runs/power_release.rst, runs/signoff.csv), unless the
-row names another run.
+Every figure comes from the sign-off of release 1.3 at a324e08 on its
+layout (runs/data_loss_release.rst, runs/signoff.csv) or from our scripts on
+the same layout, unless the row names another run.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| power at the workload (locked goal) | at most 45.0 mW | 34.1 mW (release 1.1: 72.5 mW); clock tree 11.6 mW, flops 14.3 mW, pads 5.2 mW | `power`, `goals` |
+| power at the workload (locked goal) | at most 45.0 mW | 34.26 mW (release 1.1: 72.5 mW); clock tree 11.5 mW, flops 14.4 mW, pads 5.2 mW | `power`, `goals` |
 | pixel rate, both views | >= 50 Mpixel/s | 50.000 | `bench` (workload) |
 | pixel latency, FIFO to run encoder | <= 7 cycles | 4 | `bench` |
 | linker cost | at most 2 cycles per run and 2 per merge | **misses** in two cases, which take 4 cycles: an open right after an open, and an operation on the record that the previous one has just written back (Open) | doc/spec.rst (Linker cost) |
 | runs kept by the linker | none dropped on full lines and at empty lines | `linker` phases 8 and 9 and `gaps` drop nothing; a long burst of view B closes that each match a sighting in every store row can still drop runs (Open) | `bench`, doc/interface.rst (Camera port) |
-| BIST run, MBIST_RUN to done | < 50,000 cycles | 6,069 (upper bound, TAP polling); 5,682 on the final netlist of release 1.2 | `bench`, `make bist-netlist` |
+| BIST run, MBIST_RUN to done | < 50,000 cycles | 6,069 (upper bound, TAP polling); 5,682 on the final netlist | `bench`, `make bist-netlist` |
 | testbench | every run passes | 17 of 17 items | `bench` |
-| coverage, lines and branches | 90% | 97.92%, 95.74% (release 1.2: 98.64%, 96.88%) | `coverage`, also in CI |
+| coverage, lines and branches | 90% | 97.92%, 95.74% | `coverage`, also in CI |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 103 and 105) | `mutants`, also in CI |
-| synthesized cells, size check | at most 1.5 x 64,000 | release 1.2: 46,646 (42,752 without buffers and ties), pass; release 1.3 synthesis adds about 160 cells (not judged by `size`) | `size` |
-| planned size | about 32,000 placed cells | 57,718 placed standard cells and 30,738 decap cells (release 1.1: 64,268 and none); the corrected plan is about 65,000 (RTL freeze) | `make cell-origin` |
-| core utilization | 52% | 51.97% in the floorplan of the frozen netlist; 53.9% placed, 68.1% routed with the decap cells (cells and macros) | runs/README.rst (Outline), `check-floorplan`, layout report |
+| synthesized cells, size check | at most 1.5 x 64,000 | 46,880, pass | `size` |
+| planned size | about 32,000 placed cells | 58,315 placed standard cells and 30,812 decap cells (release 1.1: 64,268 and none); the corrected plan is about 65,000 (RTL freeze) | `make cell-origin` |
+| core utilization | 52% | 51.97% in the floorplan of the frozen netlist; 54.0% placed, 68.4% routed with the decap cells (cells and macros) | runs/README.rst (Outline), `check-floorplan`, layout report |
 | die area (locked goal) | at most 6,580,000 um2 | 6,579,225 um2 (2,565 um square) | `goals` |
-| scan | 8 chains within 2% | 1,124 to 1,125 flops (0.09%), 12 lockups; shift passes on every chain in 1,381 cycles | `make check-scan scan-shift` |
+| scan | 8 chains within 2% | 1,127 to 1,128 flops (0.09%), 10 lockups; shift passes on every chain in 1,384 cycles | `make check-scan scan-shift` |
 | four-state reset | no control output unknown | pass with `jtag_trst_n` and with five TCK with TMS high | `make reset-x reset-x-tms` |
-| setup and hold, three modes, three corners | >= 0 | pass, 57 of 57 items; setup +0.339 ns at slow, hold +0.134 ns at slow and +0.049 ns at fast | `slack`, runs/final_timing.txt |
+| macro request registers after `rst_n` falls | change only on `clk` edges | pass, 88 registers | `make macro-reset` |
+| setup and hold, three modes, three corners | >= 0 | pass, 57 of 57 items; setup +0.125 ns at slow, hold +0.107 ns at slow and +0.020 ns at fast (both at `u_view_a/u_ot` A_DIN[7]) | `slack`, runs/final_timing.txt |
 | clocks (latency, skew, slew) | the locked limits | pass, 33 of 33 | `clocks` |
-| clock tree, own | the limits of doc/spec.rst (Clock tree) | 62 of 62 items; `clk` mean insertion 2.02 ns and skew 0.71 ns at slow (release 1.1: 2.44 and 0.87); SRAM advance 0.55 to 0.80 ns at slow, 0.23 to 0.33 ns at fast | `make clock-tree` |
-| electrical | Liberty and SDC limits | pass, 28 of 28; worst capacitance margin 15.6% and slew margin 16.5% at slow | `electrical`, `make eco-limits` |
+| clock tree, own | the limits of doc/spec.rst (Clock tree) | 62 of 62 items; `clk` mean insertion 2.22 ns and skew 0.93 ns at slow; SRAM advance 0.27 to 0.36 ns at fast | `make clock-tree` |
+| electrical | Liberty and SDC limits | pass, 28 of 28; worst capacitance margin 15.7% and slew margin 15.3% at slow | `electrical`, `make eco-limits` |
 | netlist against synthesis and RTL | proved equal | pass (`equiv` 6 of 6, `rtl` 6 of 6) | `equiv`, `rtl` |
 | netlist simulation | bench passes | 24 of 24 | `gatesim` |
 | BIST on the final netlist | every macro passes | 8 of 8 in 5,682 cycles; the stuck bit of one macro is found | `make bist-netlist bist-netlist-bad` |
-| static IR drop, sign-off | < 1.6% at the workload | 0.39% (4.7 mV), pass (release 1.1: 0.93%) | `ir` |
-| static IR drop, own | < 2% at 1.25 x the worst case | **fails**: 2.14% (25.7 mV) on VDD in the dense-object case, at the Metal1 pin of a decap cell; 0.74% on VDD and 1.44% on VSS with the decap cells left out of the analysis; release 1.3: **passes**, 1.58% (19.0 mV) on VDD in the dense case (`make ir-drop` on the layout of 29587f1) | `make ir-drop` |
-| grid current density, own | under the LEF's DC limits at 1.25 x the worst case | pass; worst margin 52.3% on Metal1 and 93.4% or more on every via layer, at 2.05 times sign-off's currents (scan shift at 1.25 times) | `make grid-em` |
-| decoupling | placed before the detailed route, DRC clean | 30,738 cells, 1.00 nF at typical | doc/integration.rst |
-| routing and antenna | no marker, no violation | pass, pass | `routing`, `antenna` |
+| static IR drop, sign-off | < 1.6% at the workload | 0.40% (4.7 mV) on VDD, pass | `ir` |
+| static IR drop, own | < 2% at 1.25 x the worst case | 1.58% (19.0 mV) on VDD in the dense-object case, pass (release 1.2: 2.14%, failed) | `make ir-drop` |
+| grid current density, own | under the LEF's DC limits at 1.25 x the worst case | pass; worst margin 58.7% on Metal1 and 93.4% or more on every via layer, at 2.05 times sign-off's currents (scan shift at 1.25 times) | `make grid-em` |
+| decoupling | placed before the detailed route, DRC clean | 30,812 cells, 1.00 nF at typical (release 1.2: 30,738 cells, 1.00 nF) | doc/integration.rst |
+| routing and antenna | no marker, no violation | pass (5 of 5), pass | `routing`, `antenna` |
 | LVS | clean | pass, 23 of 23 | `lvs` |
 | DRC | clean | pass, 3 of 3, density and the extra rules included | `drc` |
 | hand-off views | equal to the committed LEF and Liberty models | pass, 4 of 4 | `rebuilt`, `make views` |
-| sign-off in three modes | SIGNOFF PASS | release 1.2: SIGNOFF PASS, 31 checks (levels, faults and record not applicable); with `--release` at 8321490, 32 checks, record 18 of 18; release 1.3: not signed off; `--only layout,timing,logic` on the layout of 29587f1 passed 20 checks, `slack` open (hold -23.5 ps at fast, tb/pending), GDS checks not run (Open) | `signoff run signoff/sorter.toml` |
+| sign-off in three modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels, faults and record not applicable), at a324e08; release 1.2 passed 31 and failed the own IR check | `signoff run signoff/sorter.toml` |
 
 ## Release 1.2
 
@@ -129,7 +114,8 @@ which commits the figures that the sign-off of 63d6350 recorded
 passed; not applicable: levels, faults`, with nothing open, the committed
 views rebuilt (`rebuilt`, 4 of 4) and the recorded figures compared
 (`record`, 18 of 18), in 25 minutes. The power goal is met. tb/pending was
-empty then, although our own IR check failed; it now lists that miss.
+empty then, although our own IR check failed, so release 1.2 was not signed
+off. Its layout stays at 6ded495 and its sign-off at 63d6350.
 
 Release 1.1 stays at commit d31fdf9 (its release run at 29745c4). A
 checkout of it rebuilds its layout with `make signoff`, since every stage
@@ -153,13 +139,12 @@ runs/clean_build.rst and in the release 1.1 column of runs/power_release.rst,
 and its power was 72.5 mW at the workload.
 
 The production test results of release 1.1 are in runs/production_test.rst.
-The hand-off views in views/ and doc/handoff.rst and the chain map in
-doc/production are those of release 1.2. Release 1.0 was made from the
-closure run (runs/closure_layout.rst), on which our own clock tree check
-missed one item.
+Release 1.0 was made from the closure run (runs/closure_layout.rst), on
+which our own clock tree check missed one item.
 
-The list of open sign-off items is tb/pending. It holds the hold miss of
-the layout of release 1.3, with its cause.
+The hand-off views in views/ and doc/handoff.rst and the chain map in
+doc/production are those of release 1.3. The list of open sign-off items is
+tb/pending, and it is empty.
 
 ## RTL freeze
 
@@ -186,21 +171,24 @@ after placement repair only. `make cell-origin` (flow/scripts/cell_origin.py)
 gives where they came from, fill, pads and SRAMs apart (its run on each final
 database):
 
-| origin | release 1.1 | release 1.2 |
-|---|---|---|
-| synthesis: logic, inverters, flops, clock gates | 32,816, 4,414, 8,994, 137 | 28,332, 3,991, 8,994, 266 |
-| floorplan: tie cells (every flop has a reset pin, and scan needs it tied) | 3,734 | 3,734 |
-| scan lockup latches and their ties | 20 | 18 |
-| placement repair: buffers on long and high-fanout nets, timing | 8,245, 213 | 7,590, 152 |
-| clock tree: buffers, dummy loads, inverters, SRAM taps | 2,849, 1,029, 14, 10 | 2,394, 0, 14, 11 |
-| valve lane delay cells | 36 | 36 |
-| hold buffers (tree and global route) | 1,349 | 1,882 |
-| repair after the tree and global route | 255 | 187 |
-| antenna diodes | 74 | 56 |
-| timing ECO | 79 | 61 |
-| total | 64,268 | 57,718 |
+| origin | release 1.1 | release 1.2 | release 1.3 |
+|---|---|---|---|
+| synthesis: logic, inverters, flops, clock gates | 32,816, 4,414, 8,994, 137 | 28,332, 3,991, 8,994, 266 | 28,462, 4,012, 9,021, 266 |
+| floorplan: tie cells (every flop has a reset pin, and scan needs it tied) | 3,734 | 3,734 | 3,738 |
+| scan lockup latches and their ties | 20 | 18 | 20 |
+| placement repair: buffers on long and high-fanout nets, timing | 8,245, 213 | 7,590, 152 | 7,618, 179 |
+| clock tree: buffers, dummy loads, inverters, SRAM taps | 2,849, 1,029, 14, 10 | 2,394, 0, 14, 11 | 2,397, 0, 14, 11 |
+| valve lane delay cells | 36 | 36 | 36 |
+| hold buffers (tree and global route) | 1,349 | 1,882 | 2,054 |
+| repair after the tree and global route | 255 | 187 | 206 |
+| antenna diodes | 74 | 56 | 88 |
+| timing ECO | 79 | 61 | 193 |
+| total | 64,268 | 57,718 | 58,315 |
 
-Release 1.2 adds 30,738 decap cells, counted apart like the fill. The clock
+Release 1.2 adds 30,738 decap cells and release 1.3 30,812, counted apart
+like the fill. In release 1.3 the ECO's row holds 169 hold buffers, 12 delay
+cells after the limit rounds, 4 limit buffers, 2 fanout twins, one setup
+buffer, the tap delay cell and 4 diodes. The clock
 gates took the enable muxes out of the held registers (4,484 fewer logic
 cells), and the tree lost its dummy loads, while the wider spread of the
 gated branches cost 533 more hold buffers.
@@ -248,38 +236,22 @@ modes, the whole flow to a sealed and filled GDS with scan stitching, a clock
 tree sized from its sinks with the SRAM clock advance, decap cells before the
 detailed route, a scripted timing ECO on the routed database that centres the
 SRAM advance and holds the extracted database to the electrical limits after
-its own route, the power goal of 45 mW (34.1 mW, release 1.2), the five
-data-loss repairs of release 1.3 with their tests, and our own checks, each
+its own route, the power goal of 45 mW, the five data-loss repairs of release 1.3 with
+their tests and their layout, and our own checks, each
 shown failing on a bad input. CI (`.ci/run`) runs `make test`, which
 includes the bench, coverage and mutants, and passed on clean clones of
-commits d31fdf9, 8bf8166, f7aa0d4, 68fe037, 1f42e56 and 308b067; the
-commit after 308b067 changes this sentence only.
+commits d31fdf9, 8bf8166, f7aa0d4, 68fe037, 1f42e56, 308b067 and 2a1218d; the commits after 2a1218d change the views, the recorded figures and documents.
 
 Open:
 
-- The layout of release 1.3 misses hold by 23.5 ps at fast on
-  `u_view_a/u_ot` A_DIN[12] (tb/pending). The ECO's limit round now follows
-  the hold repair, because the resizer refuses its commands after
-  replace_cell (EST-0104), and the buffer that the round put on that flop's
-  output reaches the far SRAM pin sooner than the flop alone. The hold repair
-  must run after the limit round or see its changes. An ECO at d8d7e66 had
-  also left `core_clk_regs` open at the SRAM tap step's delay cell; 29587f1
-  routes the tap step's nets again, and `routing` and `parasitics` pass.
-- On that layout the GDS, DRC, LVS, the function checks inside the command,
-  the own scripts other than the IR check, the hand-off views and the chain
-  map were not run or not committed. views/, doc/handoff.rst and
-  doc/production are still those of release 1.2, whose netlist predates the
-  repairs.
-- No `make signoff` has run from an empty build folder at one commit to the
-  end: the layout of release 1.3 ran synthesis to the detailed route at
-  1f42e56 and the ECO at 29587f1, whose changes touch only the ECO script.
-- Our own IR check failed on release 1.2 at 2.14% (25.7 mV) on VDD in the
-  dense-object case, with the worst node at a decap cell's Metal1 pin, and
-  0.74% and 1.44% with the decap cells taken out; on the layout of release
-  1.3 (29587f1), with the 1f42e56 routing and the same decap step, it
-  passes at 1.58%.
-  Why the decap cells raised the drop at their pins in release 1.2's
-  analysis was not found.
+- `make signoff` has not run from an empty build folder at one commit to the
+  end for release 1.3. Its layout stages ran at 002995a and 9a38dca, whose
+  stage inputs are equal up to the ECO, and the own scripts and the command
+  ran as separate steps on that layout (see above).
+- Why the decap cells raised the drop at their pins in release 1.2's own IR
+  analysis (2.14% at a decap cell's Metal1 pin, 0.74% and 1.44% with the
+  decap cells taken out) was not found. On the layout of release 1.3, with
+  the routing of 1f42e56 and the same decap step, the check passes at 1.58%.
 - The linker takes 4 cycles in two cases where the requirements allow 2 per
   run and per merge: an open right after an open, and an operation on the
   record that the previous operation has just written back (doc/spec.rst,
@@ -344,10 +316,11 @@ Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 Each stage reruns when the thread count changes, so every target that starts
 a stage (`make signoff` included) must be given the `NUM_CORES` of the
-layout. At 8 threads the layout of release 1.2 took about 2 hours 20 minutes
-to the GDS (placement 6 minutes, tree 9, global route 14, detailed route 52,
-ECO 18, GDS 36), our scripts about 25 minutes and the sign-off command
-about 55 minutes (runs/power_release.rst).
+layout. At 8 threads the layout of release 1.3 took about 3 hours 56 minutes
+to the GDS (synthesis and floorplan 2 minutes, placement 9, tree 12, global route 36,
+detailed route 69 with its antenna rounds, ECO 36, final 7, GDS 65), our
+scripts about 33 minutes and the sign-off command 93 minutes at 10 threads
+(runs/data_loss_release.rst).
 
 The design is signed off only when `signoff` ends SIGNOFF PASS and every own
 script passes. Our own scripts cover what the command does not measure, and
