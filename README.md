@@ -248,6 +248,10 @@ Open:
   end for release 1.3. Its layout stages ran at 002995a and 9a38dca, whose
   stage inputs are equal up to the ECO, and the own scripts and the command
   ran as separate steps on that layout (see above).
+- `signoff run signoff/sorter.toml --release -j 12` on this layout at
+  2e16219 was stopped 30 minutes in, before LVS and DRC ended; the 28
+  checks that had ended passed. No release run of
+  release 1.3 has ended.
 - Why the decap cells raised the drop at their pins in release 1.2's own IR
   analysis (2.14% at a decap cell's Metal1 pin, 0.74% and 1.44% with the
   decap cells taken out) was not found. On the layout of release 1.3, with
