@@ -245,6 +245,45 @@ macro-reset-bad:
 function:
 	signoff run signoff/sorter.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# BENCH AT THE DEEPEST QUEUE
+# The sign-off bench may not override parameters of the design, so the core is
+# compiled from a copy of rtl/sorter_core.sv whose default QUEUE_DEPTH is 52.
+# The other files and the Verilator options are those of the sign-off bench
+# build, with the pad and cell models of the reset check. Every case of
+# DEPTH_CASES must end with BENCH PASS.
+DEPTH_QUEUE  = 52
+DEPTH_BENCH  = build/bench_depth
+DEPTH_CASES  = depth52
+DEPTH_RTL    = $(filter-out rtl/sorter_core.sv,$(shell $(PYTHON) -c \
+               "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+DEPTH_MODELS = tb/models/sram_macros.sv tests/reset_x/cells.v
+DEPTH_FLAGS  = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+               -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench \
+               --top-module sorter_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
+               --output-split-cfuncs 1000 -Itb -Irtl -I.
+
+.PHONY: bench-depth
+
+bench-depth:
+	mkdir -p $(DEPTH_BENCH)
+	sed 's/^\(  parameter int QUEUE_DEPTH = \)32$$/\1$(DEPTH_QUEUE)/' rtl/sorter_core.sv > $(DEPTH_BENCH)/sorter_core.sv
+	@grep -q "^  parameter int QUEUE_DEPTH = $(DEPTH_QUEUE)$$" $(DEPTH_BENCH)/sorter_core.sv || \
+	  { echo "bench-depth: no QUEUE_DEPTH default of 32 in rtl/sorter_core.sv"; exit 1; }
+	verilator $(DEPTH_FLAGS) --Mdir $(DEPTH_BENCH)/obj $(DEPTH_MODELS) $(DEPTH_RTL) \
+	  $(DEPTH_BENCH)/sorter_core.sv tb/sorter_tb.sv > $(DEPTH_BENCH)/build.log 2>&1 || \
+	  { tail -20 $(DEPTH_BENCH)/build.log; exit 1; }
+	$(MAKE) -s -C $(DEPTH_BENCH)/obj -f Vbench.mk -j $(NUM_CORES) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  >> $(DEPTH_BENCH)/build.log 2>&1 || { tail -20 $(DEPTH_BENCH)/build.log; exit 1; }
+	@status=0; \
+	for case in $(DEPTH_CASES); do \
+	  $(DEPTH_BENCH)/obj/bench +verilator+seed+1 +test=$$case +period_ns=8.51 > $(DEPTH_BENCH)/$$case.log 2>&1; \
+	  grep "phase\|^FIGURE\|^ERROR\|^BENCH\|%Error" $(DEPTH_BENCH)/$$case.log; \
+	  if ! grep -q "^BENCH PASS" $(DEPTH_BENCH)/$$case.log || grep -q "BENCH FAIL\|%Error" $(DEPTH_BENCH)/$$case.log; then \
+	    echo "bench-depth: $$case FAILED"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Constraints and the placed database in every mode and corner, before routing
 early: place
 	signoff run signoff/sorter.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
@@ -253,7 +292,7 @@ own-checks: check-floorplan-bad check-scan check-scan-bad scan-shift scan-shift-
             check-macro-inputs check-macro-inputs-bad reset-x reset-x-tms reset-x-bad macro-reset macro-reset-bad \
             chain-map-refuse
 
-test: function ci-flow early own-checks
+test: function bench-depth ci-flow early own-checks
 
 # The whole sign-off from a clean build: layout, then our own scripts, the
 # hand-off views that sign-off compares with the committed ones, the command,
@@ -267,13 +306,19 @@ FINAL_CHECKS = check-floorplan own-checks bist-netlist bist-netlist-bad pin-list
                pin-list-file-refuse clock-tree clock-tree-bad
 # The grid's current density reads the sign-off run's supply currents
 GRID_CHECKS = grid-em grid-em-bad
+# Our scripts run beside the views and the command, which read none of their
+# results, and their log is build/signoff_own.log.
 signoff: layout
 	status=0; \
-	for check in $(FINAL_CHECKS); do \
-	  $(MAKE) $$check SCAN_ODB=$(FINAL_ODB) SCAN_MAP=$(CHAIN_MAP_FILE) || { echo "make signoff: $$check FAILED"; status=1; }; \
-	done; \
+	( own=0; \
+	  for check in $(FINAL_CHECKS); do \
+	    $(MAKE) $$check SCAN_ODB=$(FINAL_ODB) SCAN_MAP=$(CHAIN_MAP_FILE) || { echo "make signoff: $$check FAILED"; own=1; }; \
+	  done; \
+	  exit $$own ) > build/signoff_own.log 2>&1 & own_pid=$$!; \
 	$(MAKE) views || { echo "make signoff: views FAILED"; status=1; }; \
 	signoff run signoff/sorter.toml $(SIGNOFF_ARGS) --out build/signoff/sorter || status=1; \
+	wait $$own_pid || status=1; \
+	grep "^make signoff:" build/signoff_own.log || echo "make signoff: every own script passed"; \
 	for check in $(GRID_CHECKS); do \
 	  $(MAKE) $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
 	done; \

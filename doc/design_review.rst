@@ -40,13 +40,16 @@ First review
        the A_BIST_EN change and reads March data as classes, and a request
        left in the TAP starts a second run after ``rst_n``.
      - serious
-     - A run is accepted only with sorting stopped and the pipeline idle;
-       A_MEN and A_BIST_MEN are low around each A_BIST_EN change; READY
-       stays low after a run until ``rst_n``; the core starts only on a
-       request that rose after its reset.
+     - A run is accepted only with sorting stopped, the pipeline idle, no
+       frame in progress and no object open; A_MEN and A_BIST_MEN are low
+       around each A_BIST_EN change; READY stays low after a run until
+       ``rst_n``; the core starts only on a request that rose after its
+       reset.
      - ``bist``: refused request while sorting, run with sorting stopped,
-       request pending across ``rst_n``; the access rule is an assertion in
-       the testbench's SRAM model.
+       request pending across ``rst_n``, requests refused between two lines
+       of a frame with objects open and during the closes at the frame end
+       (phases 8 and 9, also at depth 52 in ``make bench-depth``); the
+       access rule is an assertion in the testbench's SRAM model.
    * - Objects every 400 ticks in one lane; two touching view B objects
        match sightings at 0 and 400; "oldest match wins" leaves the second
        sighting to pair with the next object, shifting the whole lane.
@@ -195,12 +198,14 @@ was worked through the same way as the plan.
        previous-line runs during the line, as soon as the encoder's position
        shows that no run can reach them, so the closes at the end of a line
        that holds runs are spread over it. A full line after a full line
-       then needs a close of each view every 18.7 cycles; a long run of view
-       B closes that each match a sighting in every store row (27 cycles)
-       can still drop runs.
+       then needs a close of each view every 18.7 cycles. The sighting
+       store is read in four rows at every depth, so a view B close that
+       matches in every row takes the pairing unit 12 cycles.
      - ``gaps``: closes in both views at an empty line, then a dense line,
-       compared with the model. ``linker`` phase 9: the burst at the end of a
-       full line, nothing dropped. The 27-cycle worst case has no run.
+       compared with the model; phase 5, a burst of view B closes that
+       each match in every row of a full store, nothing dropped. ``linker``
+       phase 9: the burst at the end of a full line, nothing dropped.
+       ``make bench-depth``: the same kind of burst at depth 52.
    * - A line of 251 runs, a line with one run whose walk closes 250
        objects, a 2-pixel empty line and a line of three runs: the last
        line's runs arrive while the linker still works on the line two

@@ -372,12 +372,10 @@ limit                                                what happens               
                                                      objects stay apart                       ``MERGES_DROPPED_B`` (0x16)
 a short line with runs after a line whose walk       the next line's runs are dropped,        ``RUNS_DROPPED_A``, ``_B``
 closes many objects                                  unless the short line lasts, in each
-                                                     view, 30 core cycles for each object
+                                                     view, 15 core cycles for each object
                                                      that closes in the line before it and 2
                                                      for each of its own runs and merges,
                                                      and those objects end within it
-a long burst of view B closes late in a full line,   runs of the line after next can be       ``RUNS_DROPPED_B``
-each matching a sighting in every store row          dropped
 no free object record                                the run is dropped                       ``RUNS_DROPPED_A``, ``_B``
 32 stored sightings                                  a view A close is dropped                ``SIGHTINGS_DROPPED`` (0x17)
 32 queued fire events                                the latest event is dropped              ``EVENTS_DROPPED`` (0x1C)
@@ -386,10 +384,10 @@ no free object record                                the run is dropped         
 The linker passes the runs of the line before as soon as the camera has gone
 past them, so the closes of a line follow the camera across it, and at an
 empty line nothing is dropped. A full line after a full line keeps every run
-while each view gets a close every 18.7 core cycles. A view B close takes up
-to 27 cycles when a sighting in every row of the store matches it, so only a
-long run of such closes near the end of a line can drop runs (Optical sorter
-controller: specification, Read-ahead bound). Two further limits are not
+at every queue depth, because the sighting store is read in four rows and a
+close of each view is taken about every 15 core cycles whatever the store
+holds, against the 18.7 cycles that the linker's read-ahead allows (Optical
+sorter controller: specification, Read-ahead bound). Two further limits are not
 counted: an object must pass a view in fewer than 65,536 ticks, and a
 predicted fire time must lie within 2^23 ticks of the current time.
 
@@ -405,7 +403,8 @@ Memory BIST
 
 The BIST runs March C- on all eight SRAM macros at the core clock, with
 ``test_mode`` low. A run is accepted only when ``SORT_EN`` is 0, ``READY`` is
-1, no line is active and the request rose after the last ``rst_n``. The TAP
+1, no line is active, no frame is in progress, no object is open and the
+request rose after the last ``rst_n``. The TAP
 instructions are 4 bits, and data and instructions shift least significant
 bit first.
 

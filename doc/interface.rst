@@ -68,17 +68,17 @@ ends the line at that pixel.
   line. A line whose runs arrive while the linker still works on the line two
   before it, with a line that holds runs between them, loses those runs,
   which ``RUNS_DROPPED`` counts.
-- A full line of 4,096 pixels after a full line keeps every run while the
-  closes of each view are taken at least every 18.7 core cycles. A view B
-  close that matches a sighting in every row of the store takes up to 27
-  cycles, so a long burst of such closes late in a line can still lose runs
-  of the line after next.
-- A shorter line that holds runs needs, in each view, 30 core cycles for each
+- A full line of 4,096 pixels after a full line keeps every run, at every
+  ``QUEUE_DEPTH`` from 32 to 52 and whatever the sighting store holds.
+- A shorter line that holds runs needs, in each view, 15 core cycles for each
   object of that view that closes in the line before it (in view B, 2 more
   for each view A object that closes there), and 2 for each of its own runs
   and merges in that view (4 for an open right after an open). Every object
-  that closes in a shorter line must end within that line's length in its
-  view.
+  of the line before it must also end within the shorter line's length in
+  that view. An object beyond its last pixel closes only after the line
+  ends, while the next line already writes over its line buffer entry, and
+  the next line can lose runs.
+- An empty line drops no run, however many objects close at it.
 - ``cam_lval`` must stay low for at least 2 ``cam_clk`` periods between lines,
   and ``cam_fval`` for at least 2,500 ``cam_clk`` periods (50 us) between
   frames, so that the objects of a frame's last line are closed before the
@@ -343,7 +343,8 @@ cycle
 SPI read of a counter that changes              The value before or after the
                                                 change; the order is free.
 ``MBIST_RUN`` while sorting is enabled, the     Acknowledged and refused: no
-core is not ready, or a line is active          run, ``refused`` set.
+core is not ready, a line is active, a frame    run, ``refused`` set.
+is in progress or an object is open
 Request found pending after ``rst_n``           Acknowledged and refused.
 Second ``MBIST_RUN`` while a handshake is in    Ignored.
 progress
@@ -389,8 +390,14 @@ Memory BIST
 
 Loading ``MBIST_RUN`` raises a request to the core. The core accepts it only
 when sorting is disabled, ``READY`` is 1, no line is active (``STATUS.ACTIVE``
-reads 0, and a line discarded while sorting is off does not count), and the
-request arrived after the core's last reset; otherwise it refuses it. Either
+reads 0), no frame is in progress and no object is open, and the request
+arrived after the core's last reset; otherwise it refuses it. A frame is in
+progress from its first line taken with sorting enabled until its end
+(the fall of ``cam_fval``) has reached the core, and its objects are open
+until the closes at its end are done. A request made after sorting was
+disabled within a frame is therefore refused until that frame has ended and
+closed its objects, and the objects are counted in ``OBJECTS_A`` and
+``OBJECTS_B`` as usual. Either
 way the request is acknowledged, and a new ``MBIST_RUN`` is needed for
 another attempt. An accepted run sets ``busy``, clears ``done``, ``refused``
 and ``fail``, then runs March C- on all eight macros in parallel at the core
@@ -405,13 +412,9 @@ the 512-word tables, and the whole run with its start and the TAP's polling
 took 5,682 core cycles from Update-IR to the first capture with ``done`` in
 the BIST simulation on the final netlist (runs/README.rst).
 
-The check at acceptance does not see objects that are still open, and the
-macros pass to the BIST about 258 core cycles after it. ``MBIST_RUN`` must
-therefore be loaded only between frames, with ``cam_fval`` low and the
-frame's closes done (``STATUS.ACTIVE`` reads 0), and ``cam_fval`` must stay
-low until ``done`` is read. A run accepted while objects are open lets the
-linker's closes collide with it: the closes carry wrong positions and the
-object table is left inconsistent.
+The macros pass to the BIST about 258 core cycles after the acceptance.
+``READY`` falls at the acceptance, so no line or frame is taken from then
+on and the camera may keep running.
 
 The run destroys every table. Afterwards ``READY`` stays 0 and sorting cannot
 start until ``rst_n`` has been applied and the color tables are loaded again.
@@ -441,10 +444,16 @@ reset           clears                         minimum       ports held
   ``clk`` edge after ``rst_n`` falls, so that no macro input changes between
   clock edges. Each domain leaves reset on its second clock edge after
   ``rst_n`` rises. ``cam_clk`` need not run during reset.
-- The first SPI transaction may start in the first core cycle after the
-  release. The first line is accepted from the next rise of ``cam_lval``
-  after the release; a line already in progress is ignored, because capture
-  first waits for ``cam_lval`` low.
+- The first core cycle after the release begins at the first rising edge of
+  ``clk`` after ``rst_n`` rises. ``spi_cs_n`` must be high at that edge, or
+  the transaction is ignored whole. The first SPI transaction may start in
+  that cycle. Where ``rst_n`` rises within a few hundred picoseconds of a
+  ``clk`` edge, the release can fall on the next edge, so a host that does
+  not time ``rst_n`` to ``clk`` keeps ``spi_cs_n`` high for two ``clk``
+  periods after ``rst_n`` rises.
+- The first line is accepted from the next rise of ``cam_lval`` after the
+  release. A line already in progress is ignored, because capture first
+  waits for ``cam_lval`` low.
 - While ``rst_n`` is low ``valve_clk``, ``valve_data`` and ``valve_latch``
   are held low. From the second ``clk`` edge after its fall ``spi_miso`` is 0
   and SPI transfers are ignored. The first valve frame starts in the first

@@ -162,17 +162,23 @@ Back end
 
 ``pairing`` keeps ``QUEUE_DEPTH`` sightings in flops, one clock gate a slot,
 and matches each view B object against them as doc/interface.rst states. The
-store is read as rows of 4 slots, one row a cycle, through 4 lanes that each
-test x overlap, the interval window and the distance to the nominal
-interval, and keep a running best. A second sweep over the rows retires the
-further matches with the interval now known. The fire time comes from a
-multiplier that works over 8 cycles and overlaps the next close. A view B
-close takes 3 cycles with an empty store, 16 when the matches lie in one row
-and 27 in the worst case; a view A close takes one cycle and waits in a
-register while a view B close runs. Ageing uses the lanes in idle cycles.
-We chose 4 lanes because the row multiplexer costs about one cell per stored
-bit whatever the lane count, and 8 lanes came to 11,400 cells at depth 48
-against 7,600 for 4.
+store is read as 4 rows of ``QUEUE_DEPTH``/4 slots (8 at depth 32, 13 at
+depth 52), one row a cycle, through as many lanes. Each lane tests x
+overlap, the interval window and the distance to the nominal interval, and
+the best of each row is registered before it meets the running best. A
+second sweep over the rows that hold a match retires the further matches
+with the interval now known. The fire time comes from a multiplier that
+works over 8 cycles and overlaps the next close. A view B close holds the
+store for 4 cycles with an empty store and for 12 when every row holds a
+match. A view A close takes one cycle and waits in a register while a view
+B close runs. Ageing uses the lanes in idle cycles.
+
+The row count is fixed at 4 because a view B close that runs both sweeps
+over every row must stay within the linker's read-ahead bound (see Linking)
+at every depth. The row multiplexer costs about one cell per stored bit
+whatever the lane count, so the lanes set the cost: at depth 32 the unit
+synthesizes to about 11,200 cells with 8 lanes, against 9,548 with 4 lanes
+in 8 rows, which took 19 cycles for such a close.
 
 ``event_queue`` keeps ``QUEUE_DEPTH`` entries ``{time[23:0], first[5:0],
 last[5:0]}``, sorted with the earliest at entry 0; the valid entries are the
@@ -397,13 +403,12 @@ cycles. Every entry is therefore read in time when K c < 9.4 (2 K - 1),
 which is c up to 18.7 cycles for K = 256. Closes further to the left leave
 more time, not less.
 
-At depth 32 a view B close that matches nothing in a full store sweeps 8
-rows and takes about 12 cycles, and a view A close goes in between, so a
-burst in both views gives c of 11 to 14 cycles and a full line after a full
-line loses no run. At depth 52 the sweep has 13 rows and c reaches 16 to 19
-cycles, at the bound. The bound is also exceeded by a burst in which every
-view B close runs both sweeps (27 cycles), which needs a matching sighting
-in every row for every close.
+The store is read in 4 rows at every depth, so a view B close that runs
+both sweeps over every row takes the pairing unit 12 cycles, and a view A
+close in between takes one more. With the hand-over through the close
+register, c stays near 15 cycles in both views whatever the store holds,
+below the bound of 18.7, and a full line after a full line loses no run at
+any ``QUEUE_DEPTH`` from 32 to 52.
 
 An empty line needs no buffer, so the line after it is written into the
 buffer that the empty line was given, and the walk after the empty line's
@@ -687,8 +692,8 @@ is cleared asynchronously, so it needs no running clock.
 In the SPI slave the ``spi_cs_n`` synchronizer has no reset, so it follows
 the pin during reset. A transaction is taken only after ``spi_cs_n`` has been
 seen high since the release. A transaction that had started before the
-release is therefore ignored to its end, and one that starts in the first
-core cycle after the release is taken.
+release is therefore ignored to its end, and the first core cycle after the
+release is defined in doc/interface.rst (Resets).
 
 ``jtag_trst_n`` resets the TAP alone; the BIST handshake is safe against
 either side's reset (see Memory BIST).

@@ -85,6 +85,15 @@ and they must finish in under 40 s together.
      - TAP instructions, requests refused while sorting, during a line and
        across ``rst_n``, an accepted run, ``READY`` low until ``rst_n``, and
        the tables reloaded after it.
+   * - 
+     - Phases 8 to 10 run at PRESCALE 299 on a frame of twelve 512-pixel
+       lines with 20 objects a view across all of them. Sorting stops after
+       line 3, and ``MBIST_RUN`` is loaded 400 to 560 core cycles after the
+       end of that line, before line 4. In phase 9 it is loaded about 120
+       core cycles after the fall of ``cam_fval``, while the 256 objects a
+       view of the last line close. Both requests must be refused with no
+       other status bit, and every object must be counted. A request after
+       the frame, with ``STATUS.ACTIVE`` at 0, must then run (phase 10).
    * - ``bist_fault`` (3 runs)
      - A stuck bit in one macro sets its own fail bit and no other.
    * - ``resets``
@@ -113,6 +122,30 @@ and they must finish in under 40 s together.
        of 512 pixels. The object open across it must close there, and its later
        runs must open a new object, so ``OBJECTS_A`` and ``OBJECTS_B`` read
        4.
+   * - 
+     - Phase 5 stores 32 sightings, each with its own ``t_first``. A full
+       line then holds 62 one-pixel objects a view at the odd x up to 2,047,
+       the next full line one run a view at x = 0, and the line after it 256
+       runs a view at the even x from 0. The sightings are spread over the
+       whole store until eight are left, and until then every view B close
+       of the burst matches in every row and runs both sweeps. ``RUNS_DROPPED_A`` and ``_B`` must read 0, with 350 and
+       318 objects.
 
 The race of the color table request registers at the assertion of ``rst_n``
 does not show in zero-delay simulation, and no run covers it.
+
+Deepest queue
+-------------
+
+The sign-off runs take the core at its default ``QUEUE_DEPTH`` of 32.
+``make bench-depth`` compiles the same testbench with a copy of
+rtl/sorter_core.sv whose default is 52, the top of the accepted range, and
+runs the case ``depth52``, which design.json does not list. The target fails
+unless the run ends with BENCH PASS.
+
+In phase 2, 49 sightings fill slots 0 to 48, and a full line then holds 256
+view A objects of 1 to 16 lines and 256 one-line view B objects at x = 1,536
+to 2,046, all of which close in the walk of the next full line. Two full
+lines of 256 runs a view follow. ``RUNS_DROPPED_A`` and ``_B`` must read 0,
+with 818 and 769 objects. Phases 3 to 5 repeat phases 8 to 10 of ``bist``
+after ``rst_n``.

@@ -42,9 +42,11 @@ module pairing #(
 );
 
   // The store is read one row of LANES slots a cycle. Slot j is lane j % LANES of row
-  // j / LANES, so a sweep in row order visits the slots in ascending order.
-  localparam int LANES = 4;
-  localparam int ROWS = (DEPTH + LANES - 1) / LANES;
+  // j / LANES, so a sweep in row order visits the slots in ascending order. Four rows
+  // at any depth keep a view B close with both sweeps within the linker's read-ahead
+  // bound.
+  localparam int ROWS = 4;
+  localparam int LANES = (DEPTH + ROWS - 1) / ROWS;
   localparam int SLOTS = ROWS * LANES;
   localparam int ROW_BITS = (ROWS > 1) ? $clog2(ROWS) : 1;
   localparam int LANE_BITS = $clog2(LANES);
@@ -60,6 +62,7 @@ module pairing #(
     CLOSE_IDLE,
     CLOSE_MATCH,
     CLOSE_DRAIN,
+    CLOSE_SETTLE,
     CLOSE_BEST,
     CLOSE_RETIRE
   } close_t;
@@ -311,6 +314,9 @@ module pairing #(
           end
         end
         CLOSE_DRAIN: begin
+          close_state <= CLOSE_SETTLE;
+        end
+        CLOSE_SETTLE: begin
           close_state <= CLOSE_BEST;
         end
         CLOSE_BEST: begin
@@ -461,11 +467,34 @@ module pairing #(
     row_best_lane = node_lane[0];
   end
 
+  // The row's best is registered before it meets the running best, which
+  // costs one cycle a sweep and keeps the lane tree out of that compare.
+  logic                 s3_match;
+  logic                 s3_valid;
+  logic [16:0]          s3_key;
+  logic [ROW_BITS-1:0]  s3_row;
+  logic [LANE_BITS-1:0] s3_lane;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_match <= 1'b0;
+      s3_valid <= 1'b0;
+      s3_key <= '0;
+      s3_row <= '0;
+      s3_lane <= '0;
+    end else begin
+      s3_match <= ~clear & (s2_mode == MODE_MATCH);
+      s3_valid <= row_best_valid;
+      s3_key <= row_best_key;
+      s3_row <= s2_row;
+      s3_lane <= row_best_lane;
+    end
+  end
+
   logic best_load;
   logic best_gclk;
 
-  assign best_load = ~clear & ~take_b & (s2_mode == MODE_MATCH) & row_best_valid
-                   & (~best_valid | (row_best_key < best_key));
+  assign best_load = ~clear & ~take_b & s3_match & s3_valid & (~best_valid | (s3_key < best_key));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -490,9 +519,9 @@ module pairing #(
       best_row <= '0;
       best_lane <= '0;
     end else begin
-      best_key <= row_best_key;
-      best_row <= s2_row;
-      best_lane <= row_best_lane;
+      best_key <= s3_key;
+      best_row <= s3_row;
+      best_lane <= s3_lane;
     end
   end
 
@@ -522,7 +551,7 @@ module pairing #(
 
   // Retirement of the row: the best match, and every other match that passed the test
   logic [LANES-1:0] row_retire;
-  logic [10:0]      row_sum;
+  logic [11:0]      row_sum;
 
   always_comb begin
     logic [LANES-1:0] flags;
@@ -532,7 +561,7 @@ module pairing #(
     for (int l = 0; l < LANES; l++) begin
       row_retire[l] = (s2_mode == MODE_RETIRE) & flags[l]
                     & (s2_hit[l] | ((s2_row == best_row) & (LANE_BITS'(l) == best_lane)));
-      row_sum = row_sum + (row_retire[l] ? {3'd0, s2_data[l][7:0]} : 11'd0);
+      row_sum = row_sum + (row_retire[l] ? {4'd0, s2_data[l][7:0]} : 12'd0);
     end
   end
 
@@ -593,7 +622,7 @@ module pairing #(
   logic [15:0] product_high;
   logic [15:0] product_low;
   logic [17:0] product_step;
-  logic [11:0] rejects_next;
+  logic [12:0] rejects_next;
   logic        hand_over;
   logic        report;
   logic        report_reject;
@@ -606,7 +635,7 @@ module pairing #(
   assign hand_over = (close_state == CLOSE_BEST) & tail_free & ~clear;
   assign product_step = {2'd0, product_high} + (product_low[0] ? {2'd0, ratio} : 18'd0)
                       + (product_low[1] ? {1'b0, ratio, 1'b0} : 18'd0);
-  assign rejects_next = {3'd0, result_rejects} + {1'b0, row_sum};
+  assign rejects_next = {4'd0, result_rejects} + {1'b0, row_sum};
 
   always_comb begin
     report = 1'b0;
@@ -697,7 +726,7 @@ module pairing #(
       result_rejects <= {1'b0, b_rejects};
     end else begin
       // The sum saturates at 511, which is still at or above any threshold.
-      result_rejects <= (rejects_next > 12'd511) ? 9'd511 : rejects_next[8:0];
+      result_rejects <= (rejects_next > 13'd511) ? 9'd511 : rejects_next[8:0];
     end
   end
 
@@ -833,6 +862,6 @@ module pairing #(
   end
 
   assign busy = a_held | (close_state != CLOSE_IDLE) | (result_state != RESULT_FREE) | (s2_mode == MODE_MATCH)
-              | (s2_mode == MODE_RETIRE);
+              | (s2_mode == MODE_RETIRE) | s3_match;
 
 endmodule

@@ -16,7 +16,8 @@ module pixel_split (
   output logic        b_first,
   output logic [23:0] b_rgb,
   output logic        line_start,
-  output logic        active
+  output logic        active,
+  output logic        frame_open
 );
 
   localparam logic [1:0] KindPixel = 2'd0;
@@ -90,6 +91,7 @@ module pixel_split (
   // encoder, so that no single driver carries the time across the die.
   assign line_start = start;
   assign active     = line_on;
+  assign frame_open = frame_on;
 
   // VIEW STREAMS
   logic pixel_a;

@@ -46,6 +46,7 @@ module run_linker (
 
   output logic        ready,
   output logic        busy,
+  output logic        objects_open,
   output logic        object_closed,
   output logic        run_dropped,
   output logic        merge_dropped
@@ -1413,6 +1414,8 @@ module run_linker (
   assign close_rejects = cf_rejects;
   assign close_t_first = {prev_time[23:16] - {7'd0, cf_borrow}, cf_t_first};
   assign close_t_last  = prev_time;
+
+  assign objects_open = free_count != 10'd512;
 
   assign busy = ahead != 2'd0
              || held

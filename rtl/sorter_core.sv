@@ -92,6 +92,7 @@ module sorter_core #(
   logic [23:0] now;
   logic        line_start;
   logic        line_active;
+  logic        frame_open;
   logic        a_valid;
   logic [1:0]  a_kind;
   logic [10:0] a_x;
@@ -120,7 +121,8 @@ module sorter_core #(
     .b_first   (b_first),
     .b_rgb     (b_rgb),
     .line_start (line_start),
-    .active    (line_active)
+    .active    (line_active),
+    .frame_open (frame_open)
   );
 
   // VIEW PIPELINES
@@ -160,6 +162,8 @@ module sorter_core #(
   logic        ready_b;
   logic        busy_a;
   logic        busy_b;
+  logic        open_a;
+  logic        open_b;
   logic        latency_valid;
   logic [3:0]  latency;
   logic        pixel_a;
@@ -196,6 +200,7 @@ module sorter_core #(
     .close_t_last     (close_a_t_last),
     .ready            (ready_a),
     .busy             (busy_a),
+    .objects_open     (open_a),
     .latency_valid    (latency_valid),
     .latency          (latency),
     .pixel_classified (pixel_a),
@@ -237,6 +242,7 @@ module sorter_core #(
     .close_t_last     (close_b_t_last),
     .ready            (ready_b),
     .busy             (busy_b),
+    .objects_open     (open_b),
     .latency_valid    (),
     .latency          (),
     .pixel_classified (pixel_b),
@@ -408,6 +414,12 @@ module sorter_core #(
 
   assign active = line_active | busy_a | busy_b | pairing_busy;
 
+  // The BIST also waits for the frame and its open objects, whose closes at a
+  // later end of line or frame would reach macros that the run has taken.
+  logic bist_blocked;
+
+  assign bist_blocked = active | frame_open | open_a | open_b;
+
   regs #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_regs (
@@ -491,7 +503,7 @@ module sorter_core #(
     .status       (bist_status),
     .sort_en      (sort_en),
     .ready        (ready),
-    .active       (active),
+    .active       (bist_blocked),
     .ran          (bist_ran),
     .bist_en      (bist_en),
     .bist_men     (bist_men),

@@ -24,6 +24,7 @@ module view_pipe (
   output logic [23:0] close_t_last,
   output logic        ready,
   output logic        busy,
+  output logic        objects_open,
   output logic        latency_valid,
   output logic [3:0]  latency,
   output logic        pixel_classified,
@@ -196,6 +197,7 @@ module view_pipe (
     .close_t_last  (close_t_last),
     .ready         (ready),
     .busy          (linker_busy),
+    .objects_open  (objects_open),
     .object_closed (object_closed),
     .run_dropped   (run_dropped),
     .merge_dropped (merge_dropped)

@@ -485,6 +485,45 @@ module sorter_tb;
         $display("[%.1f ns] rst_n %0d cycles after Update-IR of an accepted run: %s", $realtime, argument,
                  bist_text(status));
       end
+      // Sorting stops after the line just launched, and MBIST_RUN follows before the next line.
+      // Update-IR comes on the tenth falling edge of TCK after the scan starts, so the scan starts
+      // 9.5 TCK periods ahead of the middle of the window of argument[15:0] to argument[31:16]
+      // core cycles after the end of the line.
+      23: begin
+        realtime line_end;
+        real after;
+        wait (!cam_sending);
+        line_end = cam_end_edge;
+        spi_write(A_CONTROL, 16'h0000);
+        wait_until(line_end + (argument[15:0] + argument[31:16]) / 2.0 * clk_period - 950.0);
+        ir_scan(IR_MBIST_RUN, captured, update);
+        after = cycles_between(line_end, update);
+        $display("[%.1f ns] MBIST_RUN %.0f core cycles after the end of the line", $realtime, after);
+        if (after < real'(argument[15:0]) || after > real'(argument[31:16]))
+          fail($sformatf("Update-IR of MBIST_RUN came %.0f core cycles after the end of the line", after));
+      end
+      // MBIST_STATUS holds exactly argument[10:0] over 1,200 core cycles, long enough for a
+      // request just made to show busy.
+      24: begin
+        ir_load(IR_MBIST_STATUS);
+        for (int poll = 0; poll < 4; poll++) begin
+          read_bist(status, capture);
+          if (status !== argument[10:0]) begin
+            fail($sformatf("MBIST_STATUS shows %s, expected %s", bist_text(status), bist_text(argument[10:0])));
+            break;
+          end
+          wait_cycles(300);
+        end
+      end
+      // MBIST_RUN right after the fall of cam_fval; Update-IR must come within argument core cycles.
+      25: begin
+        real after;
+        ir_scan(IR_MBIST_RUN, captured, update);
+        after = cycles_between(fval_fall_time, update);
+        $display("[%.1f ns] MBIST_RUN %.0f core cycles after the fall of cam_fval", $realtime, after);
+        if (after > real'(argument))
+          fail($sformatf("Update-IR of MBIST_RUN came %.0f core cycles after the fall of cam_fval", after));
+      end
       default: fail($sformatf("unknown hook %0d", number));
     endcase
   endtask

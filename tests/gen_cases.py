@@ -21,10 +21,12 @@ HOOK_TAP_BASICS, HOOK_BIST_REFUSED, HOOK_BIST_RUN, HOOK_BIST_PENDING_RESET, HOOK
 HOOK_RESET_MIDLINE, HOOK_RESET_SPI, HOOK_RESET_FIRST_ACCESS, HOOK_TRST_HANDSHAKE = 10, 11, 12, 13
 HOOK_RESET_HANDSHAKE, HOOK_BOTH_RESETS, HOOK_COUNT_CLEAR, HOOK_STOP_IN_BURST = 14, 15, 16, 17
 HOOK_STOP_CHECK, HOOK_STOP_ON_CYCLE, HOOK_STOP_RESULT, HOOK_SPI_RELEASE, HOOK_RESET_IN_BIST = 18, 19, 20, 21, 22
+HOOK_BIST_BETWEEN_LINES, HOOK_BIST_STATUS, HOOK_BIST_AFTER_FALL = 23, 24, 25
 
 # BENCH TIMING (the same numbers as the testbench)
 SPI_BIT_NS = 104
 SPI_FRAME_NS = 260
+TCK_NS = 100
 CAM_NS = 20
 LAUNCH_NS = 54
 STATUS_POLL_NS = 24 * SPI_BIT_NS + SPI_FRAME_NS
@@ -44,6 +46,36 @@ LOCK_NS = 1300
 # A line after a gap is timed from the line before it; its first pixel must reach the core this far
 # from a tick boundary, so that its line time is certain.
 GAP_MARGIN_NS = 100
+# top of the accepted QUEUE_DEPTH range, at which make bench-depth builds the core
+DEEP_QUEUE = 52
+BACK_END_COUNTERS = {"SIGHTINGS_DROPPED", "SIGHTINGS_AGED", "UNMATCHED_B", "PAIRED", "REJECTED", "EVENTS_DROPPED",
+                     "EVENTS_FIRED"}
+
+
+class Chip(sm.Chip):
+    """The model, with the back end switched off for cases whose pairing it cannot foresee.
+
+    With paired False, view B closes meet view A sightings of their own walk, in an order that
+    the interface leaves open, so only the linkers are followed and the back end is unknown.
+    """
+
+    paired = True
+
+    def back_end(self, closes, start, end):
+        if self.paired:
+            super().back_end(closes, start, end)
+            return
+        self.walk_number += 1
+        self.advance(start - 2)
+        if closes[0] or closes[1]:
+            self.closes_until = end + 1
+        self.unknown |= BACK_END_COUNTERS
+
+    def read(self, name, now):
+        value, known = super().read(name, now)
+        if not self.paired and name in ("QUEUE_LEVEL", "SIGHT_LEVEL"):
+            known = 0
+        return value, known
 
 
 class Case:
@@ -52,7 +84,7 @@ class Case:
         self.random = random.Random(seed)
         self.words = []
         self.valves = []
-        self.chip = sm.Chip()
+        self.chip = Chip()
         self.prescale = 0
         self.now = None
         self.cam_free = None
@@ -375,6 +407,21 @@ class Case:
         self.spend(LOCK_NS + (STOP_LATEST + 1) * sm.CLK_NS + (2 + int(final)) * (24 * SPI_BIT_NS + SPI_FRAME_NS))
         self.chip.clear_sorting(self.tick())
         self.write("CONTROL", 3)
+
+    def bist_between_lines(self, low, high):
+        """Sorting stops after the line just launched, and MBIST_RUN is loaded before the next line,
+        with Update-IR low to high core cycles after the end of the line. No line of the frame may
+        close an object before then."""
+        write_ns = 24 * SPI_BIT_NS + SPI_FRAME_NS
+        self.op(OP_HOOK, (high << 16 | low) << 16 | HOOK_BIST_BETWEEN_LINES)
+        self.spend(self.last_line[1] * CAM_NS + write_ns)
+        self.chip.write("CONTROL", 0, self.tick(), walks_done=True)
+        self.spend(high * sm.CLK_NS + 200 - write_ns)
+
+    def bist_status(self, expected):
+        """MBIST_STATUS must read expected over 1,200 core cycles."""
+        self.op(OP_HOOK, expected << 16 | HOOK_BIST_STATUS)
+        self.spend(11 * TCK_NS + 4 * (17 * TCK_NS + 300 * sm.CLK_NS))
 
     def hook(self, number, argument=0):
         if number in (HOOK_RESET_FIRST_ACCESS, HOOK_BOTH_RESETS):
@@ -1207,6 +1254,8 @@ def bist():
     case.idle()
     case.check()
     case.op(OP_LATENCY)
+
+    bist_open_objects(case, 8)
     return case
 
 
@@ -1404,10 +1453,155 @@ def gaps():
     case.read("OBJECTS_A", 4)
     case.read("OBJECTS_B", 4)
     case.check(["RUNS_DROPPED_A", "RUNS_DROPPED_B", "MERGES_DROPPED_A", "MERGES_DROPPED_B"])
+
+    # A full line after a full line, with a burst of view B closes that each match a sighting in
+    # every row of the store and so run both sweeps. Each close retires its best match, and the
+    # view A closes of the same walk refill the store, so the pairing is left open. The runs of
+    # the line after next start at x 0, as early as a line allows.
+    case.mark(5)
+    case.chip.paired = False
+    for name, value in {"X_TOL": 2047, "WIN_MIN": 0, "WIN_MAX": 0xFFFF, "NOMINAL": 0, "RATIO": 0, "PULSE_LEN": 1,
+                        "AGE_LIMIT": 0xFFFF}.items():
+        case.write(name, value)
+    case.write("CONTROL", 0)
+    case.write("CONTROL", 3)
+    row_sightings(case)
+    burst = [2047 - 2 * number for number in range(BURST_CLOSES)][::-1]
+    case.frame(1)
+    case.line(dots(case, burst), 4096)
+    case.line(dots(case, [0]), 4096, gap=2)
+    case.line(dots(case, range(0, 512, 2)), 4096, gap=2)
+    case.frame(0)
+    case.idle()
+    case.check(["OBJECTS_A", "OBJECTS_B", "RUNS_DROPPED_A", "RUNS_DROPPED_B", "MERGES_DROPPED_A", "MERGES_DROPPED_B"])
+    case.valves_check()
     return case
 
 
-CASE_LIST = [workload, linker, pairing, queue, spi, bist, bist_fault, resets, resets_bist, gaps]
+# Objects a view at the odd x up to 2047. The pairing takes two view A closes for each view B
+# close, so view A refills the store for the first half of the burst and the stored sightings
+# serve the rest. A longer burst starts earlier in the line and ends in cheap closes, and a
+# shorter one ends before the walk falls behind the next line.
+BURST_CLOSES = 62
+
+
+def row_sightings(case):
+    """A frame that leaves a full store of sightings, each with its own t_first.
+
+    Sighting s goes to slot s. Every fourth slot holds one of the eight earliest, so view B
+    closes that retire the latest sightings first leave sightings spread over the whole store
+    until only those eight are left.
+    """
+    slots = sm.QUEUE_DEPTH
+    order = [slot for slot in range(slots) if slot % 4 == 0] + [slot for slot in range(slots) if slot % 4]
+    first_line = {slot: number for number, slot in enumerate(order)}
+    colors = [case.color(0, 1) for _ in range(slots)]
+    case.frame(1)
+    for number in range(slots):
+        case.line([(0, 2 * slot, 2 * slot, colors[slot]) for slot in range(slots) if first_line[slot] <= number], 128)
+    case.line([], 128)
+    case.frame(0)
+
+
+def bist_open_objects(case, first_mark):
+    """MBIST_RUN while objects of a frame are open: between two lines of the frame, and right after
+    its end while the objects of its last line close. Both requests are refused, and a request
+    after the frame, with nothing active, is accepted."""
+    case.mark(first_mark)
+    case.write("PRESCALE", 299)
+    for name, value in {"X_TOL": 4, "WIN_MIN": 1, "WIN_MAX": 60, "NOMINAL": 20, "THRESHOLD": 1, "AGE_LIMIT": 200,
+                        "PULSE_LEN": 6}.items():
+        case.write(name, value)
+    case.write("CONTROL", 3)
+    case.sync()
+    bars = [(10 * number + 2, 10 * number + 6) for number in range(20)]
+    case.frame(1)
+    for number in range(12):
+        case.line([(view, a, b, case.color(view, 1)) for a, b in bars for view in (0, 1)], 512,
+                  gap=None if number == 0 else 400)
+        if number == 3:
+            case.bist_between_lines(400, 560)
+    case.frame(0)
+    case.idle()
+    case.bist_status(0b100)
+    case.read("OBJECTS_A", 20)
+    case.read("OBJECTS_B", 20)
+    case.check(["RUNS_DROPPED_A", "RUNS_DROPPED_B", "MERGES_DROPPED_A", "MERGES_DROPPED_B"])
+
+    # Sorting stops during the last line, so the 256 objects of each view close at the fall of
+    # cam_fval, one every 2 core cycles or more. The model's frame end keeps objects open while
+    # sorting is off, so they are closed here.
+    case.mark(first_mark + 1)
+    case.write("CONTROL", 1)
+    case.frame(1)
+    case.line(dots(case, range(0, 512, 2)), 1024)
+    case.line(dots(case, range(0, 512, 2)), 1024)
+    case.write("CONTROL", 0, walks_done=True)
+    case.chip.discard(case.tick())
+    case.frame(0)
+    case.hook(HOOK_BIST_AFTER_FALL, 300)
+    case.bist_status(0b100)
+    case.idle()
+    case.read("OBJECTS_A", 276)
+    case.read("OBJECTS_B", 276)
+    case.check(["RUNS_DROPPED_A", "RUNS_DROPPED_B", "MERGES_DROPPED_A", "MERGES_DROPPED_B"])
+
+    case.mark(first_mark + 2)
+    case.hook(HOOK_BIST_RUN, 0)
+    case.chip.bist_done()
+    case.read("STATUS")
+
+
+def depth52():
+    """The core at the deepest accepted queue; make bench-depth runs this case, which design.json
+    does not list."""
+    depth, sm.QUEUE_DEPTH = sm.QUEUE_DEPTH, DEEP_QUEUE
+    try:
+        case = Case("depth52", seed=122)
+        case.random_tables(1)
+        standard_setup(case, 999, {"X_TOL": 2047, "WIN_MIN": 0, "WIN_MAX": 0xFFFF, "NOMINAL": 0, "RATIO": 0,
+                                   "THRESHOLD": 0, "PULSE_LEN": 1, "AGE_LIMIT": 0xFFFF})
+        case.chip.paired = False
+
+        # 49 sightings with their own t_first fill slots 0 to 48 of the 13 rows. cam_lval stays
+        # low for 8 periods before line 1, so that no line of the frame reaches the core next to
+        # a tick boundary.
+        case.mark(2)
+        case.frame(1)
+        for number in range(DEEP_QUEUE - 3):
+            case.line([(0, 3 * number, 3 * number, case.color(0, 1))], 4096,
+                      gap=None if number == 0 else 8 if number == 1 else 2)
+        case.frame(0)
+
+        # View A objects at x = 1536 + 2k start on line 15 - (k mod 16) of the next frame, and
+        # view B has one-pixel objects at the same x on line 15. Line 16 closes all 512, and the
+        # two lines after it hold 256 runs a view each.
+        case.frame(1)
+        for number in range(16):
+            view_a = [(0, 1536 + 2 * k, 1536 + 2 * k, case.color(0, 1)) for k in range(256) if number >= 15 - k % 16]
+            view_b = [(1, 1536 + 2 * k, 1536 + 2 * k, case.color(1, 1)) for k in range(256)] if number == 15 else []
+            case.line(sorted(view_a + view_b, key=lambda segment: (segment[1], segment[0])), 4096,
+                      gap=None if number == 0 else 2)
+        case.line(dots(case, [0]), 4096, gap=2)
+        case.line(dots(case, range(1, 512, 2)), 4096, gap=2)
+        case.line(dots(case, range(0, 512, 2)), 4096, gap=2)
+        case.frame(0)
+        case.idle()
+        case.read("OBJECTS_A", 818)
+        case.read("OBJECTS_B", 769)
+        case.check(["RUNS_DROPPED_A", "RUNS_DROPPED_B", "MERGES_DROPPED_A", "MERGES_DROPPED_B"])
+        case.op(OP_LATENCY)
+
+        case.reset()
+        case.ready()
+        case.chip.paired = True
+        bist_open_objects(case, 3)
+    finally:
+        sm.QUEUE_DEPTH = depth
+    return case
+
+
+CASE_LIST = [workload, linker, pairing, queue, spi, bist, bist_fault, resets, resets_bist, gaps, depth52]
 
 
 def main():

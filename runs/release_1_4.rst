@@ -1,0 +1,77 @@
+Release 1.4
+===========
+
+Release 1.4 mends two faults of release 1.3 that lost data or broke a macro
+rule. Both have testbench phases that fail on the release 1.3 RTL and pass
+on the new one.
+
+Bursts of slow view B closes
+----------------------------
+
+The linker's walk of a line passes each run of the line before and waits at
+the one-deep close register when the pass closes an object. The next line
+can write a line buffer entry every 9.4 core cycles, so the specification's
+read-ahead bound needs a close of each view at most every 18.7 cycles. In
+release 1.3 the sighting store was read in rows of four slots (8 rows at
+depth 32, 13 at depth 52). A view B close that matched a sighting in every
+row ran the match sweep over every row and the retire sweep over every
+matched row, and took the pairing unit 19 cycles at depth 32 and 29 at
+depth 52. With the view A closes in between and the hand-over, the linker
+saw 22 and 32 cycles. A long burst of such closes late in a full line let
+the walk fall behind, and the next full line lost runs.
+
+The store is now read in four rows of ``QUEUE_DEPTH``/4 slots at every
+depth (8 lanes at depth 32, 13 at depth 52), so both sweeps take 4 rows
+each. The best of each row is registered before it meets the running best,
+which keeps the wider lane tree off the critical path for one cycle a
+sweep. A close that matches in every row now holds the store for 12
+cycles. At depth 32 the unit grew from 9,548 to about 11,200 cells after
+synthesis, and a trial placement at 4 threads met setup at slow with
++0.23 ns on the pairing lanes, where the first version without the row
+register missed by 0.42 ns.
+
+================================== ====================== ======================
+run                                release 1.3 RTL        release 1.4 RTL
+================================== ====================== ======================
+``gaps`` phase 5, depth 32         ``RUNS_DROPPED_B`` 2,  pass
+                                   ``OBJECTS_B`` 316 for
+                                   318
+``depth52`` phase 2, depth 52      ``RUNS_DROPPED_B`` 90, pass
+(``make bench-depth``)             ``OBJECTS_B`` 679 for
+                                   769
+================================== ====================== ======================
+
+The depth 32 phase fails by only two runs on the old RTL. At that depth the
+pairing unit takes two view A closes for each view B close, so view A
+refills the store for only part of a burst, and the phase is the strongest
+input found at that depth.
+
+BIST requests during a frame
+----------------------------
+
+The BIST sequencer accepted a request when sorting was off, ``READY`` was 1
+and no line or unit was busy. Objects that wait for the next line and a
+frame that is still open were not seen. After ``CONTROL`` was written 0
+between two lines of a frame, a request was accepted, the next line was
+discarded, and its end of line reached both linkers as an empty line. The
+linkers then passed the open objects over macros that the BIST held. The
+core now refuses the request while the splitter holds a frame open (from
+its first line taken with sorting on until its end) or while either linker
+has an object record in use, and the objects close and count as usual.
+
+================================== ====================== ======================
+run                                release 1.3 RTL        release 1.4 RTL
+================================== ====================== ======================
+``bist`` phase 8, request between  accepted, linker       refused alone,
+lines 3 and 4                      assertion in           ``OBJECTS_A`` and
+                                   ``u_view_a``           ``_B`` 20
+``bist`` phase 9, request during   accepted               refused alone, 276
+the closes at the frame end                               objects a view
+``depth52`` phases 3 to 5          linker assertion       pass
+================================== ====================== ======================
+
+With the linker assertions switched off, phase 8 on the old RTL ended with
+the run done and ``OBJECTS_A`` at 0.
+
+Both changes are seen at the pins only as a refused request where the old
+core accepted one, and as runs kept where the old core dropped them.

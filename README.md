@@ -11,33 +11,27 @@ TAP.
 
 <img src="runs/routed.png" alt="routed chip" width="360">
 
-The RTL of release 1.3 mends five cases in which the chip lost or corrupted
-data (runs/data_loss_release.rst): runs lost by the linker after several
-short empty lines and after a burst of closes at the end of a full line,
-objects joined across a line discarded while sorting is off, an SPI
-transaction taken up across the release of `rst_n`, and macro requests that
-changed between clock edges when `rst_n` fell. Each case has a testbench
-phase that fails on the release 1.2 RTL, and the last one also the own check
-`make macro-reset`.
+The RTL of release 1.4 mends two cases in which the chip still lost data or
+broke a macro rule (runs/release_1_4.rst). A full line after a full line lost
+runs at queue depths above 32 when a long burst of view B closes each matched
+a sighting in every row of the store, because such a close took the pairing
+unit up to 32 cycles. The store is now read in four rows at every depth, so
+a close of each view is taken about every 15 core cycles, within the 18.7
+that the linker's read-ahead allows. A memory BIST request was accepted
+while objects of a frame were still open, and the linkers' closes at the
+next end of line then reached macros that the BIST held. The core now
+refuses the request while a frame is in progress or an object is open. Each
+case has a testbench phase that fails on the release 1.3 RTL. Release 1.3
+mended five earlier cases (runs/data_loss_release.rst).
 
-**Release 1.3 is signed off.** Its layout was built by the stage targets
-at 8 threads in a fresh clone with an empty build folder. Synthesis through
-the detailed route ran at 002995a and the timing ECO, the final stage and
-the GDS at 9a38dca; the commits between them change the ECO script,
-tb/pending and documents only, so the earlier stages found their inputs
-unchanged. Global routing derates Metal4 and TopMetal1 over the SRAMs
-(1f42e56), and the detailed route ended with no violation. The ECO repairs
-setup and hold first, then upsizes or buffers the driver of every pin above
-85% of its slew or capacitance limit, and then puts a delay cell at each endpoint whose hold
-slack those buffers took below the margin (3ba47d3). On that layout, at
-commit a324e08, `signoff run signoff/sorter.toml --record -j 10`
-ended **SIGNOFF PASS** (`sorter: 31 passed; not applicable: levels, faults, record`) in all three modes at all three
-corners, and every own script of `make signoff` passed on the final database
-and netlist, `make grid-em` on that run's supply currents included. The own
-scripts ran at 2191399 while the GDS stage ran, and the command after the
-hand-off views were committed, instead of in the single sequence of `make signoff`.
-The picture, the worst paths (runs/final_timing.txt) and the figures below
-come from this run.
+**The design is not signed off.** No `make signoff` run of the release 1.4
+RTL has ended. Until one ends with SIGNOFF PASS and every own script
+passing, tb/pending lists what is missing. The picture, the worst paths
+(runs/final_timing.txt) and the layout figures below are those of release
+1.3, whose RTL lacks the two repairs. Release 1.3 was laid out with the stage
+targets at two commits (002995a and 9a38dca), and its own scripts and the
+command (SIGNOFF PASS at a324e08) ran as separate steps, not as the one
+`make signoff` sequence that sign-off requires.
 
 ## Targets and results
 
@@ -51,8 +45,8 @@ the same layout, unless the row names another run.
 | pixel rate, both views | >= 50 Mpixel/s | 50.000 | `bench` (workload) |
 | pixel latency, FIFO to run encoder | <= 7 cycles | 4 | `bench` |
 | linker cost | at most 2 cycles per run and 2 per merge | **misses** in two cases, which take 4 cycles: an open right after an open, and an operation on the record that the previous one has just written back (Open) | doc/spec.rst (Linker cost) |
-| runs kept by the linker | none dropped on full lines and at empty lines | `linker` phases 8 and 9 and `gaps` drop nothing; a long burst of view B closes that each match a sighting in every store row can still drop runs (Open) | `bench`, doc/interface.rst (Camera port) |
-| BIST run, MBIST_RUN to done | < 50,000 cycles | 6,069 (upper bound, TAP polling); 5,682 on the final netlist | `bench`, `make bist-netlist` |
+| runs kept by the linker | none dropped on full lines and at empty lines | `linker` phases 8 and 9 and `gaps` drop nothing, `gaps` phase 5 a burst of view B closes that each match in every store row included; `depth52` drops nothing at depth 52 (release 1.4 RTL) | `bench`, `make bench-depth`, doc/interface.rst (Camera port) |
+| BIST run, MBIST_RUN to done | < 50,000 cycles | 5,799 to 6,069 over the bench's runs (TAP polling, release 1.4 RTL); 5,682 on the final netlist of release 1.3 | `bench`, `make bist-netlist` |
 | testbench | every run passes | 17 of 17 items | `bench` |
 | coverage, lines and branches | 90% | 97.92%, 95.74% | `coverage`, also in CI |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 103 and 105) | `mutants`, also in CI |
@@ -144,7 +138,7 @@ which our own clock tree check missed one item.
 
 The hand-off views in views/ and doc/handoff.rst and the chain map in
 doc/production are those of release 1.3. The list of open sign-off items is
-tb/pending, and it is empty.
+tb/pending.
 
 ## RTL freeze
 
@@ -237,21 +231,18 @@ tree sized from its sinks with the SRAM clock advance, decap cells before the
 detailed route, a scripted timing ECO on the routed database that centres the
 SRAM advance and holds the extracted database to the electrical limits after
 its own route, the power goal of 45 mW, the five data-loss repairs of release 1.3 with
-their tests and their layout, and our own checks, each
+their tests and their layout, the two repairs of release 1.4 with their tests
+(their layout is open), and our own checks, each
 shown failing on a bad input. CI (`.ci/run`) runs `make test`, which
 includes the bench, coverage and mutants, and passed on clean clones of
 commits d31fdf9, 8bf8166, f7aa0d4, 68fe037, 1f42e56, 308b067 and 2a1218d; the commits after 2a1218d change the views, the recorded figures and documents.
 
 Open:
 
-- `make signoff` has not run from an empty build folder at one commit to the
-  end for release 1.3. Its layout stages ran at 002995a and 9a38dca, whose
-  stage inputs are equal up to the ECO, and the own scripts and the command
-  ran as separate steps on that layout (see above).
-- `signoff run signoff/sorter.toml --release -j 12` on this layout at
-  2e16219 was stopped 30 minutes in, before LVS and DRC ended; the 28
-  checks that had ended passed. No release run of
-  release 1.3 has ended.
+- The design is not signed off: no `make signoff` run of the release 1.4 RTL
+  has ended (tb/pending). The layout figures above are those of release 1.3.
+- No release run (`signoff run signoff/sorter.toml --release`) of release
+  1.3 or 1.4 has ended.
 - Why the decap cells raised the drop at their pins in release 1.2's own IR
   analysis (2.14% at a decap cell's Metal1 pin, 0.74% and 1.44% with the
   decap cells taken out) was not found. On the layout of release 1.3, with
@@ -260,18 +251,13 @@ Open:
   run and per merge: an open right after an open, and an operation on the
   record that the previous operation has just written back (doc/spec.rst,
   Linker cost).
-- A full line after a full line keeps every run while each view gets a close
-  every 18.7 core cycles. A view B close that matches a sighting in every row
-  of the store takes up to 27 cycles, so a long run of such closes near the
-  end of a line can still drop runs of the line after next, and a shorter line
-  must end past every object that closes in it (doc/interface.rst, Camera
-  port). No bench run reaches the 27-cycle case.
-- A memory BIST request is accepted while objects of a frame are still open
-  once sorting is off, and the macros pass to the BIST about 258 cycles after
-  the decision. A probe on the repaired RTL showed the linker's closes then
-  colliding with the run (wrong positions, linker assertions, and in one
-  window the SRAM model's A_BIST_EN rule). The interface requires loading
-  `MBIST_RUN` only between frames; the RTL is not changed.
+- A shorter line must end past every object of the line before it that
+  closes in it, or the next line can lose runs (doc/interface.rst, Camera
+  port).
+- `gaps` phase 5, the depth 32 case of the burst of slow view B closes, fails
+  on the release 1.3 RTL by only two dropped runs, so a small change of
+  timing could hide a return of that fault at depth 32. The depth 52 case of
+  `make bench-depth` fails by 90 runs.
 - Control mutants 103 and 105 survive (18 of 20 caught, 70% needed). 103 is
   the BIST's seen-low flag never reset: with it, a request held high by the
   TAP across a core reset is taken as fresh, but the sequencer decides on it
@@ -307,10 +293,11 @@ Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make synth`, `floorplan`, `place`, ..., `gds` | flow stages; each reruns only when its inputs' content changed, thread count included |
 | `make ci-flow` | the flow through global placement with its checks |
-| `make test` | sign-off of function (lock, design, bench, coverage, mutants), the flow to placement, the early sign-off and our own checks |
+| `make test` | sign-off of function (lock, design, bench, coverage, mutants), the bench at depth 52, the flow to placement, the early sign-off and our own checks |
+| `make bench-depth` | the testbench case `depth52` on the core compiled at `QUEUE_DEPTH` 52, which the sign-off bench cannot set |
 | `make layout` | the flow through the sealed and filled GDS, with the timing ECO (`make eco`, `make final`) |
 | `make grt-report` | setup, hold and limit misses of the last global route, as the ECO reads them |
-| `make signoff` | the layout, our own scripts on the final database and netlist, the hand-off views, `signoff run signoff/sorter.toml`, then the grid's current density |
+| `make signoff` | the layout, then our own scripts on the final database and netlist beside the hand-off views and `signoff run signoff/sorter.toml`, then the grid's current density |
 | `make views`, `make views-commit` | the hand-off views of the final layout (doc/handoff.rst), and the copy of the LEF and Liberty models into views/ |
 | `make chain-map`, `make pin-list-file` | the production test files of the final database (doc/production) |
 | `make tree-power` | clock cells and power of a placed stage at typical, from a sign-off run's workload activity, to judge a tree before routing |
