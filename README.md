@@ -47,9 +47,9 @@ the same layout, unless the row names another run.
 | linker cost | at most 2 cycles per run and 2 per merge | **misses** in two cases, which take 4 cycles: an open right after an open, and an operation on the record that the previous one has just written back (Open) | doc/spec.rst (Linker cost) |
 | runs kept by the linker | none dropped on full lines and at empty lines | `linker` phases 8 and 9 and `gaps` drop nothing, `gaps` phase 5 a burst of view B closes that each match in every store row included; `depth52` drops nothing at depth 52 (release 1.4 RTL) | `bench`, `make bench-depth`, doc/interface.rst (Camera port) |
 | BIST run, MBIST_RUN to done | < 50,000 cycles | 5,799 to 6,069 over the bench's runs (TAP polling, release 1.4 RTL); 5,682 on the final netlist of release 1.3 | `bench`, `make bist-netlist` |
-| testbench | every run passes | 17 of 17 items | `bench` |
-| coverage, lines and branches | 90% | 97.92%, 95.74% | `coverage`, also in CI |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 103 and 105) | `mutants`, also in CI |
+| testbench | every run passes | 17 of 17 items, and `depth52` at depth 52 (`make function` and `make bench-depth` at c7a3ef3) | `bench`, `make bench-depth` |
+| coverage, lines and branches | 90% | 97.39%, 94.88% (`make function` at c7a3ef3) | `coverage`, also in CI |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 (survivor 29), 18 of 20 (survivors 103 and 105), `make function` at c7a3ef3 | `mutants`, also in CI |
 | synthesized cells, size check | at most 1.5 x 64,000 | 46,880, pass | `size` |
 | planned size | about 32,000 placed cells | 58,315 placed standard cells and 30,812 decap cells (release 1.1: 64,268 and none); the corrected plan is about 65,000 (RTL freeze) | `make cell-origin` |
 | core utilization | 52% | 51.97% in the floorplan of the frozen netlist; 54.0% placed, 68.4% routed with the decap cells (cells and macros) | runs/README.rst (Outline), `check-floorplan`, layout report |
@@ -258,6 +258,11 @@ Open:
   on the release 1.3 RTL by only two dropped runs, so a small change of
   timing could hide a return of that fault at depth 32. The depth 52 case of
   `make bench-depth` fails by 90 runs.
+- Mutant 29 survives: it holds `s2_mode == MODE_MATCH` at 1 in the data of
+  a row's match flags in pairing. Those flags load only when their clock
+  gate opens, at a view B close taken, at a clear or in a match sweep of
+  that row, and in each case the data are the same with the mutation, so no
+  test can tell it apart. The tool did not prove it equivalent.
 - Control mutants 103 and 105 survive (18 of 20 caught, 70% needed). 103 is
   the BIST's seen-low flag never reset: with it, a request held high by the
   TAP across a core reset is taken as fresh, but the sequencer decides on it
