@@ -10,9 +10,10 @@ around it. The behaviour at the pins is specified in the Interface of the
 sorter chip, and the views for the package and for timing are described in
 Hand-off views.
 
-The figures below name their run. Those of the power and IR drop, the
-decoupling and the grid come from the layout of release 1.3 ("data-loss
-release", runs/data_loss_release.rst), whose views are committed. Those of
+The figures below name their run. Those of the power and IR drop come from
+the layout of release 1.4 ("release 1.4", runs/release_1_4.rst), whose views
+are committed, and those of the decoupling and the grid from the layout of
+release 1.3 ("data-loss release", runs/data_loss_release.rst). Those of
 the clocks come from the layout of release 1.2 ("power release",
 runs/power_release.rst). The others come from the layout recorded
 in Clean build ("clean build"), release 1.1. The pins and their budgets are
@@ -287,14 +288,14 @@ Power and IR drop
 ======================================== ========= ============================= =====================================
 figure                                   limit     value                         run
 ======================================== ========= ============================= =====================================
-power at the workload, typical corner    45 mW     34.26 mW, clock tree 11.5     data-loss release, sign-off ``power``
-static IR drop at the workload           1.6%      0.40% (4.7 mV)                data-loss release, sign-off ``ir``
-static IR drop at 1.25 x the worst case  2%        1.58% (19.0 mV) on VDD,       data-loss release, ``make ir-drop``
+power at the workload, typical corner    45 mW     35.31 mW, clock 12.4 mW       release 1.4, sign-off ``power``
+static IR drop at the workload           1.6%      0.39% (4.7 mV)                release 1.4, sign-off ``ir``
+static IR drop at 1.25 x the worst case  2%        1.13% (13.6 mV) on VDD,       release 1.4, ``make ir-drop``
                                                    dense-object case
 ======================================== ========= ============================= =====================================
 
-Of the power in the sign-off of the data-loss release, 5.2 mW is in the
-pads. Without the pads the core draws about 24 mA from VDD at the workload,
+Of the power in the sign-off of release 1.4, 5.2 mW is in the
+pads. Without the pads the core draws about 25 mA from VDD at the workload,
 spread over five pads. On the power release the own analysis of the last
 row failed at 2.14% at the Metal1 pin of a decap cell (README, Open). The
 worst case of the last row is the worse of the

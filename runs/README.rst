@@ -81,6 +81,7 @@ run   commit  stage     cells   util.  WNS        TNS       hold     overflow  D
 14:39 e606b9b eco       64,268  60.3%  +0.160 ns  0         +0.055   0         0     1.17 mm2
 04:35 6ded495 eco       57,718  68.1%  +0.339 ns  0         +0.049   0         0     1.07 mm2
 00:54 9a38dca eco       58,315  68.4%  +0.125 ns  0         +0.020   0         0     1.08 mm2
+08:42 c7a3ef3 eco       60,394  69.1%  +0.273 ns  0         +0.016   0         0     1.10 mm2
 ===== ======= ========= ======= ====== ========== ========= ======== ========= ===== =========
 
 Utilization counts cells and macros over the core. The grt row is timed with
@@ -103,7 +104,9 @@ delay cell in front of two SRAM clock taps. The row of 04:35 (next day) is
 the power release (power_release.rst), read the same way; its utilization
 counts the 30,738 decap cells, and its cells do not. The row of 00:54 (a
 later day) is the data-loss release (data_loss_release.rst), read the same
-way, with 30,812 decap cells. runs/routed.png shows that layout, and
+way, with 30,812 decap cells. The row of 08:42 is release 1.4, built by
+``make signoff`` at 12 threads (release_1_4.rst), with 30,994 decap cells
+and its slack from that run's sign-off. runs/routed.png shows that layout, and
 runs/final_timing.txt its worst paths as ``make timing-report`` reads them,
 with the capacitance scaled as sign-off scales it.
 
@@ -171,6 +174,9 @@ Records
 - power_release.rst: the power release (release 1.2).
 - data_loss_release.rst: the data-loss repairs of release 1.3, the route that
   stalled over the SRAMs, the ECO changes and the signed-off release layout.
+- release_1_4.rst: the repairs of release 1.4 and the ``make signoff`` run of
+  its layout, which failed ``rtl`` and the comparisons with release 1.3's
+  views and chain map.
 
 Problems seen
 -------------

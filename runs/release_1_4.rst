@@ -75,3 +75,73 @@ the run done and ``OBJECTS_A`` at 0.
 
 Both changes are seen at the pins only as a refused request where the old
 core accepted one, and as runs kept where the old core dropped them.
+
+Layout and sign-off
+-------------------
+
+The RTL at c7a3ef3 was laid out by one ``make signoff NUM_CORES=12
+SIGNOFF_ARGS="--record -j 12"`` in a fresh clone with an empty build folder,
+which ran the layout, our own scripts beside the hand-off views and the
+sign-off command, and then the grid check. The stages took 2.0 min
+(synthesis), 0.9 (floorplan), 12.1 (placement), 16.6 (clock tree), 15.1
+(global route), 50.1 (detailed route, no violation left), 34.1 (ECO), 5.6
+(final) and 55.7 (GDS), about 3 hours 13 minutes. Placement and the clock
+tree shared the machine with a CI run of the same commit.
+
+The ECO found setup +0.287 ns at slow and hold +0.038 ns at fast after its
+limit rounds, with 85 cells changed. The final database holds 60,394 placed
+standard cells and 30,994 decap cells, and fills 54.7% of the core when
+placed and 69.1% routed (cells and macros).
+
+==================================== ==========================================
+item                                 result at c7a3ef3
+==================================== ==========================================
+command                              ``SIGNOFF FAIL sorter: 29 passed; failed:
+                                     rtl, rebuilt; not applicable: levels,
+                                     faults, record``
+setup, hold (57 of 57)               +0.273 ns at slow, +0.016 ns at slow and
+                                     +0.032 ns at fast
+power at the workload                35.31 mW (release 1.3: 34.26 mW)
+sign-off IR drop                     0.39% (4.7 mV)
+DRC, LVS                             pass 3 of 3 (5,084 s), pass 23 of 23
+``equiv``, ``gatesim``               pass 6 of 6, pass 24 of 24
+``rtl``                              fail: 298 of 9,073 registers reported as
+                                     differing, 9 undecided
+``rebuilt``                          fail: the Liberty models of release 1.3
+                                     were committed (118 to 134 entries
+                                     differ); the LEF was equal
+own scripts                          ``own-checks`` failed at ``check-scan``
+                                     on release 1.3's chain map; every other
+                                     own script passed
+``make own-checks`` again, with the  pass: 8 chains of 1,138 to 1,139 flops,
+chain map of this layout             11 lockups, shift in 1,395 cycles,
+                                     reset-x, macro-reset (88 registers)
+own IR drop, grid, clock tree        1.13% (13.6 mV); smallest margin 64.0% on
+                                     Metal1; 62 of 62
+==================================== ==========================================
+
+The ``rtl`` check failed in the same way when it ran again alone on this
+layout (``--only rtl``, 484 s). Its report lists the camera FIFO's words,
+pointers and synchronizers and the classifiers' stage registers as
+unmatched or differing, registers that this release did not change, and
+leaves pairing's ``result_rejects`` undecided. We ran the same check on
+placed databases of three trial layouts (placement at 2 and 4 threads,
+with a scratch copy of the configuration pointing at ``3_place.odb``):
+
+==================================================== ============
+RTL                                                  ``rtl``
+==================================================== ============
+release 1.3 (ebed7cc)                                pass
+c7a3ef3 with release 1.3's rtl/pairing.sv            pass
+c7a3ef3                                              fail, the same
+                                                     298 registers
+==================================================== ============
+
+The new pairing unit therefore sets the failure off, most likely through
+its reject sum over 8 lanes, which the check leaves undecided. Why the
+check then reports the FIFO and the classifiers was not found. The
+netlist simulation of the bench passes on the final netlist.
+
+The views and the chain map of this layout were committed after the run.
+A ``make signoff`` at one commit must now rebuild this layout and end
+SIGNOFF PASS, which needs the ``rtl`` check mended first.

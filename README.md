@@ -24,55 +24,75 @@ refuses the request while a frame is in progress or an object is open. Each
 case has a testbench phase that fails on the release 1.3 RTL. Release 1.3
 mended five earlier cases (runs/data_loss_release.rst).
 
-**The design is not signed off.** No `make signoff` run of the release 1.4
-RTL has ended. Until one ends with SIGNOFF PASS and every own script
-passing, tb/pending lists what is missing. The picture, the worst paths
-(runs/final_timing.txt) and the layout figures below are those of release
-1.3, whose RTL lacks the two repairs. Release 1.3 was laid out with the stage
-targets at two commits (002995a and 9a38dca), and its own scripts and the
-command (SIGNOFF PASS at a324e08) ran as separate steps, not as the one
-`make signoff` sequence that sign-off requires.
+**The design is not signed off.** One `make signoff NUM_CORES=12
+SIGNOFF_ARGS="--record -j 12"` ran at commit c7a3ef3, in a fresh clone with
+an empty build folder, through the layout, our own scripts beside the
+hand-off views and the command, and the grid check (runs/release_1_4.rst).
+The layout closed with no router violation, setup +0.273 ns and hold
++0.016 ns or more in every mode and corner, and DRC and LVS clean. The command ended
+`SIGNOFF FAIL sorter: 29 passed; failed: rtl, rebuilt; not applicable:
+levels, faults, record`, and `make signoff` failed our `check-scan`:
+
+- `rtl` reported 298 of 9,073 registers of the final netlist as differing
+  from the RTL, in the camera FIFO and the classifiers' stage registers, and
+  left 9 bits of pairing's reject sum undecided. The same check on placed
+  databases passes for the RTL of c7a3ef3 with release 1.3's pairing unit
+  and fails in the same way with the new one, so the wider reject sum of the
+  new pairing unit sets it off. Why registers of untouched units are then
+  reported was not found, and no proof or simulation of ours shows a
+  difference (`equiv` and `gatesim` pass on the same netlist).
+- `rebuilt` and `check-scan` compared the new layout with the Liberty models
+  and the chain map of release 1.3, which were committed at that point.
+  Those of this layout are committed now, and `check-scan`, `scan-shift` and
+  the rest of `make own-checks` pass with the new chain map on this layout.
+  make stopped `own-checks` at `check-scan`, so the checks after it in that
+  target ran only in that later run.
+
+A new `make signoff` at one commit must still end SIGNOFF PASS with every own
+script passing. tb/pending lists what is missing. The picture, the worst
+paths (runs/final_timing.txt), the hand-off views, the chain map and the
+figures below come from the run at c7a3ef3.
 
 ## Targets and results
 
-Every figure comes from the sign-off of release 1.3 at a324e08 on its
-layout (runs/data_loss_release.rst, runs/signoff.csv) or from our scripts on
-the same layout, unless the row names another run.
+Every figure comes from the `make signoff` run at c7a3ef3 (runs/release_1_4.rst,
+runs/signoff.csv), from the command or from our scripts on its layout,
+unless the row names another run.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| power at the workload (locked goal) | at most 45.0 mW | 34.26 mW (release 1.1: 72.5 mW); clock tree 11.5 mW, flops 14.4 mW, pads 5.2 mW | `power`, `goals` |
+| power at the workload (locked goal) | at most 45.0 mW | 35.31 mW (release 1.3: 34.26 mW, release 1.1: 72.5 mW); clock 12.4 mW, flops 14.9 mW, pads 5.2 mW | `power`, `goals` |
 | pixel rate, both views | >= 50 Mpixel/s | 50.000 | `bench` (workload) |
 | pixel latency, FIFO to run encoder | <= 7 cycles | 4 | `bench` |
 | linker cost | at most 2 cycles per run and 2 per merge | **misses** in two cases, which take 4 cycles: an open right after an open, and an operation on the record that the previous one has just written back (Open) | doc/spec.rst (Linker cost) |
 | runs kept by the linker | none dropped on full lines and at empty lines | `linker` phases 8 and 9 and `gaps` drop nothing, `gaps` phase 5 a burst of view B closes that each match in every store row included; `depth52` drops nothing at depth 52 (release 1.4 RTL) | `bench`, `make bench-depth`, doc/interface.rst (Camera port) |
-| BIST run, MBIST_RUN to done | < 50,000 cycles | 5,799 to 6,069 over the bench's runs (TAP polling, release 1.4 RTL); 5,682 on the final netlist of release 1.3 | `bench`, `make bist-netlist` |
+| BIST run, MBIST_RUN to done | < 50,000 cycles | 5,799 in the bench (TAP polling); 5,682 on the final netlist | `bench`, `make bist-netlist` |
 | testbench | every run passes | 17 of 17 items, and `depth52` at depth 52 (`make function` and `make bench-depth` at c7a3ef3) | `bench`, `make bench-depth` |
 | coverage, lines and branches | 90% | 97.39%, 94.88% (`make function` at c7a3ef3) | `coverage`, also in CI |
 | mutants | 26 of 30, 14 of 20 | 29 of 30 (survivor 29), 18 of 20 (survivors 103 and 105), `make function` at c7a3ef3 | `mutants`, also in CI |
-| synthesized cells, size check | at most 1.5 x 64,000 | 46,880, pass | `size` |
-| planned size | about 32,000 placed cells | 58,315 placed standard cells and 30,812 decap cells (release 1.1: 64,268 and none); the corrected plan is about 65,000 (RTL freeze) | `make cell-origin` |
-| core utilization | 52% | 51.97% in the floorplan of the frozen netlist; 54.0% placed, 68.4% routed with the decap cells (cells and macros) | runs/README.rst (Outline), `check-floorplan`, layout report |
+| synthesized cells, size check | at most 1.5 x 64,000 | 48,422, pass (release 1.3: 46,880) | `size` |
+| planned size | about 32,000 placed cells | 60,394 placed standard cells and 30,994 decap cells (release 1.3: 58,315 and 30,812; release 1.1: 64,268 and none); the corrected plan is about 65,000 (RTL freeze) | `make cell-origin` |
+| core utilization | 52% | 51.97% in the floorplan of the frozen netlist; 54.7% placed, 69.1% routed with the decap cells (cells and macros) | runs/README.rst (Outline), `check-floorplan`, layout report |
 | die area (locked goal) | at most 6,580,000 um2 | 6,579,225 um2 (2,565 um square) | `goals` |
-| scan | 8 chains within 2% | 1,127 to 1,128 flops (0.09%), 10 lockups; shift passes on every chain in 1,384 cycles | `make check-scan scan-shift` |
+| scan | 8 chains within 2% | 1,138 to 1,139 flops (0.09%), 11 lockups; shift passes on every chain in 1,395 cycles (with the chain map of this layout) | `make check-scan scan-shift` |
 | four-state reset | no control output unknown | pass with `jtag_trst_n` and with five TCK with TMS high | `make reset-x reset-x-tms` |
 | macro request registers after `rst_n` falls | change only on `clk` edges | pass, 88 registers | `make macro-reset` |
-| setup and hold, three modes, three corners | >= 0 | pass, 57 of 57 items; setup +0.125 ns at slow, hold +0.107 ns at slow and +0.020 ns at fast (both at `u_view_a/u_ot` A_DIN[7]) | `slack`, runs/final_timing.txt |
+| setup and hold, three modes, three corners | >= 0 | pass, 57 of 57 items; setup +0.273 ns at slow, hold +0.016 ns at slow (`u_capture/first_half[11]` scan data) and +0.032 ns at fast | `slack`, runs/final_timing.txt |
 | clocks (latency, skew, slew) | the locked limits | pass, 33 of 33 | `clocks` |
-| clock tree, own | the limits of doc/spec.rst (Clock tree) | 62 of 62 items; `clk` mean insertion 2.22 ns and skew 0.93 ns at slow; SRAM advance 0.27 to 0.36 ns at fast | `make clock-tree` |
-| electrical | Liberty and SDC limits | pass, 28 of 28; worst capacitance margin 15.7% and slew margin 15.3% at slow | `electrical`, `make eco-limits` |
-| netlist against synthesis and RTL | proved equal | pass (`equiv` 6 of 6, `rtl` 6 of 6) | `equiv`, `rtl` |
+| clock tree, own | the limits of doc/spec.rst (Clock tree) | 62 of 62 items; `clk` mean insertion 2.26 ns and skew 0.88 ns at slow; SRAM advance 0.24 to 0.31 ns at fast | `make clock-tree` |
+| electrical | Liberty and SDC limits | pass, 28 of 28; worst capacitance margin 16.7% and slew margin 20.6% at slow | `electrical`, `make eco-limits` |
+| netlist against synthesis and RTL | proved equal | `equiv` pass, 6 of 6; **`rtl` fails**, 5 of 6 (above, Open) | `equiv`, `rtl` |
 | netlist simulation | bench passes | 24 of 24 | `gatesim` |
 | BIST on the final netlist | every macro passes | 8 of 8 in 5,682 cycles; the stuck bit of one macro is found | `make bist-netlist bist-netlist-bad` |
-| static IR drop, sign-off | < 1.6% at the workload | 0.40% (4.7 mV) on VDD, pass | `ir` |
-| static IR drop, own | < 2% at 1.25 x the worst case | 1.58% (19.0 mV) on VDD in the dense-object case, pass (release 1.2: 2.14%, failed) | `make ir-drop` |
-| grid current density, own | under the LEF's DC limits at 1.25 x the worst case | pass; worst margin 58.7% on Metal1 and 93.4% or more on every via layer, at 2.05 times sign-off's currents (scan shift at 1.25 times) | `make grid-em` |
-| decoupling | placed before the detailed route, DRC clean | 30,812 cells, 1.00 nF at typical (release 1.2: 30,738 cells, 1.00 nF) | doc/integration.rst |
+| static IR drop, sign-off | < 1.6% at the workload | 0.39% (4.7 mV) on VDD, pass | `ir` |
+| static IR drop, own | < 2% at 1.25 x the worst case | 1.13% (13.6 mV) on VDD in the dense-object case, pass (release 1.3: 1.58%, release 1.2: 2.14%, failed) | `make ir-drop` |
+| grid current density, own | under the LEF's DC limits at 1.25 x the worst case | pass; smallest margin 64.0% on Metal1, at 2.00 times sign-off's currents | `make grid-em` |
+| decoupling | placed before the detailed route, DRC clean | 30,994 cells (release 1.3: 30,812 cells, 1.00 nF at typical); the capacitance of this layout's cells was not computed | doc/integration.rst |
 | routing and antenna | no marker, no violation | pass (5 of 5), pass | `routing`, `antenna` |
 | LVS | clean | pass, 23 of 23 | `lvs` |
 | DRC | clean | pass, 3 of 3, density and the extra rules included | `drc` |
-| hand-off views | equal to the committed LEF and Liberty models | pass, 4 of 4 | `rebuilt`, `make views` |
-| sign-off in three modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels, faults and record not applicable), at a324e08; release 1.2 passed 31 and failed the own IR check | `signoff run signoff/sorter.toml` |
+| hand-off views | equal to the committed LEF and Liberty models | **fails**, 1 of 4: the LEF was equal, the Liberty models were release 1.3's; this layout's are committed since | `rebuilt`, `make views` |
+| sign-off in three modes | SIGNOFF PASS | **SIGNOFF FAIL**, 29 passed, `rtl` and `rebuilt` failed, at c7a3ef3; release 1.3 passed 31 at a324e08 outside one `make signoff` | `make signoff` |
 
 ## Release 1.2
 
@@ -137,7 +157,7 @@ Release 1.0 was made from the closure run (runs/closure_layout.rst), on
 which our own clock tree check missed one item.
 
 The hand-off views in views/ and doc/handoff.rst and the chain map in
-doc/production are those of release 1.3. The list of open sign-off items is
+doc/production are those of the layout of c7a3ef3. The list of open sign-off items is
 tb/pending.
 
 ## RTL freeze
@@ -165,22 +185,22 @@ after placement repair only. `make cell-origin` (flow/scripts/cell_origin.py)
 gives where they came from, fill, pads and SRAMs apart (its run on each final
 database):
 
-| origin | release 1.1 | release 1.2 | release 1.3 |
-|---|---|---|---|
-| synthesis: logic, inverters, flops, clock gates | 32,816, 4,414, 8,994, 137 | 28,332, 3,991, 8,994, 266 | 28,462, 4,012, 9,021, 266 |
-| floorplan: tie cells (every flop has a reset pin, and scan needs it tied) | 3,734 | 3,734 | 3,738 |
-| scan lockup latches and their ties | 20 | 18 | 20 |
-| placement repair: buffers on long and high-fanout nets, timing | 8,245, 213 | 7,590, 152 | 7,618, 179 |
-| clock tree: buffers, dummy loads, inverters, SRAM taps | 2,849, 1,029, 14, 10 | 2,394, 0, 14, 11 | 2,397, 0, 14, 11 |
-| valve lane delay cells | 36 | 36 | 36 |
-| hold buffers (tree and global route) | 1,349 | 1,882 | 2,054 |
-| repair after the tree and global route | 255 | 187 | 206 |
-| antenna diodes | 74 | 56 | 88 |
-| timing ECO | 79 | 61 | 193 |
-| total | 64,268 | 57,718 | 58,315 |
+| origin | release 1.1 | release 1.2 | release 1.3 | release 1.4 |
+|---|---|---|---|---|
+| synthesis: logic, inverters, flops, clock gates | 32,816, 4,414, 8,994, 137 | 28,332, 3,991, 8,994, 266 | 28,462, 4,012, 9,021, 266 | 29,374, 4,452, 9,109, 262 |
+| floorplan: tie cells (every flop has a reset pin, and scan needs it tied) | 3,734 | 3,734 | 3,738 | 3,738 |
+| scan lockup latches and their ties | 20 | 18 | 20 | 22 |
+| placement repair: buffers on long and high-fanout nets, timing | 8,245, 213 | 7,590, 152 | 7,618, 179 | 7,765, 353 |
+| clock tree: buffers, dummy loads, inverters, SRAM taps | 2,849, 1,029, 14, 10 | 2,394, 0, 14, 11 | 2,397, 0, 14, 11 | 2,425, 0, 15, 9 |
+| valve lane delay cells | 36 | 36 | 36 | 36 |
+| hold buffers (tree and global route) | 1,349 | 1,882 | 2,054 | 2,275 |
+| repair after the tree and global route | 255 | 187 | 206 | 353 |
+| antenna diodes | 74 | 56 | 88 | 124 |
+| timing ECO | 79 | 61 | 193 | 82 |
+| total | 64,268 | 57,718 | 58,315 | 60,394 |
 
-Release 1.2 adds 30,738 decap cells and release 1.3 30,812, counted apart
-like the fill. In release 1.3 the ECO's row holds 169 hold buffers, 12 delay
+Release 1.2 adds 30,738 decap cells, release 1.3 30,812 and release 1.4
+30,994, counted apart like the fill. In release 1.3 the ECO's row holds 169 hold buffers, 12 delay
 cells after the limit rounds, 4 limit buffers, 2 fanout twins, one setup
 buffer, the tap delay cell and 4 diodes. The clock
 gates took the enable muxes out of the held registers (4,484 fewer logic
@@ -231,18 +251,28 @@ tree sized from its sinks with the SRAM clock advance, decap cells before the
 detailed route, a scripted timing ECO on the routed database that centres the
 SRAM advance and holds the extracted database to the electrical limits after
 its own route, the power goal of 45 mW, the five data-loss repairs of release 1.3 with
-their tests and their layout, the two repairs of release 1.4 with their tests
-(their layout is open), and our own checks, each
+their tests and their layout, the two repairs of release 1.4 with their tests and a layout that meets
+timing, DRC and LVS (its sign-off is open), and our own checks, each
 shown failing on a bad input. CI (`.ci/run`) runs `make test`, which
 includes the bench, coverage and mutants, and passed on clean clones of
-commits d31fdf9, 8bf8166, f7aa0d4, 68fe037, 1f42e56, 308b067 and 2a1218d; the commits after 2a1218d change the views, the recorded figures and documents.
+commits d31fdf9, 8bf8166, f7aa0d4, 68fe037, 1f42e56, 308b067, 2a1218d and
+c7a3ef3; the commits after c7a3ef3 change documents, the views, the chain
+map and the recorded figures.
 
 Open:
 
-- The design is not signed off: no `make signoff` run of the release 1.4 RTL
-  has ended (tb/pending). The layout figures above are those of release 1.3.
+- The design is not signed off: the `make signoff` run at c7a3ef3 failed
+  `rtl`, `rebuilt` and our `check-scan` (see the top of this file and
+  tb/pending). The views and the chain map of that layout are committed, so
+  a new `make signoff` at one commit that rebuilds the same layout at 12
+  threads would meet `rebuilt` and `check-scan`, but `rtl` would still fail.
+  That run has not been made.
+- Why `rtl` reports registers of the camera FIFO and the classifiers once
+  pairing's reject sum spans 8 lanes was not found.
 - No release run (`signoff run signoff/sorter.toml --release`) of release
   1.3 or 1.4 has ended.
+- Hold at slow is +0.016 ns, at the scan data input of a falling-edge
+  camera capture flop (`u_capture/first_half[11]`), and +0.032 ns at fast.
 - Why the decap cells raised the drop at their pins in release 1.2's own IR
   analysis (2.14% at a decap cell's Metal1 pin, 0.74% and 1.44% with the
   decap cells taken out) was not found. On the layout of release 1.3, with
@@ -312,11 +342,12 @@ Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 Each stage reruns when the thread count changes, so every target that starts
 a stage (`make signoff` included) must be given the `NUM_CORES` of the
-layout. At 8 threads the layout of release 1.3 took about 3 hours 56 minutes
-to the GDS (synthesis and floorplan 2 minutes, placement 9, tree 12, global route 36,
-detailed route 69 with its antenna rounds, ECO 36, final 7, GDS 65), our
-scripts about 33 minutes and the sign-off command 93 minutes at 10 threads
-(runs/data_loss_release.rst).
+layout. At 12 threads the layout of c7a3ef3 took about 3 hours 13 minutes
+to the GDS (synthesis and floorplan 3 minutes, placement 12, tree 17, global
+route 15, detailed route 50 with its antenna rounds, ECO 34, final 6, GDS
+56), and the sign-off command 85 minutes at 12 threads, with our scripts
+beside it (runs/release_1_4.rst). The whole `make signoff` took about 4 hours
+45 minutes.
 
 The design is signed off only when `signoff` ends SIGNOFF PASS and every own
 script passes. Our own scripts cover what the command does not measure, and
