@@ -167,7 +167,9 @@ depth 52), one row a cycle, through as many lanes. Each lane tests x
 overlap, the interval window and the distance to the nominal interval, and
 the best of each row is registered before it meets the running best. A
 second sweep over the rows that hold a match retires the further matches
-with the interval now known. The fire time comes from a multiplier that
+with the interval now known, and the rejects of each row are summed in two
+halves of the lanes, registered before they join the close's sum. The
+fire time comes from a multiplier that
 works over 8 cycles and overlaps the next close. A view B close holds the
 store for 4 cycles with an empty store and for 12 when every row holds a
 match. A view A close takes one cycle and waits in a register while a view

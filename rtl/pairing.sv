@@ -550,18 +550,47 @@ module pairing #(
   end
 
   // Retirement of the row: the best match, and every other match that passed the test
+  localparam int HALF = LANES / 2;
+
   logic [LANES-1:0] row_retire;
-  logic [11:0]      row_sum;
+  logic [10:0]      sum_low;
+  logic [10:0]      sum_high;
 
   always_comb begin
     logic [LANES-1:0] flags;
 
     flags = row_flags[s2_row];
-    row_sum = '0;
+    sum_low = '0;
+    sum_high = '0;
     for (int l = 0; l < LANES; l++) begin
       row_retire[l] = (s2_mode == MODE_RETIRE) & flags[l]
                     & (s2_hit[l] | ((s2_row == best_row) & (LANE_BITS'(l) == best_lane)));
-      row_sum = row_sum + (row_retire[l] ? {4'd0, s2_data[l][7:0]} : 12'd0);
+      if (l < HALF) begin
+        sum_low = sum_low + (row_retire[l] ? {3'd0, s2_data[l][7:0]} : 11'd0);
+      end else begin
+        sum_high = sum_high + (row_retire[l] ? {3'd0, s2_data[l][7:0]} : 11'd0);
+      end
+    end
+  end
+
+  // The two halves of the row's reject sum are registered before they meet the
+  // running sum, which keeps each adder small.
+  logic        s3_retire;
+  logic        s3_last;
+  logic [10:0] s3_sum_low;
+  logic [10:0] s3_sum_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_retire <= 1'b0;
+      s3_last <= 1'b0;
+      s3_sum_low <= '0;
+      s3_sum_high <= '0;
+    end else begin
+      s3_retire <= ~clear & (s2_mode == MODE_RETIRE);
+      s3_last <= s2_last;
+      s3_sum_low <= sum_low;
+      s3_sum_high <= sum_high;
     end
   end
 
@@ -635,7 +664,7 @@ module pairing #(
   assign hand_over = (close_state == CLOSE_BEST) & tail_free & ~clear;
   assign product_step = {2'd0, product_high} + (product_low[0] ? {2'd0, ratio} : 18'd0)
                       + (product_low[1] ? {1'b0, ratio, 1'b0} : 18'd0);
-  assign rejects_next = {4'd0, result_rejects} + {1'b0, row_sum};
+  assign rejects_next = {4'd0, result_rejects} + {2'd0, s3_sum_low} + {2'd0, s3_sum_high};
 
   always_comb begin
     report = 1'b0;
@@ -654,7 +683,7 @@ module pairing #(
 
   assign tail_free = (result_state == RESULT_FREE) | report;
   assign fire_step = (result_state == RESULT_DECIDE) & (multiply_count == 4'd0) & ~report;
-  assign sum_step = (result_state == RESULT_SUM) & (s2_mode == MODE_RETIRE);
+  assign sum_step = (result_state == RESULT_SUM) & s3_retire;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -669,7 +698,7 @@ module pairing #(
       end else if (fire_step) begin
         result_state <= RESULT_FIRE;
       end
-      if (sum_step && s2_last) begin
+      if (sum_step && s3_last) begin
         result_state <= RESULT_DECIDE;
       end
     end
@@ -862,6 +891,6 @@ module pairing #(
   end
 
   assign busy = a_held | (close_state != CLOSE_IDLE) | (result_state != RESULT_FREE) | (s2_mode == MODE_MATCH)
-              | (s2_mode == MODE_RETIRE) | s3_match;
+              | (s2_mode == MODE_RETIRE) | s3_match | s3_retire;
 
 endmodule

@@ -135,6 +135,7 @@ release 1.3 (ebed7cc)                                pass
 c7a3ef3 with release 1.3's rtl/pairing.sv            pass
 c7a3ef3                                              fail, the same
                                                      298 registers
+c7a3ef3 with the reject sum registered in two halves pass
 ==================================================== ============
 
 The new pairing unit therefore sets the failure off, most likely through
@@ -142,6 +143,13 @@ its reject sum over 8 lanes, which the check leaves undecided. Why the
 check then reports the FIFO and the classifiers was not found. The
 netlist simulation of the bench passes on the final netlist.
 
+The sum of the retired sightings' rejects was one adder over the 8 lanes of
+a row and the running sum. It is now summed in two halves of the lanes,
+each registered, before it joins the running sum, which moves the close's
+decision by one cycle and leaves the store's 12 cycles as they were. The
+bench passes with it, and the ``rtl`` check passes on a placed database.
+
 The views and the chain map of this layout were committed after the run.
-A ``make signoff`` at one commit must now rebuild this layout and end
-SIGNOFF PASS, which needs the ``rtl`` check mended first.
+They belong to the RTL of c7a3ef3, so the layout of the present RTL must be
+built and its views and chain map committed before a ``make signoff`` at one
+commit can rebuild it and end SIGNOFF PASS.

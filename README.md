@@ -49,7 +49,9 @@ levels, faults, record`, and `make signoff` failed our `check-scan`:
   target ran only in that later run.
 
 A new `make signoff` at one commit must still end SIGNOFF PASS with every own
-script passing. tb/pending lists what is missing. The picture, the worst
+script passing. tb/pending lists what is missing. Since that run, pairing's
+reject sum is registered in two halves, with which the `rtl` check passes on
+a placed trial database; no layout of that RTL has been finished. The picture, the worst
 paths (runs/final_timing.txt), the hand-off views, the chain map and the
 figures below come from the run at c7a3ef3.
 
@@ -67,9 +69,9 @@ unless the row names another run.
 | linker cost | at most 2 cycles per run and 2 per merge | **misses** in two cases, which take 4 cycles: an open right after an open, and an operation on the record that the previous one has just written back (Open) | doc/spec.rst (Linker cost) |
 | runs kept by the linker | none dropped on full lines and at empty lines | `linker` phases 8 and 9 and `gaps` drop nothing, `gaps` phase 5 a burst of view B closes that each match in every store row included; `depth52` drops nothing at depth 52 (release 1.4 RTL) | `bench`, `make bench-depth`, doc/interface.rst (Camera port) |
 | BIST run, MBIST_RUN to done | < 50,000 cycles | 5,799 in the bench (TAP polling); 5,682 on the final netlist | `bench`, `make bist-netlist` |
-| testbench | every run passes | 17 of 17 items, and `depth52` at depth 52 (`make function` and `make bench-depth` at c7a3ef3) | `bench`, `make bench-depth` |
-| coverage, lines and branches | 90% | 97.39%, 94.88% (`make function` at c7a3ef3) | `coverage`, also in CI |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 (survivor 29), 18 of 20 (survivors 103 and 105), `make function` at c7a3ef3 | `mutants`, also in CI |
+| testbench | every run passes | 17 of 17 items, and `depth52` at depth 52, at c7a3ef3 and on the present RTL | `bench`, `make bench-depth` |
+| coverage, lines and branches | 90% | 97.41%, 94.91% (`make function` on the present RTL; 97.39%, 94.88% in the run at c7a3ef3) | `coverage`, also in CI |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 (survivor 29), 18 of 20 (survivors 103 and 105), in the run at c7a3ef3 and on the present RTL | `mutants`, also in CI |
 | synthesized cells, size check | at most 1.5 x 64,000 | 48,422, pass (release 1.3: 46,880) | `size` |
 | planned size | about 32,000 placed cells | 60,394 placed standard cells and 30,994 decap cells (release 1.3: 58,315 and 30,812; release 1.1: 64,268 and none); the corrected plan is about 65,000 (RTL freeze) | `make cell-origin` |
 | core utilization | 52% | 51.97% in the floorplan of the frozen netlist; 54.7% placed, 69.1% routed with the decap cells (cells and macros) | runs/README.rst (Outline), `check-floorplan`, layout report |
@@ -230,6 +232,9 @@ Changes after the freeze:
 | a221dd1 | a line discarded while the frame is open sends its end of line to both views (pixel_split) | `gaps` phase 4: objects before and after the discarded line were joined (3 objects for 4) |
 | a221dd1 | the chip-select synchronizer has no reset, and a transaction needs `spi_cs_n` seen high after the reset (spi_slave) | `resets` phases 50 and 51: a transaction that began during `rst_n` wrote PRESCALE and drove `spi_miso` |
 | a221dd1 | `rst_sync_n`, asserted and released at `clk` edges, for every unit ahead of a macro input, and A_BIST_EN held a cycle after an access (reset_sync, sorter_core, mbist_collar) | `resets_bist` phases 30 to 33 broke the SRAM model's A_BIST_EN rule, and `make macro-reset` found 86 of 88 request registers fed from the asynchronous reset |
+| c7a3ef3 | the sighting store is read in 4 rows of `QUEUE_DEPTH`/4 lanes, with the row best registered before the running best (pairing) | `gaps` phase 5 and `make bench-depth` (`depth52`): bursts of view B closes that each match in every store row dropped 2 runs at depth 32 and 90 at depth 52 (runs/release_1_4.rst) |
+| c7a3ef3 | the BIST request is refused while a frame is open or a linker holds an object (pixel_split, run_linker, view_pipe, sorter_core) | `bist` phases 8 and 9: a request after sorting stopped within a frame was accepted, and the linkers then closed objects over the macros that the BIST held |
+| this commit | pairing's reject sum is registered in two halves of the lanes before it joins the close's sum (pairing) | sign-off's `rtl` check failed on the layout of c7a3ef3 with 9 undecided bits of the sum, and passes at placement with this change (runs/release_1_4.rst) |
 
 The bench, coverage and mutants pass on the changed RTL (`make function`, in
 CI and in the sign-off of release 1.2). The gates of the camera FIFO words,
@@ -263,12 +268,14 @@ Open:
 
 - The design is not signed off: the `make signoff` run at c7a3ef3 failed
   `rtl`, `rebuilt` and our `check-scan` (see the top of this file and
-  tb/pending). The views and the chain map of that layout are committed, so
-  a new `make signoff` at one commit that rebuilds the same layout at 12
-  threads would meet `rebuilt` and `check-scan`, but `rtl` would still fail.
-  That run has not been made.
-- Why `rtl` reports registers of the camera FIFO and the classifiers once
-  pairing's reject sum spans 8 lanes was not found.
+  tb/pending). The RTL has changed since (the reject sum), so the committed
+  views and chain map are those of a layout of the older RTL. Signing off
+  needs a layout of the present RTL, its views and chain map committed, and
+  then one `make signoff` at that commit that rebuilds the same layout.
+- Why `rtl` reported registers of the camera FIFO and the classifiers when
+  pairing's reject sum spanned 8 lanes in one adder was not found. The
+  trial with the registered halves passed on a placed database, not on a
+  routed one.
 - No release run (`signoff run signoff/sorter.toml --release`) of release
   1.3 or 1.4 has ended.
 - Hold at slow is +0.016 ns, at the scan data input of a falling-edge
