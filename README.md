@@ -234,7 +234,7 @@ Changes after the freeze:
 | a221dd1 | `rst_sync_n`, asserted and released at `clk` edges, for every unit ahead of a macro input, and A_BIST_EN held a cycle after an access (reset_sync, sorter_core, mbist_collar) | `resets_bist` phases 30 to 33 broke the SRAM model's A_BIST_EN rule, and `make macro-reset` found 86 of 88 request registers fed from the asynchronous reset |
 | c7a3ef3 | the sighting store is read in 4 rows of `QUEUE_DEPTH`/4 lanes, with the row best registered before the running best (pairing) | `gaps` phase 5 and `make bench-depth` (`depth52`): bursts of view B closes that each match in every store row dropped 2 runs at depth 32 and 90 at depth 52 (runs/release_1_4.rst) |
 | c7a3ef3 | the BIST request is refused while a frame is open or a linker holds an object (pixel_split, run_linker, view_pipe, sorter_core) | `bist` phases 8 and 9: a request after sorting stopped within a frame was accepted, and the linkers then closed objects over the macros that the BIST held |
-| this commit | pairing's reject sum is registered in two halves of the lanes before it joins the close's sum (pairing) | sign-off's `rtl` check failed on the layout of c7a3ef3 with 9 undecided bits of the sum, and passes at placement with this change (runs/release_1_4.rst) |
+| bde6883 | pairing's reject sum is registered in two halves of the lanes before it joins the close's sum (pairing) | sign-off's `rtl` check failed on the layout of c7a3ef3 with 9 undecided bits of the sum, and passes at placement with this change (runs/release_1_4.rst) |
 
 The bench, coverage and mutants pass on the changed RTL (`make function`, in
 CI and in the sign-off of release 1.2). The gates of the camera FIFO words,
