@@ -260,9 +260,8 @@ their tests and their layout, the two repairs of release 1.4 with their tests an
 timing, DRC and LVS (its sign-off is open), and our own checks, each
 shown failing on a bad input. CI (`.ci/run`) runs `make test`, which
 includes the bench, coverage and mutants, and passed on clean clones of
-commits d31fdf9, 8bf8166, f7aa0d4, 68fe037, 1f42e56, 308b067, 2a1218d and
-c7a3ef3; the commits after c7a3ef3 change documents, the views, the chain
-map and the recorded figures.
+commits d31fdf9, 8bf8166, f7aa0d4, 68fe037, 1f42e56, 308b067, 2a1218d,
+c7a3ef3, c367553 and 90ced73.
 
 Open:
 
