@@ -13,9 +13,9 @@ TAP.
 
 The RTL of release 1.4 mends two cases in which the chip still lost data or
 broke a macro rule (runs/release_1_4.rst). A full line after a full line lost
-runs at queue depths above 32 when a long burst of view B closes each matched
-a sighting in every row of the store, because such a close took the pairing
-unit up to 32 cycles. The store is now read in four rows at every depth, so
+runs when a long burst of view B closes each matched a sighting in every row
+of the store, because such a close took the linker 22 cycles at depth 32 and
+32 at depth 52. The store is now read in four rows at every depth, so
 a close of each view is taken about every 15 core cycles, within the 18.7
 that the linker's read-ahead allows. A memory BIST request was accepted
 while objects of a frame were still open, and the linkers' closes at the
@@ -39,8 +39,8 @@ levels, faults, record`, and `make signoff` failed our `check-scan`:
   databases passes for the RTL of c7a3ef3 with release 1.3's pairing unit
   and fails in the same way with the new one, so the wider reject sum of the
   new pairing unit sets it off. Why registers of untouched units are then
-  reported was not found, and no proof or simulation of ours shows a
-  difference (`equiv` and `gatesim` pass on the same netlist).
+  reported was not found. The command's `equiv` and `gatesim` pass on the
+  same netlist.
 - `rebuilt` and `check-scan` compared the new layout with the Liberty models
   and the chain map of release 1.3, which were committed at that point.
   Those of this layout are committed now, and `check-scan`, `scan-shift` and
@@ -50,10 +50,10 @@ levels, faults, record`, and `make signoff` failed our `check-scan`:
 
 A new `make signoff` at one commit must still end SIGNOFF PASS with every own
 script passing. tb/pending lists what is missing. Since that run, pairing's
-reject sum is registered in two halves, with which the `rtl` check passes on
-a placed trial database; no layout of that RTL has been finished. The picture, the worst
-paths (runs/final_timing.txt), the hand-off views, the chain map and the
-figures below come from the run at c7a3ef3.
+reject sum is registered in two halves (bde6883), with which the `rtl` check
+passes on a placed trial database. No layout of that RTL has been finished.
+The picture, the worst paths (runs/final_timing.txt), the hand-off views, the
+chain map and the figures below come from the run at c7a3ef3.
 
 ## Targets and results
 
