@@ -41,8 +41,9 @@ one whose first pixel would reach the core within 100 ns of a tick boundary.
 Runs
 ----
 
-design.json lists twelve runs, the most that the sign-off bench check takes,
-and they must finish in under 40 s together.
+design.json lists twelve runs, the most that the sign-off bench check takes.
+The sign-off tool asks for under 40 s for all of them together, and they
+take about 70 s, which lengthens the netlist simulation and the mutant runs.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +70,14 @@ and they must finish in under 40 s together.
        the end of a line with one run, before two lines of 256 runs.
        ``RUNS_DROPPED_A`` and ``_B`` must read 0, and the object, sighting
        and unmatched counts must match the model.
+   * - 
+     - Phase 10, at PRESCALE 31, puts a merge in slot 10 of each view's merge
+       table. The absorbed object is a cup around three small objects, and
+       its far arm is read after the walk has extended them, so the arm is
+       renamed through that slot with another object in the work tag. Only
+       the arm's last run has rejects, and the merged object reaches
+       ``THRESHOLD`` (10) only with them, so ``REJECTED`` must read 1 and
+       valves 6 to 8 must fire once.
    * - ``pairing``
      - Nearest nominal interval in one lane, retiring a second match only
        inside the view B object, a tie on the distance, x tolerance, a

@@ -642,6 +642,16 @@ COMB = [
     [(160, 200)] + [(160 + 2 * i, 160 + 2 * i) for i in range(21, 42)],
     [(160, 200), (202, 242)],
 ]
+# I is a cup around three small objects. Its left arm merges into O, and its right arm is read
+# after the walk has extended the three, so the arm is renamed through the merge table while
+# another object is in the work tag.
+CUP = [
+    [(0, 20), (30, 65)],
+    [(0, 20), (30, 35), (60, 65)],
+    [(0, 20), (30, 35), (42, 44), (48, 50), (54, 56), (60, 65)],
+    [(15, 35), (42, 44), (48, 50), (54, 56), (60, 65)],
+]
+CUP_SLOT = 10
 
 
 def linker():
@@ -783,6 +793,36 @@ def linker():
     case.frame(0)
     case.idle()
     case.check(LINKED)
+
+    # the cup's merge in slot 10 of both rings
+    case.mark(10)
+    case.wait_tick(max(case.tick(), case.chip.closes_until + 4))
+    case.write("CONTROL", 0)
+    case.write("PRESCALE", 31)
+    # The cup is four lines tall, so RATIO 0x3000 is needed to place its event after its own close.
+    for name, value in (("WIN_MIN", 100), ("WIN_MAX", 140), ("NOMINAL", 120), ("AGE_LIMIT", 800), ("THRESHOLD", 10),
+                        ("RATIO", 0x3000)):
+        case.write(name, value)
+    case.write("CONTROL", 3)
+    case.sync()
+    case.frame(1)
+    start = math.ceil(case.now / 60) * 60 + 60
+    timeline = Timeline(case, 60, 720)
+    # Only the last run of the right arm has rejects. O reaches THRESHOLD only when that run is
+    # counted in it in both views, and no other object of the cup is rejected.
+    cup = [[(a, b, 0) for a, b in row] for row in CUP]
+    cup[-1][-1] = (60, 65, 6)
+    for view, offset in ((0, 0), (1, 120)):
+        shifts = (CUP_SLOT - case.chip.linkers[view].merges_made) % sm.MERGE_SLOTS
+        for number in range(shifts):
+            timeline.shape(start + offset, view, shape_rows(case, SMALL_U, 2), 4 + 12 * number)
+        timeline.shape(start + offset + 60, view, cup, 192)
+    timeline.emit()
+    case.frame(0)
+    case.idle()
+    case.wait_tick(start + 1000)
+    case.check()
+    case.valves_check()
     return case
 
 

@@ -71,7 +71,7 @@ unless the row names another run.
 | BIST run, MBIST_RUN to done | < 50,000 cycles | 5,799 in the bench (TAP polling); 5,682 on the final netlist | `bench`, `make bist-netlist` |
 | testbench | every run passes | 17 of 17 items, and `depth52` at depth 52, at c7a3ef3 and on the present RTL | `bench`, `make bench-depth` |
 | coverage, lines and branches | 90% | 97.41%, 94.91% (`make function` on the present RTL; 97.39%, 94.88% in the run at c7a3ef3) | `coverage`, also in CI |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 (survivor 29), 18 of 20 (survivors 103 and 105), in the run at c7a3ef3 and on the present RTL | `mutants`, also in CI |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 (survivor 29), 19 of 20 (survivor 103, which no input can tell apart) with `linker` phase 10, on the present RTL; 18 of 20 (survivors 103 and 105) in the run at c7a3ef3 | `mutants`, also in CI |
 | synthesized cells, size check | at most 1.5 x 64,000 | 48,422, pass (release 1.3: 46,880) | `size` |
 | planned size | about 32,000 placed cells | 60,394 placed standard cells and 30,994 decap cells (release 1.3: 58,315 and 30,812; release 1.1: 64,268 and none); the corrected plan is about 65,000 (RTL freeze) | `make cell-origin` |
 | core utilization | 52% | 51.97% in the floorplan of the frozen netlist; 54.7% placed, 69.1% routed with the decap cells (cells and macros) | runs/README.rst (Outline), `check-floorplan`, layout report |
@@ -299,14 +299,22 @@ Open:
   gate opens, at a view B close taken, at a clear or in a match sweep of
   that row, and in each case the data are the same with the mutation, so no
   test can tell it apart. The tool did not prove it equivalent.
-- Control mutants 103 and 105 survive (18 of 20 caught, 70% needed). 103 is
-  the BIST's seen-low flag never reset: with it, a request held high by the
-  TAP across a core reset is taken as fresh, but the sequencer decides on it
-  258 cycles after the reset and the core raises READY only 517 cycles after
-  it (the linker clears its 512 records first), so the request is refused as
-  in the original and MBIST_STATUS reads the same. 105 holds the enable of a
-  merge-table survivor gate in view B (`g_merge[10]`) at
-  `merge_load[i] || 1`; why no bench run sees it was not analysed.
+- Control mutant 103 survives (19 of 20 caught, 70% needed), and no input
+  at the pins tells it apart. It drops the reset of `seen_low` in
+  mbist_ctrl. The flag is read only when a request is taken, so it can
+  differ only for a request that was already high when `rst_n` rose. That
+  request is taken on the third cycle and decided on the 257th, while READY
+  waits for the linkers' 512 record writes, so both versions refuse it with
+  the same status, and the flag's copy is written again before it is next
+  read. A scratch copy of the bench with extra steps read the same
+  MBIST_STATUS and STATUS on the mutant and the RTL in 66 readings:
+  `rst_n` pulses of 10 to 200 ns at 0 to 11 cycles after Update-IR of
+  MBIST_RUN, a request held through `rst_n` until 200 to 1,400 cycles after
+  the release, `jtag_trst_n` before and after `rst_n`, and `rst_n` during an
+  accepted run. The tool did not prove it equivalent.
+- The twelve bench runs take 56 to 73 s together (67 s in the run at
+  c7a3ef3, 73 s with `linker` phase 10), where the sign-off tool asks for
+  under 40 s, which lengthens `gatesim` and `mutants`.
 - The gated branches of the clock tree are built of `sg13g2_buf_16`, the
   root buffer, at every level (1,423 cells, about 66,000 um2), where
   `sg13g2_buf_4` would serve. It costs area and little power.
