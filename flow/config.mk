@@ -157,6 +157,8 @@ export OR_SEED    = 42
 export MACRO_CLOCK_ECO_CELLS ?= sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_SETUP_MARGIN ?= 0.1
 export ECO_HOLD_MARGIN  ?= 0.08
+# Hold at a macro's pins after the route under which its tap is resized
+export ECO_TAP_HOLD_MARGIN ?= 0.02
 # Before its route the ECO repairs slew and capacitance to this fraction of
 # their limits; after the route it checks them at the limits themselves
 export ECO_LIMIT_FRACTION ?= 0.85

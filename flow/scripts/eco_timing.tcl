@@ -556,6 +556,174 @@ set after_name [expr { $eco_pass == 1 ? "eco_after" : "eco_after_pass2" }]
 eco_extract $eco_dir/6_1_fill.odb $after_name
 eco_report after
 
+# SRAM CLOCK TAPS AFTER THE ROUTE
+# The route rebuilds every net on a macro, the tap nets too, and a longer tap
+# net delays the macro clock. On the layout of bde6883 the tap net of
+# u_view_a/u_ct grew from 4.9 to 11.0 fF, which left 27 of its pins under
+# 0.06 ns of hold at fast (A_DIN[30] at -0.010 ns). A tap whose macro pins
+# fall under ECO_TAP_HOLD_MARGIN of hold gets the cell of its own size, among
+# MACRO_CLOCK_ECO_CELLS, that gives those pins the most hold without a setup
+# loss at them. Only a cell whose pins hold every Metal1 point of the route on
+# the tap is taken, so the wires stay as they are. Spacing to the new cell's
+# shapes is left to DRC.
+proc eco_tap_slacks { macro } {
+  set hold 1e9
+  set setup 1e9
+  foreach pin [get_pins -of_objects [get_cells [$macro getName]]] {
+    if { [get_property $pin direction] != "input" } {
+      continue
+    }
+    set pin_hold [get_property $pin slack_min]
+    set pin_setup [get_property $pin slack_max]
+    if { [string is double -strict $pin_hold] } {
+      set hold [expr { min($hold, $pin_hold) }]
+    }
+    if { [string is double -strict $pin_setup] } {
+      set setup [expr { min($setup, $pin_setup) }]
+    }
+  }
+  return [list $hold $setup]
+}
+proc eco_tap_route_points { def_file } {
+  set points [dict create]
+  set stream [open $def_file]
+  set in_nets 0
+  set net ""
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^NETS } $line] } {
+      set in_nets 1
+    }
+    if { !$in_nets } {
+      continue
+    }
+    if { [regexp {^END NETS} $line] } {
+      break
+    }
+    if { [regexp {^\s*- (\S+) } $line match name] } {
+      set net [expr { [dict exists $::eco_tap_nets $name] ? $name : "" }]
+    }
+    if { $net == "" } {
+      continue
+    }
+    # Metal1 wires and every Via1, which DEF may write after Metal2
+    set point {\( (\d+) (\d+)(?: \d+)? \)}
+    if { [regexp "Metal1(?: TAPER| STYLE \\d+)* ${point}(?: \\( (\\S+) (\\S+)(?: \\S+)? \\))?" $line \
+            match x1 y1 x2 y2] } {
+      dict lappend points $net [list $x1 $y1]
+      if { $x2 != "" } {
+        dict lappend points $net [list [expr { $x2 == "*" ? $x1 : $x2 }] [expr { $y2 == "*" ? $y1 : $y2 }]]
+      }
+    }
+    if { [regexp "${point} Via1_" $line match x1 y1] } {
+      dict lappend points $net [list $x1 $y1]
+    }
+  }
+  close $stream
+  return $points
+}
+proc eco_tap_pins_hold { inst master points } {
+  set box [$inst getBBox]
+  set width [expr { [$box xMax] - [$box xMin] }]
+  set height [expr { [$box yMax] - [$box yMin] }]
+  set orient [$inst getOrient]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set rects {}
+    foreach mpin [[$master findMTerm [[$iterm getMTerm] getName]] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if { [[$shape getTechLayer] getName] == "Metal1" } {
+          lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    set net_points [expr { [dict exists $points [$net getName]] ? [dict get $points [$net getName]] : {} }]
+    foreach point $net_points {
+      lassign $point x y
+      if { $x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax] } {
+        continue
+      }
+      set local_x [expr { $orient in {MY R180} ? [$box xMax] - $x : $x - [$box xMin] }]
+      set local_y [expr { $orient in {MX R180} ? [$box yMax] - $y : $y - [$box yMin] }]
+      set inside 0
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if { $local_x >= $x0 && $local_x <= $x1 && $local_y >= $y0 && $local_y <= $y1 } {
+          set inside 1
+        }
+      }
+      if { !$inside } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set eco_tap_moves {}
+foreach tap [$block getInsts] {
+  if { ![regexp {^macro_clock_tap_[0-9]+$} [$tap getName]] } {
+    continue
+  }
+  foreach iterm [[[$tap findITerm X] getNet] getITerms] {
+    if { [[$iterm getInst] isBlock] } {
+      set macro [$iterm getInst]
+    }
+  }
+  lassign [eco_tap_slacks $macro] hold setup
+  if { $hold >= $::env(ECO_TAP_HOLD_MARGIN) } {
+    continue
+  }
+  lappend eco_tap_moves [list $tap $macro $hold $setup]
+}
+if { $eco_tap_moves != {} } {
+  set eco_tap_def $eco_dir/eco_tap_route.def
+  write_def $eco_tap_def
+  set eco_tap_nets [dict create]
+  foreach move $eco_tap_moves {
+    foreach iterm [[lindex $move 0] getITerms] {
+      if { [$iterm getNet] != "NULL" } {
+        dict set eco_tap_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set eco_tap_points [eco_tap_route_points $eco_tap_def]
+  set db [ord::get_db]
+  foreach move $eco_tap_moves {
+    lassign $move tap macro hold setup
+    set original [$tap getMaster]
+    set best [list $original $hold $setup]
+    puts [format "ECO tap after the route: %s (%s) hold %.3f ns, setup %.3f ns at the macro pins" \
+      [$tap getName] [$original getName] $hold $setup]
+    $tap setDoNotTouch 0
+    foreach name $::env(MACRO_CLOCK_ECO_CELLS) {
+      set master [$db findMaster $name]
+      if { $master == $original || [$master getWidth] != [$original getWidth] \
+             || [$master getHeight] != [$original getHeight] } {
+        continue
+      }
+      if { ![eco_tap_pins_hold $tap $master $eco_tap_points] } {
+        puts "  $name: a route point is off its pins, not taken"
+        continue
+      }
+      $tap swapMaster $master
+      lassign [eco_tap_slacks $macro] new_hold new_setup
+      puts [format "  %s: hold %.3f ns, setup %.3f ns" $name $new_hold $new_setup]
+      if { $new_hold > [lindex $best 1] && $new_setup >= min($setup, $::env(ECO_SETUP_MARGIN)) } {
+        set best [list $master $new_hold $new_setup]
+      }
+      $tap swapMaster $original
+    }
+    $tap swapMaster [lindex $best 0]
+    $tap setDoNotTouch 1
+    puts "ECO tap after the route: [$tap getName] is [[lindex $best 0] getName]"
+  }
+  file delete $eco_tap_def
+  write_db $eco_dir/6_1_fill.odb
+  eco_report taps
+}
+
 # LIMITS AFTER THE ROUTE
 # The extracted database is held to the limits themselves. A miss gets a
 # second pass, and a miss after that stops the stage.

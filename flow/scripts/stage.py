@@ -92,6 +92,7 @@ OWN_STAGES = {
     "DECAP_CELLS": ["route"],
     "ECO_SETUP_MARGIN": ["eco"],
     "ECO_HOLD_MARGIN": ["eco"],
+    "ECO_TAP_HOLD_MARGIN": ["eco"],
     "ECO_MACRO_LOAD_FF": ["eco"],
     "ECO_LIMIT_FRACTION": ["eco"],
 }
