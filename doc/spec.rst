@@ -613,6 +613,10 @@ tap. Routing can move an advance by 0.3 ns, so the timing ECO measures every
 advance on the extracted database again. A macro outside the middle of its
 windows (0.55 to 0.85 ns at slow, 0.25 to 0.39 ns at fast) gets the tap cell
 and the delay cell in front of it that centre it at both corners.
+The ECO's own route rebuilds the tap nets too, and a longer tap net makes the
+macro clock later. So after that route a macro with less than 0.02 ns of hold
+at its pins (``ECO_TAP_HOLD_MARGIN``) gets the faster tap cell of the same
+size, where the cell's pins hold the route's vias, and the wires are kept.
 
 The taps are the same nets at every corner, so the advance stays the same share
 of the tree, and every stage is faster at typ and fast. On the final layout the
