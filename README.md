@@ -159,7 +159,8 @@ Release 1.0 was made from the closure run (runs/closure_layout.rst), on
 which our own clock tree check missed one item.
 
 The hand-off views in views/ and doc/handoff.rst and the chain map in
-doc/production are those of the layout of c7a3ef3. The list of open sign-off items is
+doc/production are those of the stage run at 00bd7be (12 threads), the
+layout of the present RTL. The list of open sign-off items is
 tb/pending.
 
 ## RTL freeze
