@@ -149,7 +149,63 @@ each registered, before it joins the running sum, which moves the close's
 decision by one cycle and leaves the store's 12 cycles as they were. The
 bench passes with it, and the ``rtl`` check passes on a placed database.
 
-The views and the chain map of this layout were committed after the run.
-They belong to the RTL of c7a3ef3, so the layout of the present RTL must be
-built and its views and chain map committed before a ``make signoff`` at one
-commit can rebuild it and end SIGNOFF PASS.
+The views and the chain map of that layout were committed after the run
+(c367553). They belong to the RTL of c7a3ef3.
+
+Layout of the final RTL
+-----------------------
+
+The RTL of bde6883 was laid out at 12 threads in a clone, one stage at a
+time: synthesis to the clock tree at 90ced73, the rest at 6bdd2b1 and later
+commits that change no input of the earlier stages, so each stage was reused
+from its content stamp. Synthesis took 1.7 min, the floorplan 0.8, placement
+10.3, the clock tree 14.7, global route 40.9, the detailed route 48.4 (no
+violation), the ECO 17.5, final 4.2 and the GDS 37.6. The global route's hold
+repair took 34 min and 688 buffers, where the layout of c7a3ef3 needed 3.
+
+The first ECO ended with hold below zero at one SRAM::
+
+  ECO held    fast  setup WNS   1.303 TNS    0.000, hold WNS   0.063 TNS   0.000
+  ECO after   fast  setup WNS   1.302 TNS    0.000, hold WNS  -0.010 TNS  -0.010
+  ECO after   typ   setup WNS   0.941 TNS    0.000, hold WNS  -0.001 TNS  -0.001
+
+Every one of the 27 endpoints under 0.06 ns at fast was a pin of
+``u_view_a/u_ct/u_macro``, with ``A_DIN[30]`` the worst. The ECO's tap step
+had given that macro a ``sg13g2_dlygate4sd2_1`` tap for a fast advance of
+0.276 ns, computed on the routed net of the old ``sg13g2_buf_4`` tap (4.9 fF).
+The ECO's route rebuilds every net on a macro, and the new tap net ran beside
+``A_ADDR[0]`` with 11.0 fF, which slowed the tap by 0.074 ns at fast. The
+same routed database, timed with the tap cell swapped in a scratch session,
+gave the pins of that macro:
+
+======================== ============= ============= ================
+tap cell                 macro pins,   design, hold  design, setup
+                         hold at fast  at fast       at slow
+======================== ============= ============= ================
+``sg13g2_dlygate4sd2_1`` -0.010 ns     -0.010 ns     +0.150 ns
+``sg13g2_dlygate4sd1_1`` +0.033 ns     +0.033 ns     +0.150 ns
+``sg13g2_buf_1``         +0.077 ns     +0.060 ns     +0.150 ns
+======================== ============= ============= ================
+
+The ECO now resizes, after its route, the tap of a macro whose pins hold
+less than 0.02 ns (``ECO_TAP_HOLD_MARGIN``, 00bd7be). It takes the cell of
+MACRO_CLOCK_ECO_CELLS of the same size that gives those pins the most hold
+without a setup loss, and only when the cell's Metal1 pins hold every Metal1
+point and Via1 of the route on the tap, so the wires stay. Of the four cells
+only ``sg13g2_dlygate4sd1_1`` has the size of ``sg13g2_dlygate4sd2_1``. The
+pin test returned false for the route points shifted 0.3 um to the left. The
+rerun of the ECO reproduced the first one to the picosecond and then took
+that cell::
+
+  ECO tap after the route: macro_clock_tap_0 (sg13g2_dlygate4sd2_1) hold -0.010 ns, setup 1.578 ns at the macro pins
+    sg13g2_dlygate4sd1_1: hold 0.033 ns, setup 1.664 ns
+  ECO taps    slow  setup WNS   0.150 TNS    0.000, hold WNS   0.052 TNS   0.000
+  ECO taps    fast  setup WNS   1.302 TNS    0.000, hold WNS   0.033 TNS   0.000
+  ECO taps    typ   setup WNS   0.941 TNS    0.000, hold WNS   0.057 TNS   0.000
+
+The 0.074 ns would also have put that macro's fast advance near 0.20 ns,
+under the 0.23 ns floor of our own clock tree check, an estimate that was not
+run on that database. Spacing between the route and the new cell's shapes is
+left to DRC.
+
+@@SIGNOFF@@
