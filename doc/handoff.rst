@@ -5,7 +5,8 @@ The hand-off views describe the routed chip ``sorter_chip`` for whoever
 places the die in a package or a larger assembly. We build them from the
 flow's final database and its sealed GDS, so every view describes that one
 layout, at present that of release 1.4 with the RTL of bde6883, whose views
-were written by ``make views`` on the stage run at 00bd7be (12 threads). Its
+were written by ``make views`` on the stage run at 00bd7be (12 threads) and
+rebuilt equal by ``make signoff`` at 33373e4, which signed it off. Its
 sign-off is reported in the README (README.md). Figures below
 that name the clean build are those of release 1.1 and were not measured
 again.
@@ -202,8 +203,8 @@ Limits
   alone, so wire resistance does not follow the corner.
 - The SRAM macros have no Liberty view at -40 C and are modeled at -55 C in
   the fast corner.
-- The GDS is the one that sign-off's DRC and LVS judge in ``make signoff``,
-  which rebuilds it from the same commit.
+- The GDS is the one that sign-off's DRC and LVS passed in the ``make
+  signoff`` run at 33373e4.
 - bist.sdc reads constraints/func.sdc by a path relative to the working
   directory, so the SDC must be read from build/views or from the project's
   root. ``SCAN_EN_FREE`` must not be set in the environment, as in sign-off.

@@ -11,8 +11,8 @@ sorter chip, and the views for the package and for timing are described in
 Hand-off views.
 
 The figures below name their run. Those of the power and IR drop come from
-the layout of release 1.4 ("release 1.4", runs/release_1_4.rst), whose views
-are committed, and those of the decoupling and the grid from the layout of
+the layout of release 1.4 signed off at 33373e4 ("release 1.4",
+runs/release_1_4.rst), whose views are committed, and those of the decoupling and the grid from the layout of
 release 1.3 ("data-loss release", runs/data_loss_release.rst). Those of
 the clocks come from the layout of release 1.2 ("power release",
 runs/power_release.rst). The others come from the layout recorded
@@ -288,9 +288,9 @@ Power and IR drop
 ======================================== ========= ============================= =====================================
 figure                                   limit     value                         run
 ======================================== ========= ============================= =====================================
-power at the workload, typical corner    45 mW     35.31 mW, clock 12.4 mW       release 1.4, sign-off ``power``
-static IR drop at the workload           1.6%      0.39% (4.7 mV)                release 1.4, sign-off ``ir``
-static IR drop at 1.25 x the worst case  2%        1.13% (13.6 mV) on VDD,       release 1.4, ``make ir-drop``
+power at the workload, typical corner    45 mW     35.27 mW, clock 12.3 mW       release 1.4, sign-off ``power``
+static IR drop at the workload           1.6%      0.40% (4.7 mV)                release 1.4, sign-off ``ir``
+static IR drop at 1.25 x the worst case  2%        1.22% (14.6 mV) on VDD,       release 1.4, ``make ir-drop``
                                                    dense-object case
 ======================================== ========= ============================= =====================================
 
@@ -475,24 +475,23 @@ The chains were stitched in location order after placement. A lockup latch
 (``sg13g2_dllrq_1``) stands at every change of clock domain or clock edge
 along a chain. The chain map of the Production test files
 (doc/production/chain_map.tsv) lists every flop and lockup in shift order,
-with its clock domain and edge. In the clean build:
+with its clock domain and edge. In the layout signed off at 33373e4:
 
 ===== ====== ======= ============ =============================================
 chain flops  lockups shift cycles clock domains along the chain, in shift order
 ===== ====== ======= ============ =============================================
-0     1,124  1       1,124        jtag_tck rising, clk
-1     1,125  2       1,125        jtag_tck falling and rising, clk
-2     1,124  3       1,124        cam_clk falling and rising, jtag_tck rising,
-                                  clk
-3     1,124  2       1,124        cam_clk falling and rising, clk
-4     1,124  2       1,124        cam_clk falling and rising, clk
-5     1,125  0       1,125        clk
-6     1,124  0       1,124        clk
-7     1,124  0       1,124        clk
+0     1,141  1       1,141        jtag_tck rising, clk
+1     1,142  2       1,142        jtag_tck falling and rising, clk
+2     1,141  2       1,141        cam_clk falling and rising, clk
+3     1,142  1       1,142        cam_clk rising, clk
+4     1,141  2       1,141        cam_clk falling and rising, clk
+5     1,141  0       1,141        clk
+6     1,142  0       1,142        clk
+7     1,141  0       1,141        clk
 ===== ====== ======= ============ =============================================
 
-A load takes 1,125 shift cycles (45.0 us). The shift cycles are those with
-which the shift test of the clean build (``make scan-shift``) passed on every
+A load takes 1,142 shift cycles (45.7 us). The shift cycles are those with
+which the shift test of that run (``make scan-shift``) passed on every
 chain.
 
 The capture rules follow from what the constraints of the shift mode time:

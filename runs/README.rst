@@ -82,6 +82,7 @@ run   commit  stage     cells   util.  WNS        TNS       hold     overflow  D
 04:35 6ded495 eco       57,718  68.1%  +0.339 ns  0         +0.049   0         0     1.07 mm2
 00:54 9a38dca eco       58,315  68.4%  +0.125 ns  0         +0.020   0         0     1.08 mm2
 08:42 c7a3ef3 eco       60,394  69.1%  +0.273 ns  0         +0.016   0         0     1.10 mm2
+16:14 00bd7be eco       60,849  69.2%  +0.150 ns  0         +0.033   0         0     1.11 mm2
 ===== ======= ========= ======= ====== ========== ========= ======== ========= ===== =========
 
 Utilization counts cells and macros over the core. The grt row is timed with
@@ -106,9 +107,13 @@ counts the 30,738 decap cells, and its cells do not. The row of 00:54 (a
 later day) is the data-loss release (data_loss_release.rst), read the same
 way, with 30,812 decap cells. The row of 08:42 is release 1.4, built by
 ``make signoff`` at 12 threads (release_1_4.rst), with 30,994 decap cells
-and its slack from that run's sign-off. runs/routed.png shows that layout, and
-runs/final_timing.txt its worst paths as ``make timing-report`` reads them,
-with the capacitance scaled as sign-off scales it.
+and its slack from that run's sign-off. The row of 16:14 is the layout of
+the final release 1.4 RTL (bde6883) with the ECO's tap step of 00bd7be,
+built stage by stage at 12 threads and signed off by ``make signoff`` at
+33373e4 (release_1_4.rst), with 30,951 decap cells and its slack from that
+sign-off. runs/routed.png shows that layout, and runs/final_timing.txt its
+worst paths as ``make timing-report`` reads them, with the capacitance scaled
+as sign-off scales it.
 
 Sign-off's own extraction reads the routed design slower. ``signoff run
 signoff/sorter.toml --only routing,antenna,placement,macros,grid,slack,clocks,electrical``

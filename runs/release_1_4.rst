@@ -203,9 +203,61 @@ that cell::
   ECO taps    fast  setup WNS   1.302 TNS    0.000, hold WNS   0.033 TNS   0.000
   ECO taps    typ   setup WNS   0.941 TNS    0.000, hold WNS   0.057 TNS   0.000
 
-The 0.074 ns would also have put that macro's fast advance near 0.20 ns,
-under the 0.23 ns floor of our own clock tree check, an estimate that was not
-run on that database. Spacing between the route and the new cell's shapes is
-left to DRC.
+Spacing between the route and the new cell's shapes is left to DRC, which
+passed.
 
-@@SIGNOFF@@
+Sign-off
+--------
+
+The views and the chain map of this layout were committed (33373e4), and
+``make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"`` ran at that
+commit in the same clone. Every stage was up to date by its content stamp,
+so the run went on to the views, the sign-off command (58 min, DRC 3,424 s,
+LVS 1,295 s, ``rtl`` 755 s) beside our own scripts, and the grid check. It
+ended::
+
+  SIGNOFF PASS sorter: 31 passed; not applicable: levels, faults, record
+  make signoff: every own script passed
+
+Unlike the run at c7a3ef3, this one did not start from an empty build
+folder. Its stages are the same commands at the same thread count, run by
+earlier make invocations in that clone, the synthesis to clock tree stages
+at 90ced73.
+
+==================================== ====================== ======================
+item                                 c7a3ef3                bde6883 and 00bd7be
+==================================== ====================== ======================
+command                              SIGNOFF FAIL, 29       SIGNOFF PASS, 31
+                                     passed                 passed
+``rtl``                              fail (298 registers)   pass, 6 of 6
+``rebuilt``                          fail (release 1.3's    pass, 4 of 4
+                                     models)
+setup at slow                        +0.273 ns              +0.150 ns
+hold, slow and fast                  +0.016, +0.032 ns      +0.052, +0.033 ns
+power at the workload                35.31 mW               35.27 mW
+sign-off IR drop                     0.39%                  0.40% (4.7 mV)
+DRC, LVS                             pass, pass             pass 3 of 3, pass 23
+                                                            of 23
+placed standard cells, decap cells   60,394, 30,994         60,849, 30,951
+utilization placed, routed           54.7%, 69.1%           54.8%, 69.2%
+own scripts                          ``check-scan`` failed  every one passed
+scan chains                          1,138 to 1,139 flops   1,141 to 1,142 flops,
+                                                            8 lockups, shift 1,398
+                                                            cycles
+own IR drop (dense objects)          1.13%                  1.22% (14.6 mV)
+BIST on the final netlist            5,682 cycles           5,682 cycles
+clock tree, own                      62 of 62               62 of 62, ``clk`` skew
+                                                            1.414 ns of 1.45
+ECO limit margins at slow            16.7% cap., 20.6% slew 10.0% cap., 18.3% slew
+grid current density, own            64.0% margin           64.3% margin
+==================================== ====================== ======================
+
+The worst setup path runs into ``u_view_b/u_linker/p_head[4]`` (+0.150 ns),
+and the least hold is at the fast corner, in func and bist mode, at the pins
+of ``u_view_a/u_ct/u_macro`` (+0.033 ns). In that macro's new tap its fast
+advance is 0.335 ns and ``u_view_a/u_lb0`` sits at the window's floor of
+0.230 ns. The bench runs took 60 s together, over the 40 s that the tool
+asks for.
+
+``signoff run signoff/sorter.toml --release -j 12`` was started after the
+figures were committed (4e69cbc).
