@@ -268,8 +268,11 @@ Open:
   tap the ECO resized after its own route (runs/release_1_4.rst), and the
   fast advance of `u_view_a/u_lb0` is 0.230 ns, at the floor of its window.
 - `clk` skew at slow is 1.414 ns of the 1.45 ns limit of our clock tree
-  check, set by `u_regs/pixels_high[3]` at 3.37 ns of insertion (the most at
-  c7a3ef3 was 2.85 ns). Why that register is so late was not analysed.
+  check, set by the registers behind `u_regs/u_pixels_high_gate` (3.37 ns
+  of insertion for `u_regs/pixels_high[3]`, where the most at c7a3ef3 was
+  2.85 ns). That gate, an `sg13g2_slgcp_1`, drives 0.159 pF to the root
+  buffer of its branch with a slew of 1.0 ns and 0.77 ns of delay at slow,
+  read from the final database. The gate was not resized or moved.
 - The global route's repair took 34 minutes and inserted 688 hold buffers on
   this layout, against 9 minutes and 3 at c7a3ef3. The cause was not
   analysed.
