@@ -259,5 +259,12 @@ advance is 0.335 ns and ``u_view_a/u_lb0`` sits at the window's floor of
 0.230 ns. The bench runs took 60 s together, over the 40 s that the tool
 asks for.
 
-``signoff run signoff/sorter.toml --release -j 12`` was started after the
-figures were committed (4e69cbc).
+After the figures were committed (4e69cbc), ``signoff run
+signoff/sorter.toml --release -j 12`` ran on the same layout in 19 minutes
+and ended::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS sorter: 32 passed; not applicable: levels, faults
+
+It left the kit's extra DRC rules out, as a release does at over 10,000
+cells. The ``make signoff`` run had checked them.

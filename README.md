@@ -37,6 +37,13 @@ so that run did not begin from an empty build folder. The first `make
 signoff` of release 1.4, at c7a3ef3, began from an empty build folder and
 failed `rtl` and `rebuilt`.
 
+`signoff run signoff/sorter.toml --release -j 12` then ran at 4e69cbc on
+the same layout and ended `SIGNOFF PASS sorter: 32 passed; not applicable:
+levels, faults`, with nothing open, the committed views rebuilt (`rebuilt`,
+4 of 4) and the recorded figures compared (`record`, 18 of 18), in 19
+minutes. A release leaves the kit's extra DRC rules out at over 10,000
+cells, and the `make signoff` run checked them and passed.
+
 The picture, the worst paths (runs/final_timing.txt), the hand-off views, the
 chain map and the figures below come from the layout signed off at 33373e4.
 
@@ -261,9 +268,7 @@ Open:
   c7a3ef3, when pairing's reject sum spanned 8 lanes in one adder, was not
   found. With the sum in registered halves the check passes on the routed
   netlist.
-- `signoff run signoff/sorter.toml --release -j 12` was started at 4e69cbc
-  and had not ended when this README was written. No release run of release
-  1.3 has ended.
+- No release run of release 1.3 has ended.
 - Hold at fast is +0.033 ns at the pins of `u_view_a/u_ct/u_macro`, whose
   tap the ECO resized after its own route (runs/release_1_4.rst), and the
   fast advance of `u_view_a/u_lb0` is 0.230 ns, at the floor of its window.
