@@ -256,7 +256,8 @@ tests, its layout and its sign-off (SIGNOFF PASS in `make signoff` at
 on a bad input. CI (`.ci/run`) runs `make test`, which
 includes the bench, coverage and mutants, and passed on clean clones of
 commits d31fdf9, 8bf8166, f7aa0d4, 68fe037, 1f42e56, 308b067, 2a1218d,
-c7a3ef3, c367553 and 90ced73.
+c7a3ef3, c367553, 90ced73 and 10c4e60 (16 minutes at 4 threads, the
+commits after it change documents alone).
 
 Open:
 
