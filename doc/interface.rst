@@ -296,7 +296,8 @@ address name               type reset   contents
 - ``READY`` is 1 once the object tables have been initialized after reset
   (512 core cycles) and stays 0 after a BIST run until the next ``rst_n``.
 - ``ACTIVE`` is 1 while a line is in progress or any unit still holds work of
-  a line. ``SORTING`` is ``SORT_EN`` and ``READY``.
+  a line. A line discarded while sorting is off is not in progress.
+  ``SORTING`` is ``SORT_EN`` and ``READY``.
 - ``PIX_LATENCY`` is the largest pixel latency seen since the last counter
   clear (``COUNT_CLEAR`` also clears it): the core cycles from the clock edge that loads a line's first pixel
   into the camera FIFO output register to the edge that loads its class into
