@@ -6,8 +6,8 @@ places the die in a package or a larger assembly. We build them from the
 flow's final database and its sealed GDS, so every view describes that one
 layout, at present that of release 1.4 with the RTL of bde6883, whose views
 were written by ``make views`` on the stage run at 00bd7be (12 threads) and
-rebuilt equal by ``make signoff`` at 33373e4, which signed it off. Its
-sign-off is reported in the README (README.md). Figures below
+rebuilt equal by ``make signoff`` at 33373e4, on stages built earlier in
+the same clone. Its sign-off status is reported in the README (README.md). Figures below
 that name the clean build are those of release 1.1 and were not measured
 again.
 

@@ -222,7 +222,7 @@ ended::
 Unlike the run at c7a3ef3, this one did not start from an empty build
 folder. Its stages are the same commands at the same thread count, run by
 earlier make invocations in that clone, the synthesis to clock tree stages
-at 90ced73.
+at 90ced73. It rebuilt no level, so it does not sign release 1.4 off.
 
 ==================================== ====================== ======================
 item                                 c7a3ef3                bde6883 and 00bd7be

@@ -24,28 +24,28 @@ refuses the request while a frame is in progress or an object is open. Each
 case has a testbench phase that fails on the release 1.3 RTL. Release 1.3
 mended five earlier cases (runs/data_loss_release.rst).
 
-**Release 1.4 is signed off.** `make signoff NUM_CORES=12
-SIGNOFF_ARGS="--record -j 12"` at commit 33373e4 ended `SIGNOFF PASS sorter:
-31 passed; not applicable: levels, faults, record` and `make signoff: every
-own script passed`, and the grid check after it passed
-(runs/release_1_4.rst). Its figures were committed at 4e69cbc. The layout is
-that of the final RTL (bde6883, with pairing's reject sum registered in two
-halves so that sign-off's `rtl` check decides it) and of the ECO's tap step
-(00bd7be). Its stages were built at 12 threads by earlier make invocations in
-the same clone and were up to date by content when `make signoff` started,
-so that run did not begin from an empty build folder. The first `make
-signoff` of release 1.4, at c7a3ef3, began from an empty build folder and
-failed `rtl` and `rebuilt`.
+**Release 1.4 is not signed off.** No `make signoff` has yet rebuilt its
+layout from an empty build folder and passed. The layout of the final RTL
+(bde6883, with the ECO's tap step of 00bd7be) was built in a clone one stage
+at a time at several commits (runs/release_1_4.rst, Layout of the final
+RTL). `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` at commit
+33373e4 found each of those stages up to date by its content stamp, so it
+rebuilt no level; it ended `SIGNOFF PASS sorter: 31 passed; not applicable:
+levels, faults, record` and `make signoff: every own script passed`, and the
+grid check after it passed. The first `make signoff` of release 1.4, at
+c7a3ef3, began from an empty build folder and failed `rtl` and `rebuilt`.
+The miss stands in tb/pending under `make-signoff`.
 
-`signoff run signoff/sorter.toml --release -j 12` then ran at 4e69cbc on
-the same layout and ended `SIGNOFF PASS sorter: 32 passed; not applicable:
-levels, faults`, with nothing open, the committed views rebuilt (`rebuilt`,
-4 of 4) and the recorded figures compared (`record`, 18 of 18), in 19
+`signoff run signoff/sorter.toml --release -j 12` ran at 4e69cbc on the
+stage-built layout and ended `SIGNOFF PASS sorter: 32 passed; not
+applicable: levels, faults`, with the committed views rebuilt (`rebuilt`, 4
+of 4) and the recorded figures compared (`record`, 18 of 18), in 19
 minutes. A release leaves the kit's extra DRC rules out at over 10,000
-cells, and the `make signoff` run checked them and passed.
+cells, and the `make signoff` run at 33373e4 checked them and passed.
 
 The picture, the worst paths (runs/final_timing.txt), the hand-off views, the
-chain map and the figures below come from the layout signed off at 33373e4.
+chain map and the figures below come from the stage-built layout as
+`make signoff` read it at 33373e4.
 
 ## Targets and results
 
@@ -86,7 +86,7 @@ scripts on its layout, unless the row names another run.
 | LVS | clean | pass, 23 of 23 | `lvs` |
 | DRC | clean | pass, 3 of 3, density and the extra rules included | `drc` |
 | hand-off views | equal to the committed LEF and Liberty models | pass, 4 of 4 | `rebuilt`, `make views` |
-| sign-off in three modes | SIGNOFF PASS | **SIGNOFF PASS**, 31 passed, at 33373e4, with every own script passing (c7a3ef3: SIGNOFF FAIL, 29 passed) | `make signoff` |
+| sign-off in three modes | SIGNOFF PASS in a `make signoff` that rebuilds every level | **miss**: no such run has passed; at 33373e4 SIGNOFF PASS, 31 passed, with every own script passing, on stages built earlier; c7a3ef3 from an empty build folder: SIGNOFF FAIL, 29 passed | `make signoff` |
 
 ## Release 1.2
 
@@ -151,8 +151,9 @@ Release 1.0 was made from the closure run (runs/closure_layout.rst), on
 which our own clock tree check missed one item.
 
 The hand-off views in views/ and doc/handoff.rst and the chain map in
-doc/production are those of the layout signed off at 33373e4. tb/pending,
-the list of open sign-off items, is empty.
+doc/production are those of the stage-built layout that `make signoff` read
+at 33373e4. tb/pending, the list of open sign-off items, holds
+`make-signoff`.
 
 ## RTL freeze
 
@@ -193,7 +194,7 @@ database):
 | timing ECO | 79 | 61 | 193 | 224 |
 | total | 64,268 | 57,718 | 58,315 | 60,849 |
 
-The release 1.4 column is the layout signed off at 33373e4 (60,394 cells in
+The release 1.4 column is the stage-built layout that `make signoff` read at 33373e4 (60,394 cells in
 the first layout of release 1.4, at c7a3ef3). Release 1.2 adds 30,738 decap
 cells, release 1.3 30,812 and release 1.4 30,951, counted apart like the
 fill. In release 1.3 the ECO's row holds 169 hold buffers, 12 delay
@@ -251,8 +252,8 @@ detailed route, a scripted timing ECO on the routed database that centres the
 SRAM advance and holds the extracted database to the electrical limits after
 its own route, the power goal of 45 mW, the five data-loss repairs of release 1.3 with
 their tests and their layout, the two repairs of release 1.4 with their
-tests, its layout and its sign-off (SIGNOFF PASS in `make signoff` at
-33373e4, every own script passing), and our own checks, each shown failing
+tests and its layout (SIGNOFF PASS in `make signoff` at 33373e4 on stages
+built earlier, every own script passing, so not signed off), and our own checks, each shown failing
 on a bad input. CI (`.ci/run`) runs `make test`, which
 includes the bench, coverage and mutants, and passed on clean clones of
 commits d31fdf9, 8bf8166, f7aa0d4, 68fe037, 1f42e56, 308b067, 2a1218d,
@@ -261,10 +262,8 @@ commits after it change documents alone).
 
 Open:
 
-- The `make signoff` that signed off release 1.4 (33373e4) found every
-  stage of its layout up to date, built by earlier make invocations at the
-  same thread count in the same clone. A `make signoff` from an empty build
-  folder at that commit was not run; the one at c7a3ef3 was.
+- Release 1.4 is not signed off: no `make signoff` from an empty build
+  folder has passed on its RTL (tb/pending, `make-signoff`).
 - Why `rtl` reported registers of the camera FIFO and the classifiers at
   c7a3ef3, when pairing's reject sum spanned 8 lanes in one adder, was not
   found. With the sum in registered halves the check passes on the routed
