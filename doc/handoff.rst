@@ -6,8 +6,8 @@ places the die in a package or a larger assembly. We build them from the
 flow's final database and its sealed GDS, so every view describes that one
 layout, at present that of release 1.4 with the RTL of bde6883, whose views
 were written by ``make views`` on the stage run at 00bd7be (12 threads) and
-rebuilt equal by ``make signoff`` at 33373e4, on stages built earlier in
-the same clone. Its sign-off status is reported in the README (README.md). Figures below
+rebuilt equal by ``make signoff`` from an empty build folder at f60a720,
+which signed it off. Its sign-off is reported in the README (README.md). Figures below
 that name the clean build are those of release 1.1 and were not measured
 again.
 
@@ -204,7 +204,7 @@ Limits
 - The SRAM macros have no Liberty view at -40 C and are modeled at -55 C in
   the fast corner.
 - The GDS is the one that sign-off's DRC and LVS passed in the ``make
-  signoff`` run at 33373e4.
+  signoff`` run at f60a720.
 - bist.sdc reads constraints/func.sdc by a path relative to the working
   directory, so the SDC must be read from build/views or from the project's
   root. ``SCAN_EN_FREE`` must not be set in the environment, as in sign-off.

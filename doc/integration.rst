@@ -11,7 +11,7 @@ sorter chip, and the views for the package and for timing are described in
 Hand-off views.
 
 The figures below name their run. Those of the power and IR drop come from
-the layout of release 1.4 that ``make signoff`` read at 33373e4 ("release 1.4",
+the layout of release 1.4 signed off at f60a720 ("release 1.4",
 runs/release_1_4.rst), whose views are committed, and those of the decoupling and the grid from the layout of
 release 1.3 ("data-loss release", runs/data_loss_release.rst). Those of
 the clocks come from the layout of release 1.2 ("power release",
@@ -475,7 +475,7 @@ The chains were stitched in location order after placement. A lockup latch
 (``sg13g2_dllrq_1``) stands at every change of clock domain or clock edge
 along a chain. The chain map of the Production test files
 (doc/production/chain_map.tsv) lists every flop and lockup in shift order,
-with its clock domain and edge. In the layout that ``make signoff`` read at 33373e4:
+with its clock domain and edge. In the layout signed off at f60a720:
 
 ===== ====== ======= ============ =============================================
 chain flops  lockups shift cycles clock domains along the chain, in shift order

@@ -109,9 +109,10 @@ way, with 30,812 decap cells. The row of 08:42 is release 1.4, built by
 ``make signoff`` at 12 threads (release_1_4.rst), with 30,994 decap cells
 and its slack from that run's sign-off. The row of 16:14 is the layout of
 the final release 1.4 RTL (bde6883) with the ECO's tap step of 00bd7be,
-built stage by stage at 12 threads and read by ``make signoff`` at
-33373e4 (release_1_4.rst), with 30,951 decap cells and its slack from that
-run. runs/routed.png shows that layout, and runs/final_timing.txt its
+built stage by stage at 12 threads and rebuilt equal from an empty build
+folder by ``make signoff`` at f60a720, which signed it off
+(release_1_4.rst), with 30,951 decap cells and its slack from that
+sign-off. runs/routed.png shows that layout, and runs/final_timing.txt its
 worst paths as ``make timing-report`` reads them, with the capacitance scaled
 as sign-off scales it.
 

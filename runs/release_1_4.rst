@@ -160,8 +160,12 @@ time: synthesis to the clock tree at 90ced73, the rest at 6bdd2b1 and later
 commits that change no input of the earlier stages, so each stage was reused
 from its content stamp. Synthesis took 1.7 min, the floorplan 0.8, placement
 10.3, the clock tree 14.7, global route 40.9, the detailed route 48.4 (no
-violation), the ECO 17.5, final 4.2 and the GDS 37.6. The global route's hold
-repair took 34 min and 688 buffers, where the layout of c7a3ef3 needed 3.
+violation), the ECO 17.5, final 4.2 and the GDS 37.6, on a machine that ran
+other jobs beside it. The global route's repair took 34 min. Its log reports
+688 hold buffers, and 3 at c7a3ef3, but the stage added 310 cells named
+``hold*`` to the database (970 after the tree, 1,280 after the global route),
+and 371 at c7a3ef3 (962 and 1,333), whose log count fell back four times
+during the repair.
 
 The first ECO ended with hold below zero at one SRAM::
 
@@ -268,3 +272,45 @@ and ended::
 
 It left the kit's extra DRC rules out, as a release does at over 10,000
 cells. The ``make signoff`` run had checked them.
+
+Sign-off from an empty build folder
+-----------------------------------
+
+``make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"`` ran at f60a720,
+whose layout inputs are those of the stage run, in a fresh clone whose build
+folder was empty. Every stage ran:
+
+============ ======== ============ ======== ============ ========
+stage        minutes  stage        minutes  stage        minutes
+============ ======== ============ ======== ============ ========
+synthesis    0.9      clock tree   8.9      ECO          18.1
+floorplan    0.5      global route 18.0     final        3.7
+placement    6.4      route        35.7     GDS          38.1
+============ ======== ============ ======== ============ ========
+
+The views took 2 minutes, the command 62 (DRC 3,715 s, LVS 1,344 s, ``rtl``
+846 s) with our own scripts beside it, and the grid check 1; the whole run
+took 3 hours 15 minutes. It ended::
+
+  SIGNOFF PASS sorter: 31 passed; not applicable: levels, faults, record
+  make signoff: every own script passed
+
+and the grid check passed at a margin of 64.3%. The synthesized netlist
+and the databases of the floorplan, placement and clock tree are equal byte
+for byte to those of the stage run, as are the final netlist, DEF and SDC.
+The final SPEF differs in its date line alone. The global route's database
+is not byte-equal, and its log is equal apart from run times and paths.
+The ECO ended as in the stage run::
+
+  ECO taps    slow  setup WNS   0.150 TNS    0.000, hold WNS   0.052 TNS   0.000
+  ECO taps    fast  setup WNS   1.302 TNS    0.000, hold WNS   0.033 TNS   0.000
+  ECO taps    typ   setup WNS   0.941 TNS    0.000, hold WNS   0.057 TNS   0.000
+
+The four views that ``rebuilt`` compares came out equal byte for byte to
+the committed ones, ``--record`` wrote runs/signoff.csv unchanged, and the
+own scripts gave the figures of the table above: 8 chains of 1,141 to 1,142
+flops with 8 lockups, shift in 1,398 cycles, BIST on the netlist in 5,682
+cycles, own IR drop 1.22%. The bench runs took 68 s together. This run signs
+release 1.4 off. ``make timing-report layout-report NUM_CORES=12`` in the
+same clone afterwards wrote runs/final_timing.txt and runs/routed.png equal
+to the committed ones.

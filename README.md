@@ -24,32 +24,35 @@ refuses the request while a frame is in progress or an object is open. Each
 case has a testbench phase that fails on the release 1.3 RTL. Release 1.3
 mended five earlier cases (runs/data_loss_release.rst).
 
-**Release 1.4 is not signed off.** No `make signoff` has yet rebuilt its
-layout from an empty build folder and passed. The layout of the final RTL
-(bde6883, with the ECO's tap step of 00bd7be) was built in a clone one stage
-at a time at several commits (runs/release_1_4.rst, Layout of the final
-RTL). `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` at commit
-33373e4 found each of those stages up to date by its content stamp, so it
-rebuilt no level; it ended `SIGNOFF PASS sorter: 31 passed; not applicable:
+**Release 1.4 is signed off.** `make signoff NUM_CORES=12
+SIGNOFF_ARGS="--record -j 12"` ran at commit f60a720 in a fresh clone with
+an empty build folder. It rebuilt every level, synthesis to the sealed GDS
+with the ECO, in 2 hours 9 minutes, wrote the views, ran the command beside
+our own scripts and ended `SIGNOFF PASS sorter: 31 passed; not applicable:
 levels, faults, record` and `make signoff: every own script passed`, and the
-grid check after it passed. The first `make signoff` of release 1.4, at
-c7a3ef3, began from an empty build folder and failed `rtl` and `rebuilt`.
-The miss stands in tb/pending under `make-signoff`.
+grid check after it passed; the whole run took 3 hours 15 minutes
+(runs/release_1_4.rst, Sign-off from an empty build folder). The layout is
+that of the final RTL (bde6883, with pairing's reject sum registered in two
+halves so that sign-off's `rtl` check decides it) and of the ECO's tap step
+(00bd7be). The run rebuilt it exactly as the earlier stage-by-stage run had
+built it: the final netlist and DEF are equal byte for byte, the committed
+views were rebuilt equal (`rebuilt`, 4 of 4), and `--record` wrote the
+figures of runs/signoff.csv unchanged.
 
 `signoff run signoff/sorter.toml --release -j 12` ran at 4e69cbc on the
-stage-built layout and ended `SIGNOFF PASS sorter: 32 passed; not
+stage-built layout, the same layout, and ended `SIGNOFF PASS sorter: 32 passed; not
 applicable: levels, faults`, with the committed views rebuilt (`rebuilt`, 4
 of 4) and the recorded figures compared (`record`, 18 of 18), in 19
 minutes. A release leaves the kit's extra DRC rules out at over 10,000
-cells, and the `make signoff` run at 33373e4 checked them and passed.
+cells, and the `make signoff` run at f60a720 checked them and passed.
 
 The picture, the worst paths (runs/final_timing.txt), the hand-off views, the
-chain map and the figures below come from the stage-built layout as
-`make signoff` read it at 33373e4.
+chain map and the figures below come from the layout that `make signoff`
+rebuilt at f60a720.
 
 ## Targets and results
 
-Every figure comes from the `make signoff` run at 33373e4
+Every figure comes from the `make signoff` run at f60a720
 (runs/release_1_4.rst, runs/signoff.csv), from the command or from our
 scripts on its layout, unless the row names another run.
 
@@ -86,7 +89,7 @@ scripts on its layout, unless the row names another run.
 | LVS | clean | pass, 23 of 23 | `lvs` |
 | DRC | clean | pass, 3 of 3, density and the extra rules included | `drc` |
 | hand-off views | equal to the committed LEF and Liberty models | pass, 4 of 4 | `rebuilt`, `make views` |
-| sign-off in three modes | SIGNOFF PASS in a `make signoff` that rebuilds every level | **miss**: no such run has passed; at 33373e4 SIGNOFF PASS, 31 passed, with every own script passing, on stages built earlier; c7a3ef3 from an empty build folder: SIGNOFF FAIL, 29 passed | `make signoff` |
+| sign-off in three modes | SIGNOFF PASS in a `make signoff` that rebuilds every level | **SIGNOFF PASS**, 31 passed, at f60a720 from an empty build folder, with every own script passing (c7a3ef3: SIGNOFF FAIL, 29 passed) | `make signoff` |
 
 ## Release 1.2
 
@@ -151,9 +154,8 @@ Release 1.0 was made from the closure run (runs/closure_layout.rst), on
 which our own clock tree check missed one item.
 
 The hand-off views in views/ and doc/handoff.rst and the chain map in
-doc/production are those of the stage-built layout that `make signoff` read
-at 33373e4. tb/pending, the list of open sign-off items, holds
-`make-signoff`.
+doc/production are those of the layout that `make signoff` rebuilt at
+f60a720. tb/pending, the list of open sign-off items, is empty.
 
 ## RTL freeze
 
@@ -194,7 +196,7 @@ database):
 | timing ECO | 79 | 61 | 193 | 224 |
 | total | 64,268 | 57,718 | 58,315 | 60,849 |
 
-The release 1.4 column is the stage-built layout that `make signoff` read at 33373e4 (60,394 cells in
+The release 1.4 column is the layout signed off at f60a720 (60,394 cells in
 the first layout of release 1.4, at c7a3ef3). Release 1.2 adds 30,738 decap
 cells, release 1.3 30,812 and release 1.4 30,951, counted apart like the
 fill. In release 1.3 the ECO's row holds 169 hold buffers, 12 delay
@@ -252,8 +254,8 @@ detailed route, a scripted timing ECO on the routed database that centres the
 SRAM advance and holds the extracted database to the electrical limits after
 its own route, the power goal of 45 mW, the five data-loss repairs of release 1.3 with
 their tests and their layout, the two repairs of release 1.4 with their
-tests and its layout (SIGNOFF PASS in `make signoff` at 33373e4 on stages
-built earlier, every own script passing, so not signed off), and our own checks, each shown failing
+tests, its layout and its sign-off (SIGNOFF PASS in `make signoff` from an
+empty build folder at f60a720, every own script passing), and our own checks, each shown failing
 on a bad input. CI (`.ci/run`) runs `make test`, which
 includes the bench, coverage and mutants, and passed on clean clones of
 commits d31fdf9, 8bf8166, f7aa0d4, 68fe037, 1f42e56, 308b067, 2a1218d,
@@ -262,8 +264,6 @@ commits after it change documents alone).
 
 Open:
 
-- Release 1.4 is not signed off: no `make signoff` from an empty build
-  folder has passed on its RTL (tb/pending, `make-signoff`).
 - Why `rtl` reported registers of the camera FIFO and the classifiers at
   c7a3ef3, when pairing's reject sum spanned 8 lanes in one adder, was not
   found. With the sum in registered halves the check passes on the routed
@@ -278,9 +278,11 @@ Open:
   2.85 ns). That gate, an `sg13g2_slgcp_1`, drives 0.159 pF to the root
   buffer of its branch with a slew of 1.0 ns and 0.77 ns of delay at slow,
   read from the final database. The gate was not resized or moved.
-- The global route's repair took 34 minutes and inserted 688 hold buffers on
-  this layout, against 9 minutes and 3 at c7a3ef3. The cause was not
-  analysed.
+- The global route's log reports 688 hold buffers on this layout and 3 at
+  c7a3ef3, but that stage added 310 and 371 cells named `hold*` to the
+  databases (970 to 1,280, and 962 to 1,333). Why the count in the log of
+  c7a3ef3 fell back four times during its repair (from 301 to 1, for one)
+  was not found.
 - Why the decap cells raised the drop at their pins in release 1.2's own IR
   analysis (2.14% at a decap cell's Metal1 pin, 0.74% and 1.44% with the
   decap cells taken out) was not found. On the layout of release 1.3, with
@@ -314,8 +316,8 @@ Open:
   MBIST_RUN, a request held through `rst_n` until 200 to 1,400 cycles after
   the release, `jtag_trst_n` before and after `rst_n`, and `rst_n` during an
   accepted run. The tool did not prove it equivalent.
-- The twelve bench runs take 56 to 73 s together (60 s in the sign-off at
-  33373e4, 73 s on a loaded machine), where the sign-off tool asks for under
+- The twelve bench runs take 56 to 73 s together (68 s in the sign-off at
+  f60a720, 73 s on a loaded machine), where the sign-off tool asks for under
   40 s, which lengthens `gatesim` and `mutants`.
 - The gated branches of the clock tree are built of `sg13g2_buf_16`, the
   root buffer, at every level (1,423 cells, about 66,000 um2), where
@@ -363,9 +365,10 @@ to the GDS (synthesis and floorplan 3 minutes, placement 12, tree 17, global
 route 15, detailed route 50 with its antenna rounds, ECO 34, final 6, GDS
 56), and the sign-off command 85 minutes at 12 threads, with our scripts
 beside it (runs/release_1_4.rst). The whole `make signoff` took about 4 hours
-45 minutes. The signed-off layout took 2 hours 56 minutes over its stages
-(global route 41, detailed route 48, ECO 18, GDS 38), and the command 58
-minutes.
+45 minutes. The `make signoff` of f60a720 took 3 hours 15 minutes: the
+layout 2 hours 9 minutes (synthesis 0.9 minutes, floorplan 0.5, placement
+6.4, tree 8.9, global route 18.0, detailed route 35.7, ECO 18.1, final 3.7,
+GDS 38.1), the views 2, the command 62 (DRC 3,715 s) and the grid check 1.
 
 The design is signed off only when `signoff` ends SIGNOFF PASS and every own
 script passes. Our own scripts cover what the command does not measure, and
