@@ -314,3 +314,10 @@ cycles, own IR drop 1.22%. The bench runs took 68 s together. This run signs
 release 1.4 off. ``make timing-report layout-report NUM_CORES=12`` in the
 same clone afterwards wrote runs/final_timing.txt and runs/routed.png equal
 to the committed ones.
+
+``signoff run signoff/sorter.toml --release -j 11`` ran at 9929c2a, which
+names this run in the documents, on the same clone's layout, in 22 minutes
+and ended::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS sorter: 32 passed; not applicable: levels, faults

@@ -34,17 +34,18 @@ grid check after it passed; the whole run took 3 hours 15 minutes
 (runs/release_1_4.rst, Sign-off from an empty build folder). The layout is
 that of the final RTL (bde6883, with pairing's reject sum registered in two
 halves so that sign-off's `rtl` check decides it) and of the ECO's tap step
-(00bd7be). The run rebuilt it exactly as the earlier stage-by-stage run had
-built it: the final netlist and DEF are equal byte for byte, the committed
+(00bd7be). Its final netlist and DEF are equal byte for byte to those of the
+earlier stage-by-stage run, the committed
 views were rebuilt equal (`rebuilt`, 4 of 4), and `--record` wrote the
 figures of runs/signoff.csv unchanged.
 
-`signoff run signoff/sorter.toml --release -j 12` ran at 4e69cbc on the
-stage-built layout, the same layout, and ended `SIGNOFF PASS sorter: 32 passed; not
-applicable: levels, faults`, with the committed views rebuilt (`rebuilt`, 4
-of 4) and the recorded figures compared (`record`, 18 of 18), in 19
-minutes. A release leaves the kit's extra DRC rules out at over 10,000
-cells, and the `make signoff` run at f60a720 checked them and passed.
+`signoff run signoff/sorter.toml --release -j 11` then ran at 9929c2a, which
+names this run in the documents, on the layout that it rebuilt, and ended
+`SIGNOFF PASS sorter: 32 passed; not applicable: levels, faults`, with
+nothing open, the committed views rebuilt (`rebuilt`, 4 of 4) and the
+recorded figures compared (`record`, 18 of 18), in 22 minutes. A release
+leaves the kit's extra DRC rules out at over 10,000 cells, and the `make
+signoff` run at f60a720 checked them and passed.
 
 The picture, the worst paths (runs/final_timing.txt), the hand-off views, the
 chain map and the figures below come from the layout that `make signoff`
@@ -259,8 +260,8 @@ empty build folder at f60a720, every own script passing), and our own checks, ea
 on a bad input. CI (`.ci/run`) runs `make test`, which
 includes the bench, coverage and mutants, and passed on clean clones of
 commits d31fdf9, 8bf8166, f7aa0d4, 68fe037, 1f42e56, 308b067, 2a1218d,
-c7a3ef3, c367553, 90ced73 and 10c4e60 (16 minutes at 4 threads, the
-commits after it change documents alone).
+c7a3ef3, c367553, 90ced73, 10c4e60 and 9929c2a (18 minutes at 4 threads,
+the commits after it change documents alone).
 
 Open:
 
